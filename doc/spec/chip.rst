@@ -715,7 +715,8 @@ frame open discards that frame in one cycle and is taken as the first beat
 of a new frame in the next. A beat that would be kept waits while the
 port-to-core FIFO is full, even if it then ends its frame badly. A link
 restart is applied after the beat in the register, which arrived before
-it.
+it, and no beat is taken from the receive FIFO until the restart has been
+applied.
 
 9.5.2 Port-to-core crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -785,7 +786,9 @@ The chip testbench does not check them.
 ~~~~~~~~~~
 
 The cell counts after ORFS synthesis for asap7 (``CORNER=WC``, flat,
-SystemVerilog read through slang) are given in the table below.
+SystemVerilog read through slang, the settings of ``flow/blocks``) are
+given in the table below, with the worst setup slack of the synthesized
+netlist against the 400 ps core and port clocks, with ideal clocks.
 
 .. list-table::
    :header-rows: 1
@@ -794,18 +797,22 @@ SystemVerilog read through slang) are given in the table below.
      - Cells
      - Flops
      - Area
+     - Worst slack
    * - swc
-     - 16,330
-     - 3,328
-     - 2,414 um2
+     - 14,436
+     - 3,615
+     - 2,333 um2
+     - +70 ps
    * - mini
-     - 4,893
-     - 990
-     - 720 um2
+     - 4,868
+     - 1,179
+     - 777 um2
+     - +70 ps
 
-The swc parser is about 36% above the estimate of 12,000 cells. Most of it
+The swc parser is about 20% above the estimate of 12,000 cells. Most of it
 is storage. The port-to-core FIFO (32 x 65 bits) and the rx receive FIFO
-(12 x 70 bits) hold 2,920 of the flops, and each stored bit also needs its
-write-enable and read-select logic.
+(12 x 74 bits, the beat and its four header checks) hold 2,968 of the
+flops, and each stored bit also needs its write-enable and read-select
+logic.
 
 .. include:: chip_core.rst

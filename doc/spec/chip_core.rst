@@ -253,6 +253,39 @@ testbenches in Verilator for both arrangements, on such copies under
 taken as 5 and the bank testbench on the kit's own models, and fails
 unless both of these fail.
 
+9.6.8 Size
+~~~~~~~~~~
+
+The cell counts after ORFS synthesis for asap7 (``CORNER=WC``, flat,
+SystemVerilog read through slang, the settings of ``flow/blocks``) are
+given in the table below, with the worst setup slack of the synthesized
+netlist against the 400 ps core clock, with ideal clocks. The area includes
+the SRAM macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arrangement
+     - Cells
+     - Flops
+     - Area
+     - Worst slack
+   * - swc
+     - 17,141
+     - 4,529
+     - 16,296 um2
+     - +65 ps
+   * - mini
+     - 4,229
+     - 1,120
+     - 1,042 um2
+     - +65 ps
+
+The swc bank is about 7% above the estimate of 16,000 cells. The wr receive
+FIFO (12 x 158 bits), the write stage (2 x 158 bits), the read data queue
+(7 x 129 bits), the SRAM pin and capture registers and the two decode
+stages hold most of the flops.
+
 9.7 Scheduler
 -------------
 
@@ -284,8 +317,8 @@ The scheduler's sizes are given in the table below.
      - 2 x fakeram7_2048x39 with SECDED
      - 1 x fakeram7_256x32
    * - read data store per bank (``RDDATA_DEPTH``)
-     - 12 slots
-     - 12 slots
+     - 12 slots, 4 kept and 8 shared
+     - 12 slots, 2 kept and 10 shared
    * - reads in flight per port (``READS``)
      - 10
      - 10
@@ -493,23 +526,28 @@ read.
 
 The current packet of a port issues one rdreq for each word, word 0 first,
 with ``free`` set on the last. A request is issued only when the port holds
-fewer than ``READS`` reads in flight, and the bank gives it a free slot of
-its read data store. Each bank sends one request per cycle. Its port is
-picked one cycle ahead, round robin between the ports that ask, and a port
-hears of its grant in the next cycle, so a port issues at most one request
-every two cycles, which is one word for every two beats. A port that holds
-no slot of a store may always take one, because the other ports do not
-take its last free slot. A slot is released, with a credit to the bank,
-when its word has been read out of the store.
+fewer than ``READS`` reads in flight and the bank has a slot of its read
+data store for it. Slot ``t`` of every store is kept for port ``t`` and the
+other ``RDDATA_DEPTH - NT`` slots are shared. A read takes a free shared
+slot if there is one and its port's own slot otherwise. Each bank sends one
+request per cycle. Its port is picked one cycle ahead, round robin between
+the ports that ask and have a slot to take, and a port hears of its grant
+in the next cycle, so a port issues at most one request every two cycles,
+which is one word for every two beats. A slot can be given out again from
+the cycle after its word is granted to its port, and its credit goes back
+to the bank when the word is read out of the store.
 
 The words of each bank arrive in request order and each is written into the
 slot given to its request. A port takes its words in its own request order,
 one word every two cycles at most, from whichever store holds the next one,
 and each store hands out one word per cycle, round robin between the ports
-that wait for one. A word never waits behind the word of another port, so a
-slow or stalled tx port cannot hold up another. A stalled port keeps the
-slots of its reads, at most ``READS``, and the ports that read the same
-bank share the others.
+that wait for one. A word never waits behind the word of another port. A
+port holds a slot only until it takes the slot's word, which depends on its
+own egress words and tx link alone, and it can always take its own slot of
+every store. A port that can send therefore waits for no other port, and a
+slow or stalled tx port cannot hold up another, however many slots it
+keeps. No two ports can wait on each other. The scheduler's testbench
+checks this with every port but one held by its receiver.
 
 A port sends its egress words in order. A middle word is sent as ``DW /
 PW`` beats and the last word as ``tail / (PW / 8) + 1`` beats, where
@@ -518,15 +556,17 @@ frame carries ``sop``. The last carries ``eop`` with ``bytes = tail mod
 (PW / 8)``, and every other beat has ``bytes = PW / 8 - 1``. ``err`` is set
 on the last beat when any word of the frame arrived with rddata ``err``.
 
-A slot is held from its request until its word is read out, about
-``14 + Sf(rdreq) + Sf(rddata)`` cycles, 20 cycles with the bus table's three
-stages on each of rdreq and rddata. A port at full rate needs a word every
-two cycles, so its ten reads in flight cover the loop, and a bank's 12
-slots carry about 0.6 words per cycle. One port reading one bank therefore
-sends one beat per cycle, and ports that read the same bank at once share
-its slots. The rates measured by the scheduler's testbench with three
-stages on each read bus and its credit return are given in the table below,
-in beats per 1,000 cycles and port.
+A slot is held from its request until its word is granted to its port,
+about ``13 + Sf(rdreq) + Sf(rddata)`` cycles, 19 cycles with the bus
+table's three stages on each of rdreq and rddata. A port at full rate needs
+a word every two cycles, and so about ten reads in flight. A port that
+reads a bank alone can hold its own slot and the shared ones, nine in swc
+and eleven in mini, so it reaches 95% of the full rate in swc and the full
+rate in mini. A bank's 12 slots carry about 0.6 words per cycle, and ports
+that read the same bank at once share its shared slots. The rates measured
+by the scheduler's testbench with three stages on each read bus and its
+credit return, over seeds 1 to 6, are given in the table below, in beats
+per 1,000 cycles and port.
 
 .. list-table::
    :header-rows: 1
@@ -535,18 +575,19 @@ in beats per 1,000 cycles and port.
      - swc
      - mini
    * - longest packets, bank ``t`` to port ``t``
-     - 1,000
+     - 947
      - 1,000
    * - longest packets, every bank to every port in turn
-     - 460 to 1,000
-     - 670 to 730
+     - 755 to 851
+     - 678 to 970
    * - packets of one word from one queue to each port
-     - 166
+     - 166 to 300
      - 200
 
 The spread of the second row comes from ports that take their packets from
 the same bank at the same time. The third row is the queue rate of section
-9.7.4.
+9.7.4, and its higher figure comes from queues that are refilled one packet
+at a time.
 
 9.7.6 Ordering
 ~~~~~~~~~~~~~~
@@ -603,3 +644,40 @@ Which frames are dropped while a tx link is down depends on timing. A
 reference model must accept any frame of the affected port that is whole
 and in order, and must not expect the frames that were queued for it
 before the link came up again.
+
+9.7.9 Size
+~~~~~~~~~~
+
+The cell counts after ORFS synthesis for asap7 (``CORNER=WC``, flat,
+SystemVerilog read through slang, the settings of ``flow/blocks``) are
+given in the table below, with the worst setup slack of the synthesized
+netlist against the 400 ps core clock, with ideal clocks. The area includes
+the SRAM macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arrangement
+     - Cells
+     - Flops
+     - Area
+     - Worst slack
+   * - swc
+     - 57,962
+     - 14,455
+     - 16,150 um2
+     - +64 ps
+   * - mini
+     - 11,962
+     - 3,044
+     - 2,300 um2
+     - +66 ps
+
+The swc scheduler is about three times the estimate of 19,000 cells. Its
+storage is in flops. The four read data stores (4 x 12 x 129 bits), which
+are the receive stores of the rddata links and cannot be smaller than the
+link depth, hold 6,192 of the flops, and the egress words of the four
+ports (4 x 3 x 129 bits) another 1,548. The reads lists, the slot order
+FIFOs and the desc and enq receive FIFOs hold about 2,500 more, and each
+stored bit also needs its write-enable and read-select logic.
+

@@ -149,10 +149,10 @@ module swc_parser
   /* verilator lint_off UNUSEDSIGNAL */
   beat_t                 held_q;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic                  held_header_ok_q;
   logic                  held_one_q;
   logic                  held_two_q;
-  logic                  held_ends_q;
+  logic                  held_start_q;
+  logic                  held_start_whole_q;
   logic                  held_fits_q;
   logic [CountWidth-1:0] held_beats_q;
   logic [BYTES_W-1:0]    held_last_q;
@@ -161,22 +161,28 @@ module swc_parser
 
   assign beat_ready = !restart_q && (!held_valid_q || advance);
 
+  // While a restart waits, a held beat that goes on empties the stage
   always_ff @(posedge port_clk) begin
     if (!port_reset_n) begin
       held_valid_q <= 1'b0;
     end else if (beat_ready) begin
       held_valid_q <= beat_valid;
+    end else if (advance) begin
+      held_valid_q <= 1'b0;
     end
   end
 
   always_ff @(posedge port_clk) begin
     if (beat_ready) begin
-      held_q           <= beat;
-      {held_header_ok_q, held_one_q, held_two_q, held_ends_q} <= beat_checks;
-      held_fits_q      <= (held_valid_q && advance && held_q.sop) ? beat.bytes == held_last_q
-                                                                 : beat.bytes == last_bytes_q;
-      held_beats_q     <= header_beats;
-      held_last_q      <= header_last;
+      held_q             <= beat;
+      held_one_q         <= beat_checks[2];
+      held_two_q         <= beat_checks[1];
+      held_start_q       <= beat_checks[3] && !beat.err;
+      held_start_whole_q <= beat_checks[3] && !beat.err && (!beat.eop || (beat_checks[2] && beat_checks[0]));
+      held_fits_q        <= (held_valid_q && advance && held_q.sop) ? beat.bytes == held_last_q
+                                                                   : beat.bytes == last_bytes_q;
+      held_beats_q       <= header_beats;
+      held_last_q        <= header_last;
     end
   end
 
@@ -187,7 +193,6 @@ module swc_parser
   // A beat waits while the crossing FIFO is full and the beat would be
   // kept, even if it then ends its frame badly.
   logic take;
-  logic ends_good;
   logic abandon;
   logic store;
   logic fifo_full;
@@ -196,17 +201,20 @@ module swc_parser
   logic fifo_discard;
   logic restart_now;
 
+  // The checks of a sop beat that need no frame state are made as the
+  // beat is taken: held_start_q keeps the beat and held_start_whole_q also
+  // keeps it as the last beat.
   always_comb begin
-    abandon   = 1'b0;
-    take      = 1'b0;
-    ends_good = 1'b0;
+    abandon = 1'b0;
+    take    = 1'b0;
+    store   = 1'b0;
     if (held_q.sop) begin
-      abandon   = in_frame_q;
-      take      = held_header_ok_q && !held_q.err;
-      ends_good = held_q.eop && held_one_q && held_ends_q;
+      abandon = in_frame_q;
+      take    = held_start_q;
+      store   = held_start_whole_q;
     end else if (in_frame_q) begin
-      take      = !held_q.err && within_q;
-      ends_good = held_q.eop && final_q && held_fits_q;
+      take    = !held_q.err && within_q;
+      store   = take && (!held_q.eop || (final_q && held_fits_q));
     end
   end
 
@@ -214,7 +222,6 @@ module swc_parser
   // beat held there arrived before it
   assign restart_now  = restart_q && !held_valid_q;
   assign advance      = held_valid_q && !abandon && !(take && fifo_full);
-  assign store        = take && (!held_q.eop || ends_good);
   assign fifo_write   = advance && store;
   assign fifo_commit  = fifo_write && held_q.eop;
   assign fifo_discard = (held_valid_q && abandon)

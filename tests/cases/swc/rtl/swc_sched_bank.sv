@@ -35,7 +35,9 @@ module swc_sched_bank #(
   output logic [RDDATA_P-1:0] deliver_data
 );
 
-  localparam int CW = $clog2(SLOTS + 1);
+  if (SLOTS <= NT) begin : g_check
+    $error("swc_sched_bank: the store needs more slots than ports");
+  end
 
   // ========================================================================
   // Slots
@@ -45,23 +47,34 @@ module swc_sched_bank #(
   // so a word never waits behind the word of another port, and a port
   // that stops taking words holds only the slots of its own reads. The
   // store has the receiver depth, and a slot is released, with a credit to
-  // the bank, when its word is read out. A port that holds no slot of the
-  // store may always take one, because the others leave the last one
-  // free, so no port can be shut out by ports that have stopped.
+  // the bank, when its word is read out. Slot t is kept for port t and the
+  // others are shared. A port takes a shared slot while one is free and
+  // its own slot otherwise, so every port always gets a slot in time, and
+  // no port can be shut out by ports that have stopped.
+  localparam logic [SLOTS-1:0] SHARED = ~SLOTS'((1 << NT) - 1);
+
   logic [SLOTS-1:0] free_q;
   logic [SLOTS-1:0] arrived_q;
   logic [SLOTS-1:0] spare_q;
   logic             spare_valid_q;
+  logic [SLOTS-1:0] available;
+  logic [SLOTS-1:0] free_next;
+  logic [NT-1:0]    own_ready_q;
+  logic [NT-1:0]    pick_q;
   logic             issue_go;
   logic             granted_q;
   logic [NT-1:0]    issuing;
   logic             take_valid_q;
   logic [NT-1:0]    take_port_q;
+  logic [SLOTS-1:0] take_slot;
   logic [SLOTS-1:0] take_slot_q;
 
-  // The next slot to give out is chosen a cycle ahead. A slot given out
-  // is cleared from free_q a cycle later, from the registered grant, so
-  // the choices of those two cycles leave it aside.
+  // The next shared slot to give out is chosen a cycle ahead. A slot given
+  // out is cleared from free_q a cycle later, from the registered grant,
+  // so the choices of those two cycles leave it aside. own_ready_q marks
+  // the own slots that were free in the cycle before, leaving out that of
+  // the port picked then, which may have been given out. That port is
+  // never picked twice in a row.
   function automatic logic [SLOTS-1:0] lowest(input logic [SLOTS-1:0] bits);
     lowest = '0;
     for (int i = SLOTS - 1; i >= 0; i--) begin
@@ -69,69 +82,21 @@ module swc_sched_bank #(
     end
   endfunction
 
+  assign available = free_q & ~(granted_q ? issue_slot : '0);
+  assign free_next = available | take_slot;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_q        <= '1;
       spare_q       <= '0;
       spare_valid_q <= 1'b0;
+      own_ready_q   <= '1;
     end else begin
-      free_q <= (free_q & ~(granted_q ? issue_slot : '0)) | (take_valid_q ? take_slot_q : '0);
+      free_q      <= free_next;
+      own_ready_q <= available[NT-1:0] & ~pick_q;
       if (issue_go || !spare_valid_q) begin
-        spare_q       <= lowest(free_q & ~spare_q & ~(granted_q ? issue_slot : '0));
-        spare_valid_q <= |(free_q & ~spare_q & ~(granted_q ? issue_slot : '0));
-      end
-    end
-  end
-
-  // Slots held by each port, and the free slots
-  logic [CW-1:0]    held_q [NT];
-  logic [NT-1:0]    none_q;
-  logic [NT-1:0]    allowed;
-  logic [SLOTS-1:0] spare_count_q;
-
-  // The last free slot is kept for a port that holds none. The counts are
-  // updated from the registered grants, so they miss a slot given out in
-  // the cycle before, and the pick made for the next cycle must also allow
-  // for a slot given out now. spare_count_q counts the free slots as a
-  // thermometer code, bit k set with more than k free. The permission of
-  // each port is computed from the counts of the next cycle, both for a
-  // slot given out in this cycle and for none, and chosen by the
-  // registered grant.
-  logic [SLOTS-1:0] spare_count_next;
-  logic [NT-1:0]    none_next;
-  logic [NT-1:0]    allowed_given_q;
-  logic [NT-1:0]    allowed_kept_q;
-
-  always_comb begin
-    spare_count_next = spare_count_q;
-    if (granted_q && !take_valid_q)      spare_count_next = spare_count_q >> 1;
-    else if (take_valid_q && !granted_q) spare_count_next = (spare_count_q << 1) | SLOTS'(1);
-    for (int t = 0; t < NT; t++) begin
-      none_next[t] = none_q[t];
-      if (issue_grant[t] && !take_port_q[t])      none_next[t] = 1'b0;
-      else if (take_port_q[t] && !issue_grant[t]) none_next[t] = held_q[t] == CW'(1);
-    end
-  end
-
-  assign allowed = granted_q ? allowed_given_q : allowed_kept_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int t = 0; t < NT; t++) held_q[t] <= '0;
-      none_q          <= '1;
-      spare_count_q   <= '1;
-      granted_q       <= 1'b0;
-      allowed_given_q <= '1;
-      allowed_kept_q  <= '1;
-    end else begin
-      granted_q       <= issue_go;
-      none_q          <= none_next;
-      spare_count_q   <= spare_count_next;
-      for (int t = 0; t < NT; t++) begin
-        if (issue_grant[t] && !take_port_q[t])      held_q[t] <= held_q[t] + 1'b1;
-        else if (take_port_q[t] && !issue_grant[t]) held_q[t] <= held_q[t] - 1'b1;
-        allowed_given_q[t] <= none_next[t] ? spare_count_next[2] : spare_count_next[3];
-        allowed_kept_q[t]  <= none_next[t] ? spare_count_next[1] : spare_count_next[2];
+        spare_q       <= lowest(available & SHARED & ~spare_q);
+        spare_valid_q <= |(available & SHARED & ~spare_q);
       end
     end
   end
@@ -147,15 +112,14 @@ module swc_sched_bank #(
   // ports that ask, so that the request of a cycle goes out from a
   // registered choice. The port picked now is left out of the next pick,
   // because if served it shows its next word only in the cycle after
-  // next.
-  logic [NT-1:0] pick_q;
+  // next, and so is a port that has no slot to take now.
   logic [NT-1:0] pick_next;
   logic [NT-1:0] above_q;
   logic [NT-1:0] candidates;
 
-  assign issue_go   = |(pick_q & issue_request) && rdreq_ready && spare_valid_q;
+  assign issue_go   = |(pick_q & issue_request) && rdreq_ready && (spare_valid_q || |(pick_q & own_ready_q));
   assign issuing    = issue_go ? pick_q : '0;
-  assign candidates = issue_request & allowed & ~pick_q;
+  assign candidates = issue_request & ~pick_q & (spare_valid_q ? '1 : own_ready_q);
 
   always_comb begin
     logic [NT-1:0] masked;
@@ -186,12 +150,17 @@ module swc_sched_bank #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) issue_grant <= '0;
-    else        issue_grant <= issuing;
+    if (!rst_n) begin
+      issue_grant <= '0;
+      granted_q   <= 1'b0;
+    end else begin
+      issue_grant <= issuing;
+      granted_q   <= issue_go;
+    end
   end
 
   always_ff @(posedge clk) begin
-    issue_slot <= spare_q;
+    issue_slot <= spare_valid_q ? spare_q : SLOTS'(pick_q);
   end
 
   /* verilator lint_off PINCONNECTEMPTY */
@@ -211,9 +180,14 @@ module swc_sched_bank #(
   /* verilator lint_on PINCONNECTEMPTY */
 
   // Slot of each read in flight, in request order, written a cycle after
-  // the request from the registered grant
+  // the request from the registered grant. The oldest is held in a
+  // register, so that the store's write enables and the arrival flags
+  // start from flops.
   logic             order_empty;
   logic [SLOTS-1:0] order_slot;
+  logic             order_list_empty;
+  logic             order_list_pop;
+  logic [SLOTS-1:0] order_list_slot;
   logic             accept;
 
   /* verilator lint_off PINCONNECTEMPTY */
@@ -226,11 +200,23 @@ module swc_sched_bank #(
     .write      (granted_q),
     .write_data (issue_slot),
     .full       (),
-    .read       (accept),
-    .read_data  (order_slot),
-    .empty      (order_empty)
+    .read       (order_list_pop),
+    .read_data  (order_list_slot),
+    .empty      (order_list_empty)
   );
   /* verilator lint_on PINCONNECTEMPTY */
+
+  assign order_list_pop = !order_list_empty && (order_empty || accept);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)              order_empty <= 1'b1;
+    else if (order_list_pop) order_empty <= 1'b0;
+    else if (accept)         order_empty <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (order_list_pop) order_slot <= order_list_slot;
+  end
 
   // ========================================================================
   // Read data
@@ -267,10 +253,11 @@ module swc_sched_bank #(
 
   // Words taken by the ports, one a cycle
   // A word is granted in one cycle, read out of its slot in the next, and
-  // handed to its port from a register in the third. The slot is released
-  // as it is read out.
+  // handed to its port from a register in the third. The slot may be given
+  // out again from the cycle after its grant, because no word for it can
+  // arrive before it is read out, and its credit goes back to the bank as
+  // it is read out.
   logic [NT-1:0]       take_pick;
-  logic [SLOTS-1:0]    take_slot;
   logic [RDDATA_P-1:0] out_next;
   logic [RDDATA_P-1:0] out_q;
 
@@ -338,12 +325,14 @@ module swc_sched_bank #(
     out_q <= out_next;
   end
 
-  assign arrived      = arrived_q;
+  // A word is reported to its port in the cycle it is written
+  assign arrived      = arrived_q | (accept ? order_slot : '0);
   assign deliver_data = out_q;
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (rst_n && accept && order_empty) $error("%m: read data without a request");
+    if (rst_n && granted_q && !(|(issue_slot & free_q))) $error("%m: slot given out while in use");
   end
 `endif
 

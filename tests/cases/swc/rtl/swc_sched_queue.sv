@@ -95,6 +95,8 @@ module swc_sched_queue #(
 
   logic [NP-1:0] look1_filled_q [NPRIO];
   logic [NP-1:0] look1_idle_q   [NPRIO];
+  logic [NP-1:0] look1_above_q  [NPRIO];
+  logic [NP-1:0] above_q        [NT][NPRIO];
 
   for (genvar c = 0; c < NPRIO; c++) begin : g_look1_class
     for (genvar p = 0; p < NP; p++) begin : g_look1_source
@@ -113,6 +115,24 @@ module swc_sched_queue #(
     end
   end
 
+  // The round-robin pointers of the port are read in the first look. A
+  // pointer moves a cycle after its port's offer was taken, and the port
+  // is masked from offers until then, so no offer uses a stale pointer.
+  logic [NP-1:0] look1_above [NPRIO];
+
+  always_comb begin
+    for (int c = 0; c < NPRIO; c++) begin
+      look1_above[c] = '0;
+      for (int t = 0; t < NT; t++) begin
+        if (look1_port[t]) look1_above[c] |= above_q[t][c];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < NPRIO; c++) look1_above_q[c] <= look1_above[c];
+  end
+
   // ========================================================================
   // Second look
   // ========================================================================
@@ -123,7 +143,6 @@ module swc_sched_queue #(
   logic [NPRIO-1:0] look2_class;
   logic [NP-1:0]    look2_ready;
   logic [NP-1:0]    look2_above;
-  logic [NP-1:0]    above_q [NT][NPRIO];
   logic [NP-1:0]    pick;
 
   always_comb begin
@@ -140,9 +159,9 @@ module swc_sched_queue #(
     look2_ready = '0;
     look2_above = '0;
     for (int c = 0; c < NPRIO; c++) begin
-      if (look2_class[c]) look2_ready |= look1_filled_q[c] & look1_idle_q[c];
-      for (int t = 0; t < NT; t++) begin
-        if (look2_class[c] && look2_port[t]) look2_above |= above_q[t][c];
+      if (look2_class[c]) begin
+        look2_ready |= look1_filled_q[c] & look1_idle_q[c];
+        look2_above |= look1_above_q[c];
       end
     end
   end
@@ -191,9 +210,7 @@ module swc_sched_queue #(
   assign select = offer_valid_q && |(slot_q & want & ~exec_port_q & ~out_port_q);
   assign load   = !exec_valid_q || do_dequeue;
 
-  // The round-robin pointer of a port moves in the cycle after its offer
-  // was taken, from the execute stage. The port is masked from offers
-  // until then, so no pick reads the old pointer.
+  // Round-robin pointers, moved from the execute stage
   logic             above_update_q;
   logic [NPRIO-1:0] above_class_q;
   logic [NP-1:0]    above_pick_q;

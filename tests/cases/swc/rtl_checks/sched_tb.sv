@@ -516,6 +516,26 @@ module sched_tb;
       $display("sched_tb: round robin done");
     end
 
+    // Held ports do not hold up the others. The held ports read long
+    // packets from every bank and keep the slots of their reads, and the
+    // free port must still finish its own packets.
+    begin
+      int waited;
+      for (int t = 0; t < NT - 1; t++) tx_hold[t] = 1'b1;
+      delivered[NT - 1].delete();
+      for (int i = 0; i < 6 * NT; i++) make_packet((i / NT) % NP, i % NT, 0, MAX_BYTES);
+      waited = 0;
+      while (delivered[NT - 1].size() < 6 && waited < 4000) begin
+        idle(10);
+        waited += 10;
+      end
+      if (delivered[NT - 1].size() < 6)
+        fail($sformatf("held ports: free port sent %0d of 6 packets", delivered[NT - 1].size()));
+      tx_hold = '0;
+      drain(40000, "held ports");
+      $display("sched_tb: held ports done, free port finished in %0d cycles", waited);
+    end
+
     // Uncorrectable bank error marks the frame
     if (BANK_ECC) begin
       int first_id;
@@ -607,13 +627,14 @@ module sched_tb;
     $display("sched_tb: scheduler reset done");
 
     // Sustained rate, measured after the queues fill. A port fed by a bank
-    // that no other port reads runs at full rate. With every port fed by
-    // every bank, two ports often share the slots of one bank.
+    // that no other port reads runs at nearly full rate, as the slots kept
+    // for the other ports limit its reads in flight. With every port fed
+    // by every bank, two ports often share the slots of one bank.
     for (int spread = 0; spread < 2; spread++) begin
       int    beats_before [NT];
       int    least;
       string pattern;
-      least   = spread ? 400 : 990;
+      least   = spread ? 400 : 940;
       pattern = spread ? "every bank to every port" : "bank t to port t";
       for (int p = 0; p < NP; p++) begin
         automatic int source = p;
