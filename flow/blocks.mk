@@ -18,8 +18,8 @@ blocks:      $(addprefix block-swc-,$(MASTERS))
 mini-blocks: $(addprefix block-mini-,$(MASTERS))
 
 .PHONY: $(addprefix block-swc-,$(MASTERS)) $(addprefix block-mini-,$(MASTERS))
-block-swc-%:
+$(addprefix block-swc-,$(MASTERS)): block-swc-%:
 	$(FLOW_DIR)/blocks/harden.sh swc $* $(BLOCK_CORES)
 
-block-mini-%:
+$(addprefix block-mini-,$(MASTERS)): block-mini-%:
 	$(FLOW_DIR)/blocks/harden.sh mini $* $(MINI_BLOCK_CORES)

@@ -78,6 +78,7 @@ export MACRO_ROWS_HALO_Y   = 1
 
 # Port budgets count from the built tree, so repair waits for it
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(BLOCKS_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(BLOCKS_DIR)/post_cts.tcl
 
 # Hold at the fast corner read 8 ps worse after routing than the flow saw,

@@ -61,7 +61,8 @@ main() {
   fi
 
   stamp=$out_dir/inputs.sha256
-  if [[ -f $stamp && $(cat "$stamp") == "$hash" ]]; then
+  outputs=(6_final.odb 6_final.spef "$design.gds" "$design.lef" "${design}_slow.lib" "${design}_fast.lib" "$design.png")
+  if [[ -f $stamp && $(cat "$stamp") == "$hash" ]] && (cd "$out_dir" && test -s "${outputs[0]}" && ls "${outputs[@]}" > /dev/null 2>&1); then
     echo "$arrangement $design: up to date"
     exit 0
   fi
@@ -114,7 +115,7 @@ main() {
   # Results
   cp "$results/6_final.odb" "$results/6_final.spef" "$results/6_final.v" "$results/1_2_yosys.v" "$out_dir/"
   cp "$results/6_final.gds" "$out_dir/$design.gds"
-  for file in 6_final.odb 6_final.spef "$design.gds" "$design.lef" "${design}_slow.lib" "${design}_fast.lib" "$design.png"; do
+  for file in "${outputs[@]}"; do
     test -s "$out_dir/$file"
   done
   echo "minutes $(( ($(date +%s) - start + 59) / 60 ))" > "$out_dir/runtime.txt"
