@@ -149,13 +149,15 @@ $$($(1)_PLANNED)/plan/report.json: $$($(1)_PLANNED)/stamps/plan.hash
 	cat $$(@D)/plan_time.txt
 
 $$($(1)_PLANNED)/stamps/replay.hash: $$($(1)_PLANNED)/plan/report.json $$($(1)_START)/start.odb \
-    $(TOP_FLOW)/planned.tcl $$($(1)_SETUP) FORCE
+    $(TOP_FLOW)/planned.tcl $(TOP_FLOW)/image.tcl $$($(1)_SETUP) FORCE
 	$$(content_stamp)
 
 $$($(1)_PLANNED)/1_replay.odb: $$($(1)_PLANNED)/stamps/replay.hash
 	mkdir -p $$(@D)
 	$$($(1)_ENV) DATABASE=$$($(1)_START)/start.odb CHANGES=$$($(1)_PLANNED)/plan/changes.jsonl \
 	  OUT=$$(@D) $$(call session,$(2),$(TOP_FLOW)/planned.tcl,$$(@D)/replay.log)
+	DATABASE=$$@ IMAGE=$$(@D)/replay.png QT_QPA_PLATFORM=offscreen \
+	  $$(call session,1,$(TOP_FLOW)/image.tcl,$$(@D)/image.log)
 	cat $$(@D)/replay.txt
 
 # --------------------------------------------------------------------------
