@@ -65,6 +65,11 @@ proc place_fakeram {} {
       } else {
         set orient [expr {$align eq "center" ? "R0" : "MY"}]
       }
+      # With MACRO_FLIP the macro is mirrored top to bottom, so that its
+      # clock, address and control pins face the logic below it.
+      if { [info exists ::env(MACRO_FLIP)] && $::env(MACRO_FLIP) } {
+        set orient [dict get {R0 MX MY R180} $orient]
+      }
       set snap_x [expr {[$core xMin] + (($x - [$core xMin]) / [$site getWidth]) * [$site getWidth]}]
       set y [expr {[$core yMax] - [$master getHeight]}]
       set snap_y [expr {[$core yMin] + (($y - [$core yMin]) / [$site getHeight]) * [$site getHeight]}]

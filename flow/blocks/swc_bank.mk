@@ -27,6 +27,7 @@ FAKERAM              = fakeram7_2048x39
 export DIE_AREA      = 0 0 120.5 214
 export CORE_AREA     = 1 1 119.5 213
 export MACRO_ALIGN   = center
+export MACRO_FLIP    = 1
 endif
 export MACRO_CHANNEL = 12
 

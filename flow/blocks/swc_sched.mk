@@ -20,6 +20,7 @@ else
 FAKERAM              = fakeram7_2048x39
 export DIE_AREA      = 0 0 178 232
 export CORE_AREA     = 1 1 177 231
+export MACRO_FLIP    = 1
 endif
 export MACRO_CHANNEL = 12
 export MACRO_ALIGN   = sides

@@ -42,7 +42,10 @@ module swc_bank_sram #(
 
   // Read pipeline
   // The macro drives rd_out only in the cycle after a read, so its output
-  // is captured into capture_q at once and decoded from there.
+  // is captured into capture_q at once and decoded from there. With ECC the
+  // decode takes capture_q in the very next cycle, so capture_q loads every
+  // cycle and the SRAM read path, 240 ps of the 400 at the slow corner,
+  // carries no enable mux.
   logic                read_pending_q;
   logic                macro_valid_q;
   logic                capture_valid_q;
@@ -73,7 +76,7 @@ module swc_bank_sram #(
     tag_q[0]  <= request_tag;
     tag_q[1]  <= tag_q[0];
     tag_q[2]  <= tag_q[1];
-    if (macro_valid_q) capture_q <= macro_out;
+    if (ECC || macro_valid_q) capture_q <= macro_out;
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
