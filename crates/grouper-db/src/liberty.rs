@@ -887,6 +887,14 @@ impl LibertyLibrary {
             sources.extend(own.groups_of("timing"));
         }
         for timing_group in sources {
+            // A hardened block's clock pin carries its own insertion delay
+            // (write_timing_model), which has no related pin and no arc
+            if matches!(
+                timing_group.simple("timing_type"),
+                Some("min_clock_tree_path" | "max_clock_tree_path")
+            ) {
+                continue;
+            }
             timing.push(self.read_timing(file, timing_group)?);
         }
 
@@ -1245,6 +1253,25 @@ library (small) {
         assert_eq!(ram.pins.len(), 2);
         assert_eq!(ram.pin("q[0]").unwrap().max_capacitance_ff, Some(500.0));
         assert_eq!(ram.pin("q[1]").unwrap().max_capacitance_ff, None);
+    }
+
+    #[test]
+    fn clock_tree_path_of_a_block_is_not_an_arc() {
+        let text = LIB.replace(
+            "pin (CLK) { direction : input; clock : true; }",
+            "pin (CLK) { direction : input; clock : true;
+      timing () {
+        timing_type : max_clock_tree_path;
+        cell_rise (scalar) { values (\"0.120\"); }
+      }
+    }",
+        );
+        let library = LibertyLibrary::read_str("block.lib", &text).unwrap();
+        assert!(library.cell("DFF").unwrap().pin("CLK").unwrap().timing.is_empty());
+
+        let unrelated = text.replace("max_clock_tree_path", "combinational");
+        let error = LibertyLibrary::read_str("block.lib", &unrelated).unwrap_err();
+        assert!(error.to_string().contains("no related_pin"));
     }
 
     #[test]
