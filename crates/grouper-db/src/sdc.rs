@@ -821,6 +821,9 @@ fn unit_scale(text: &str, units: &[(&str, f64)]) -> Option<f64> {
 
 fn object_query(file: &str, command: &TclCommand) -> Result<Argument> {
     let name = command.name();
+    if name == "list" {
+        return object_list(file, command);
+    }
     let kind = match name {
         "get_ports" => ObjectKind::Ports,
         "get_pins" => ObjectKind::Pins,
@@ -861,6 +864,32 @@ fn object_query(file: &str, command: &TclCommand) -> Result<Argument> {
             _ => patterns.extend(list_elements(text)),
         }
     }
+    Ok(Argument::Objects(Objects { kind, patterns }))
+}
+
+// write_sdc joins two queries of one kind in [list ...]
+fn object_list(file: &str, command: &TclCommand) -> Result<Argument> {
+    let mut kind = None;
+    let mut patterns = Vec::new();
+    for word in &command.words[1..] {
+        let objects = match argument(file, word)? {
+            Argument::Objects(objects) => objects,
+            Argument::Word(text) => Objects {
+                kind: ObjectKind::Names,
+                patterns: list_elements(&text),
+            },
+        };
+        if kind.is_some_and(|kind| kind != objects.kind) {
+            return Err(Error::at(
+                file,
+                command.line,
+                "objects of different kinds in one [list]",
+            ));
+        }
+        kind = Some(objects.kind);
+        patterns.extend(objects.patterns);
+    }
+    let kind = kind.ok_or_else(|| Error::at(file, command.line, "empty [list]"))?;
     Ok(Argument::Objects(Objects { kind, patterns }))
 }
 
@@ -1038,6 +1067,19 @@ set_dont_touch [get_nets {core_rst_n}]
         assert_eq!(sdc.max_transitions[0].objects.kind, ObjectKind::Design);
         assert_eq!(sdc.clock_groups[0].groups.len(), 2);
         assert_eq!(sdc.dont_touch[0].objects.kind, ObjectKind::Nets);
+    }
+
+    #[test]
+    fn a_list_of_queries_is_one_object_set() {
+        let text = "set_false_path -hold\\\n    -from [list [get_ports {core_rst_n}]\\\n           [get_ports {port_rst_n}]]\n";
+        let sdc = Sdc::read_str("mode.sdc", text).unwrap();
+        let from = &sdc.exceptions[0].from[0];
+        assert_eq!(from.kind, ObjectKind::Ports);
+        assert_eq!(from.patterns, vec!["core_rst_n", "port_rst_n"]);
+
+        let mixed = "set_false_path -from [list [get_ports {a}] [get_pins {f1/CLK}]]\n";
+        let error = Sdc::read_str("mode.sdc", mixed).unwrap_err();
+        assert!(error.to_string().contains("different kinds"));
     }
 
     #[test]
