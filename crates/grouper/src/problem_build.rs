@@ -191,6 +191,14 @@ fn check_arc(pin: &LibPin, hold: bool) -> Option<&TimingArc> {
         .find(|arc| if hold { arc.is_hold() } else { arc.is_setup() })
 }
 
+fn setup_arc(pin: &LibPin) -> Option<&TimingArc> {
+    check_arc(pin, false)
+}
+
+fn hold_arc(pin: &LibPin) -> Option<&TimingArc> {
+    check_arc(pin, true)
+}
+
 /// Net between a chip port and its buffer.
 struct PortNet {
     master: String,
@@ -1249,6 +1257,32 @@ impl<'a> Builder<'a> {
             .ok_or_else(|| self.cell_error(role, master, format!("has no pin {}", pin)))
     }
 
+    // A partition pin without an arc (an input that the block never reads,
+    // an output tied off inside it) is timed with the arc of the first bit
+    // of the same bus and master that has one, so that every bit keeps its
+    // stages and its timing stays on the safe side.
+    fn sibling_arc(
+        &self,
+        role: CornerRole,
+        master: &str,
+        nets: &BusNets,
+        output: bool,
+        find: fn(&LibPin) -> Option<&TimingArc>,
+    ) -> Option<&TimingArc> {
+        let design = &self.inputs.design;
+        nets.bits.iter().find_map(|bit| {
+            let terminal = if output { bit.driver } else { bit.receiver };
+            let Terminal::Pin { instance, .. } = terminal else {
+                return None;
+            };
+            if design.instances[instance].master != master {
+                return None;
+            }
+            let (_, pin) = pin_names(design, terminal);
+            self.partition_pin(role, master, &pin).ok().and_then(find)
+        })
+    }
+
     fn bus(&self, nets: &BusNets, port_buffers: &mut BTreeSet<String>) -> Result<plan::Bus> {
         let design = &self.inputs.design;
         let table_bus = self.inputs.bus_table.bus(&nets.name).unwrap();
@@ -1309,13 +1343,15 @@ impl<'a> Builder<'a> {
                         &design.instances[design.instance_id(&driver_instance).unwrap()].master;
                     let timing = self.per_corner(|role| {
                         let pin = self.partition_pin(role, master, &driver_pin)?;
-                        let arc = edge_arc(pin).ok_or_else(|| {
-                            self.cell_error(
-                                role,
-                                master,
-                                format!("output {} has no clock-to-output arc", driver_pin),
-                            )
-                        })?;
+                        let arc = edge_arc(pin)
+                            .or_else(|| self.sibling_arc(role, master, nets, true, edge_arc))
+                            .ok_or_else(|| {
+                                self.cell_error(
+                                    role,
+                                    master,
+                                    format!("output {} has no clock-to-output arc", driver_pin),
+                                )
+                            })?;
                         Ok(plan::DriveModel::Tables {
                             arc: arc_tables(arc).map_err(|m| self.cell_error(role, master, m))?,
                         })
@@ -1343,20 +1379,24 @@ impl<'a> Builder<'a> {
                         &design.instances[design.instance_id(&receiver_instance).unwrap()].master;
                     let timing = self.per_corner(|role| {
                         let pin = self.partition_pin(role, master, &receiver_pin)?;
-                        let setup = check_arc(pin, false).ok_or_else(|| {
-                            self.cell_error(
-                                role,
-                                master,
-                                format!("input {} has no setup arc", receiver_pin),
-                            )
-                        })?;
-                        let hold = check_arc(pin, true).ok_or_else(|| {
-                            self.cell_error(
-                                role,
-                                master,
-                                format!("input {} has no hold arc", receiver_pin),
-                            )
-                        })?;
+                        let setup = check_arc(pin, false)
+                            .or_else(|| self.sibling_arc(role, master, nets, false, setup_arc))
+                            .ok_or_else(|| {
+                                self.cell_error(
+                                    role,
+                                    master,
+                                    format!("input {} has no setup arc", receiver_pin),
+                                )
+                            })?;
+                        let hold = check_arc(pin, true)
+                            .or_else(|| self.sibling_arc(role, master, nets, false, hold_arc))
+                            .ok_or_else(|| {
+                                self.cell_error(
+                                    role,
+                                    master,
+                                    format!("input {} has no hold arc", receiver_pin),
+                                )
+                            })?;
                         let wrap = |m: String| self.cell_error(role, master, m);
                         Ok(plan::CapturePin {
                             cap_ff: pin.capacitance_ff.unwrap_or(0.0),

@@ -558,3 +558,51 @@ fn check_rejects_netlist_that_does_not_parse() {
     ]));
     assert_input_error(&run, "start.v", Some(line), &[]);
 }
+
+// ==========================================================================
+// Partition pins without an arc
+// ==========================================================================
+
+// The receiving partition's wr_data bus keeps its setup and hold arcs on
+// bit 0 only, or on no bit at all
+fn strip_wr_data_arcs(path: &std::path::Path, keep_bit_0: bool) {
+    let text = read(path);
+    let start = text.find("    bus (wr_data) {").unwrap();
+    let first = start + text[start..].find("      timing () {").unwrap();
+    let end = start + text[start..].find("    bus (wr_credit) {").unwrap();
+    let close = text[..end].rfind("    }").unwrap();
+    let arcs = &text[first..close];
+    let bit_0 = if keep_bit_0 {
+        format!("      pin (wr_data[0]) {{\n{}      }}\n", arcs)
+    } else {
+        String::new()
+    };
+    let edited = format!("{}{}{}", &text[..first], bit_0, &text[close..]);
+    std::fs::write(path, edited).unwrap();
+}
+
+#[test]
+fn input_without_arc_takes_a_sibling_bit_arc() {
+    let work = Work::new("sibling-arc");
+    for name in ["parts_slow.lib", "parts_fast.lib"] {
+        strip_wr_data_arcs(&work.file(name), true);
+    }
+    work.plan().assert_ok();
+}
+
+#[test]
+fn bus_without_any_setup_arc_names_the_pin() {
+    let work = Work::new("no-arc");
+    for name in ["parts_slow.lib", "parts_fast.lib"] {
+        strip_wr_data_arcs(&work.file(name), false);
+    }
+
+    let before = snapshot(&work.out);
+    let run = work.plan();
+    assert!(
+        run.text().contains("has no setup arc"),
+        "unexpected output:\n{}",
+        run.dump()
+    );
+    assert_untouched(&work.out, &before, &run);
+}
