@@ -1671,8 +1671,23 @@ fn place_solution(
                     };
                     let (c, r) = grid.tile_of(centre);
                     let inside = c + 1 >= column && c <= column + 1 && r + 1 >= row && r <= row + 1;
-                    let legal_tile = grid.partition(grid.index(c, r)).is_none()
-                        || row_ref.segment.island_of.is_some();
+                    // A tile counts as a partition's by its centre, so a
+                    // channel cell in a tile that a partition edge crosses
+                    // is judged by its own outline
+                    let outline = Rect {
+                        xl: site.location.x,
+                        yl: site.location.y,
+                        xh: site.location.x + width,
+                        yh: site.location.y + row_ref.segment.site_height,
+                    };
+                    let on_partition = planner.problem.partitions.iter().any(|partition| {
+                        let p = partition.outline;
+                        outline.xl < p.xh
+                            && outline.xh > p.xl
+                            && outline.yl < p.yh
+                            && outline.yh > p.yl
+                    });
+                    let legal_tile = !on_partition || row_ref.segment.island_of.is_some();
                     if !inside || !legal_tile {
                         return Err(PlaceFault::Illegal(format!(
                             "bus {}: cell at ({}, {}) left its slot tile ({column}, {row}) or sits on a partition",
