@@ -181,6 +181,41 @@ fn walk(
     Err("trace does not end; the path loops".to_string())
 }
 
+// Nets of a clock tree
+// After the tree is built a stage flop hangs on a leaf net, so the bus
+// clock net stands for every net that it reaches through buffers and
+// inverters.
+fn clock_tree_nets(design: &Design, catalog: &Catalog, roots: &BTreeSet<usize>) -> BTreeSet<usize> {
+    let mut found = roots.clone();
+    let mut pending: Vec<usize> = roots.iter().copied().collect();
+    while let Some(net) = pending.pop() {
+        for terminal in &design.nets[net].terminals {
+            let Terminal::Pin { instance, pin } = *terminal else {
+                continue;
+            };
+            let cell = &design.instances[instance];
+            let output = match catalog.role(&cell.master) {
+                Some(CellRole::Buffer { input, output })
+                | Some(CellRole::Inverter { input, output })
+                    if cell.pins[pin].name == input =>
+                {
+                    output
+                }
+                _ => continue,
+            };
+            let next = design
+                .pin_id(instance, &output)
+                .and_then(|p| cell.pins[p].net);
+            if let Some(next) = next {
+                if found.insert(next) {
+                    pending.push(next);
+                }
+            }
+        }
+    }
+    found
+}
+
 // Trace every bus. 'reported' holds the stage count of each bus in a
 // planning report, when one is given.
 pub fn check_buses(
@@ -191,11 +226,12 @@ pub fn check_buses(
 ) -> Vec<BusCheck> {
     let mut checks: Vec<BusCheck> = Vec::new();
     for bus in &table.buses {
-        let clock_nets: BTreeSet<usize> = bus
+        let roots: BTreeSet<usize> = bus
             .clock
             .values()
             .filter_map(|name| design.net_id(name))
             .collect();
+        let clock_nets = clock_tree_nets(design, catalog, &roots);
         let bits: Vec<BitTrace> = (0..bus.width)
             .map(|bit| trace_bit(design, catalog, bus, &clock_nets, bit))
             .collect();
@@ -484,6 +520,27 @@ endmodule
         let verilog = PLANNED.replace("gbp_d0_r2_b0", "gbp_d0_cr_r2_b0");
         let checks = run(&verilog);
         assert!(format_checks(&checks).contains("is named for bus d0_cr"));
+    }
+
+    #[test]
+    fn stage_flops_on_clock_tree_leaves_pass() {
+        let verilog = PLANNED
+            .replace("  wire a0,", "  wire leaf, other, a0,")
+            .replace(
+                "  src u_a",
+                "  BUFx12_ASAP7_75t_R clkbuf_leaf_1 (.A(clk), .Y(leaf));\n  src u_a",
+            )
+            .replace(".D(q[0]), .CLK(clk)", ".D(q[0]), .CLK(leaf)");
+        let checks = run(&verilog);
+        assert!(checks[0].passed(), "{}", format_checks(&checks));
+
+        let verilog = verilog.replace(".D(b1), .CLK(clk)", ".D(b1), .CLK(other)");
+        let text = format_checks(&run(&verilog));
+        assert!(
+            text.contains("stage gbp_d0_s2_b1 has its CLK pin off the bus clock net"),
+            "{}",
+            text
+        );
     }
 
     #[test]
