@@ -136,5 +136,8 @@ added the cases S1 to S5.
        tree's insertion delay, against which the SDC gives chip-port delays.
      - high
      - Arrivals count from the clock source at channel sinks and partition
-       clock pins, so chip-port segments use the same reference as the SDC.
-     - ``port_segment_counts_the_channel_arrival``; arrivals count from the clock source (section 7.1)
+       clock pins. The SDC gives chip-port delays at the top registers' mean
+       arrival once the tree is built, so chip-port segments count from the
+       channel sinks' mean, and a partition's lead or lag against it is kept.
+     - ``port_segment_counts_from_the_channel_arrival``,
+       ``unstaged_port_bus_gains_the_partition_lead`` (section 7.1)

@@ -332,8 +332,12 @@ arrival from the clock source at the trial tree's channel sinks) and
 ``instances``, which maps each partition instance to the arrival at its
 clock pin. The delay inside a partition is not added, because its Liberty
 view already holds it in every clock-to-output and setup arc. Both figures
-count from the clock source, so chip ports, whose delays the SDC gives
-against the source, are timed with the same reference.
+count from the clock source. The SDC gives chip-port delays at the top
+registers' mean clock arrival once the tree is built (``at_mean_arrival``),
+and the planner takes ``channel_ps`` for that mean, since the channel
+sinks stand for the stage flops. A design that gains no stage flop at all
+has no top register, and its port delays then count from the source, which
+the planner does not model.
 
 7.2 Signed-off slack
 --------------------

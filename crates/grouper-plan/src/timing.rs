@@ -275,7 +275,10 @@ impl ModeContext {
     fn point(&self, point: ClockPoint, launch: bool, corner: usize) -> (f64, f64) {
         match point {
             ClockPoint::Channel => (self.channel[corner], self.channel[corner]),
-            ClockPoint::Port => (0.0, 0.0),
+            // The SDC's port budgets count from the top registers' mean
+            // clock arrival once the tree is built (at_mean_arrival), for
+            // which the channel sinks' mean stands
+            ClockPoint::Port => (self.channel[corner], self.channel[corner]),
             ClockPoint::Partition if launch => {
                 (self.driver_register[corner], self.driver_pin[corner])
             }
