@@ -20,6 +20,10 @@ SIGNOFF        ?= signoff
 CARGO_TARGET_DIR ?= $(BUILD_DIR)/cargo
 GROUPER        ?= $(CARGO_TARGET_DIR)/release/grouper
 
+# OpenROAD threads of each arrangement's sessions
+SWC_CORES      ?= 8
+MINI_CORES     ?= 4
+
 # Placeholder sinks of the trial tree, um apart in x and y
 SINK_PITCH_UM  ?= 25
 
@@ -35,10 +39,11 @@ FORCE:
 
 # Content stamp: the file is rewritten only when its inputs' hash changes,
 # so a stage behind it is redone on new content and never on a new date.
+# The temporary file is each make's own, as in top.mk.
 define content_stamp
 	@mkdir -p $(@D)
-	@sha256sum $(sort $(filter-out FORCE,$^)) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@"; fi
+	@new=$$(mktemp $@.XXXXXX) && sha256sum $(sort $(filter-out FORCE,$^)) > $$new && \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "stamp: $@"; fi
 endef
 
 # One OpenROAD session with its log, whose tail is shown on failure. It
@@ -137,6 +142,8 @@ $$($(1)_PLANNED)/stamps/plan.hash: $$($(1)_PLANNED)/settings.toml $$($(1)_START)
     $(GROUPER) FORCE
 	$$(content_stamp)
 
+$$($(1)_PLANNED)/plan/changes.jsonl: $$($(1)_PLANNED)/plan/report.json ;
+
 $$($(1)_PLANNED)/plan/report.json: $$($(1)_PLANNED)/stamps/plan.hash
 	rm -rf $$(@D)/out
 	mkdir -p $$(@D)
@@ -165,14 +172,19 @@ $$($(1)_PLANNED)/1_replay.odb: $$($(1)_PLANNED)/stamps/replay.hash
 # --------------------------------------------------------------------------
 
 # The stock steps of the baseline with hold repair only
-$$($(1)_PLANNED)/stamps/route.hash: $$($(1)_PLANNED)/1_replay.odb $(TOP_FLOW)/stock.tcl \
-    $$($(1)_SETUP) FORCE
+$$($(1)_PLANNED)/stamps/route.hash: $$($(1)_PLANNED)/1_replay.odb $$($(1)_PLANNED)/plan/changes.jsonl \
+    $(TOP_FLOW)/stock.tcl $$($(1)_SETUP) FORCE
 	$$(content_stamp)
 
+# The change list's layer ranges are given to the first global route
 $$($(1)_PLANNED)/6_final.odb: $$($(1)_PLANNED)/stamps/route.hash
 	mkdir -p $$(@D)
-	$$($(1)_ENV) DATABASE=$$($(1)_PLANNED)/1_replay.odb SETUP_REPAIR=0 OUT=$$(@D) \
+	$$($(1)_ENV) DATABASE=$$($(1)_PLANNED)/1_replay.odb SETUP_REPAIR=0 \
+	  LAYER_CHANGES=$$($(1)_PLANNED)/plan/changes.jsonl OUT=$$(@D) \
 	  $$(call session,$(2),$(TOP_FLOW)/stock.tcl,$$(@D)/stock.log)
+
+$$($(1)_PLANNED)/6_final.def $$($(1)_PLANNED)/6_final.v $$($(1)_PLANNED)/layers.txt: \
+    $$($(1)_PLANNED)/6_final.odb ;
 
 $$($(1)_PLANNED)/stamps/extract.hash: $$($(1)_PLANNED)/6_final.odb $(TOP_FLOW)/extract.tcl \
     $$($(1)_SETUP) FORCE
@@ -212,8 +224,9 @@ $$($(1)_PLANNED)/correlate/done: $$($(1)_PLANNED)/signed_off.tsv $$($(1)_PLANNED
 # Figures, as the baseline gives them
 # --------------------------------------------------------------------------
 
-$$($(1)_PLANNED)/figures.txt: $$($(1)_PLANNED)/6_final.spef $(TOP_FLOW)/report.tcl \
-    $(TOP_FLOW)/drc.sh $(TOP_FLOW)/drc_windows.py $(TOP_FLOW)/drc_count.py $(TOP_FLOW)/log_figures.py
+$$($(1)_PLANNED)/figures.txt: $$($(1)_PLANNED)/6_final.spef $$($(1)_PLANNED)/layers.txt $(TOP_FLOW)/report.tcl \
+    $(TOP_FLOW)/drc.sh $(TOP_FLOW)/drc_windows.py $(TOP_FLOW)/drc_count.py $(TOP_FLOW)/log_figures.py \
+    $(TOP_FLOW)/placement_png.py
 	mkdir -p $$(@D)
 	for mode in $(PLAN_MODES); do \
 	  $$($(1)_ENV) DATABASE=$$(@D)/6_final.odb SPEF=$$< MODE=$$$$mode OUT=$$(@D) \
@@ -221,7 +234,8 @@ $$($(1)_PLANNED)/figures.txt: $$($(1)_PLANNED)/6_final.spef $(TOP_FLOW)/report.t
 	done
 	$(PYTHON) $(TOP_FLOW)/log_figures.py $$(@D)/stock.log > $$@.new
 	DRC_JOBS=$(2) DRC_WINDOWS=$(3) $(TOP_FLOW)/drc.sh $$(@D)/6_final.def $$($(1)_BLOCKS) $$(@D)/drc >> $$@.new
-	cat $$(@D)/stage_times.txt $$(@D)/plan/plan_time.txt >> $$@.new
+	$$(top_$(1)_png) -rd def=$$(@D)/6_final.def -rd png=$$(@D)/planned.png > $$(@D)/image_final.log 2>&1
+	cat $$(@D)/stage_times.txt $$(@D)/plan/plan_time.txt $$(@D)/layers.txt >> $$@.new
 	grep replay_s $$(@D)/replay.txt >> $$@.new
 	mv $$@.new $$@
 	paste $$(@D)/func_figures.txt $$(@D)/coresync_figures.txt
@@ -254,6 +268,15 @@ $$(foreach scene,$(PLAN_SCENES),$$($(1)_JUDGE)/baseline/signed_off/$$(scene).tsv
 	  MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) OUT=$$@ \
 	  $$(call session,1,$(TOP_FLOW)/signed_off.tcl,$$(@D)/$$*.log)
 
+# Bar 2 logic checks on the final netlist. A failing check is a result
+# here and not an error, so only a missing result stops make.
+$$($(1)_JUDGE)/%/logic/logic.txt: $$($(1)_BUILD)/%/6_final.v $$($(1)_START)/start.v \
+    $$($(1)_TABLE) $$($(1)_VIEWS) $(JUDGE_FLOW)/logic.sh $(JUDGE_FLOW)/stages.py \
+    $(JUDGE_FLOW)/equiv.tcl $(wildcard $(PROJECT_ROOT)/tests/cases/swc/tb/* \
+    $(PROJECT_ROOT)/tests/cases/swc/rtl/*.sv $(PROJECT_ROOT)/tests/cases/$(1)/rtl/*.sv)
+	rc=0; JOBS=$(2) $(JUDGE_FLOW)/logic.sh $(1) $$* $$(@D) > $$(@D).log 2>&1 || rc=$$$$?; \
+	cat $$(@D).log; test $$$$rc -le 1 && test -s $$@
+
 # A bus that fails grouper check is a result here and not an error
 $$($(1)_JUDGE)/%/check.rc: $$($(1)_BUILD)/%/6_final.v $$($(1)_TABLE) $(GROUPER)
 	mkdir -p $$(@D)
@@ -278,6 +301,7 @@ $$($(1)_JUDGE)/planned/signoff/report.json: $$($(1)_PLANNED)/figures.txt \
 $(1)_JUDGE_INPUTS := $$($(1)_JUDGE)/start/cells.tsv $$($(1)_RERUN)/routed.odb \
   $$($(1)_BASELINE)/figures.txt $$($(1)_PLANNED)/figures.txt $$($(1)_PLANNED)/correlate/done \
   $$(foreach flow,baseline planned,$$($(1)_JUDGE)/$$(flow)/cells.tsv $$($(1)_JUDGE)/$$(flow)/check.rc \
+    $$($(1)_JUDGE)/$$(flow)/logic/logic.txt \
     $$(foreach scene,$(PLAN_SCENES),$$($(1)_JUDGE)/$$(flow)/signed_off/$$(scene).tsv)) \
   $(BUILD_DIR)/signoff-$(1)/baseline/report.json $$($(1)_JUDGE)/planned/signoff/report.json \
   $$($(1)_TABLE) $(JUDGE_FLOW)/judge.py
@@ -289,8 +313,8 @@ $$($(1)_JUDGE)/judge.json: $$($(1)_JUDGE_INPUTS)
 
 endef
 
-$(eval $(call planned_flow,swc,8,48))
-$(eval $(call planned_flow,mini,4,16))
+$(eval $(call planned_flow,swc,$(SWC_CORES),48))
+$(eval $(call planned_flow,mini,$(MINI_CORES),16))
 
 # ==========================================================================
 # Targets

@@ -14,6 +14,10 @@ YOSYS          ?= yosys
 PYTHON         ?= python3
 SIGNOFF        ?= signoff
 
+# OpenROAD threads of each arrangement's sessions
+SWC_CORES      ?= 8
+MINI_CORES     ?= 4
+
 # signoff checks that bear on a routed top
 TOP_SIGNOFF    ?= timing,placement,routing
 
@@ -28,12 +32,12 @@ FORCE:
 
 # Hash stamp: rewritten only when the content of its inputs (and of the
 # settings given as argument) changes, so a stage behind it is redone on
-# new content and never on a new date
+# new content and never on a new date. Each make writes its own temporary
+# file, because two makes of one arrangement share the stamps.
 define top_stamp
 	@mkdir -p $(@D)
-	@sha256sum $(sort $(filter-out FORCE,$^)) > $@.new
-	@echo "$(1)" >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@"; fi
+	@new=$$(mktemp $@.XXXXXX) && { sha256sum $(sort $(filter-out FORCE,$^)) && echo "$(1)"; } > $$new && \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "stamp: $@"; fi
 endef
 
 # OpenROAD session: cores, script, log (its folder must exist)
@@ -185,8 +189,8 @@ $$(top_$(1)_judge)/baseline/report.json: $$(top_$(1)_judge)/design.json \
 
 endef
 
-$(eval $(call top_flow,swc,8,48))
-$(eval $(call top_flow,mini,4,16))
+$(eval $(call top_flow,swc,$(SWC_CORES),48))
+$(eval $(call top_flow,mini,$(MINI_CORES),16))
 
 # ==========================================================================
 # Targets

@@ -274,6 +274,43 @@ proc grouper::apply_layers {} {
     return [llength $clock_marked]
 }
 
+# Layer ranges of a change list replayed in an earlier session, for
+# grouper::apply_layers in a routing session of the saved database
+proc grouper::read_layers {args} {
+    set option [grouper::options {changes "\0"} $args]
+    variable layer_nets
+    set path [dict get $option changes]
+    set tech [[ord::get_db] getTech]
+
+    set file [open $path r]
+    set lines [split [string trimright [read $file] "\n"] "\n"]
+    close $file
+
+    set found {}
+    set number 0
+    foreach line $lines {
+        incr number
+        if {![string match {*"set_layers"*} $line]} { continue }
+        if {[catch {::json::json2dict $line} edit]} {
+            error "grouper: $path:$number: not a JSON object"
+        }
+        if {![dict exists $edit op] || [dict get $edit op] ne "set_layers"} { continue }
+        foreach key {net min max} {
+            if {![dict exists $edit $key]} {
+                error "grouper: $path:$number: set_layers without $key"
+            }
+        }
+        foreach layer [list [dict get $edit min] [dict get $edit max]] {
+            if {[$tech findLayer $layer] eq "NULL"} {
+                error "grouper: $path:$number: no layer $layer"
+            }
+        }
+        lappend found [list [dict get $edit net] [dict get $edit min] [dict get $edit max]]
+    }
+    set layer_nets $found
+    return [llength $layer_nets]
+}
+
 proc grouper::release_layers {} {
     variable clock_marked
     variable clock_range
@@ -530,10 +567,16 @@ proc grouper::arrivals {args} {
                 if {[lsearch -exact [lmap c $clocks {get_name $c}] $clock_name] < 0} { continue }
                 set arrival [get_property $pin arrival_max_rise]
                 if {$arrival eq "" || ![string is double -strict $arrival]} { continue }
+                # A partition whose second clock pin is fed through a clock
+                # mux (a parser's port side in coresync) sees one clock on
+                # two pins. The earliest pin, reached without the mux, is
+                # kept, as the file holds one arrival an instance.
                 if {[string match grouper_sink_* $name]} {
                     lappend sinks $arrival
                 } elseif {[$master isBlock]} {
-                    dict set instances $name $arrival
+                    if {![dict exists $instances $name] || $arrival < [dict get $instances $name]} {
+                        dict set instances $name $arrival
+                    }
                 }
             }
         }

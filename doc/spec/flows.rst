@@ -1,18 +1,20 @@
 .. ==========================================================================
 .. flows.rst
-.. Top-level flows: synthesis, start, rerun, baseline
+.. Top-level flows: synthesis to planned chip and judge
 .. ==========================================================================
 
 11. Flows
 =========
 
 The top-level flows take the hardened masters and the generated top to a
-start floorplan, route that start as it is for a noise floor, and build
-the baseline that the planner is measured against. Each stage keeps its
+start floorplan, route that start as it is for a noise floor, build the
+baseline that the planner is measured against and the planned chip, and
+judge both. Each stage keeps its
 databases under ``build/<arrangement>/<stage>/`` and is redone only when
 the content of its inputs changes (a SHA-256 stamp beside its results).
 The stages are given in the table below. Make targets without a prefix
-serve swc on 8 cores, and those with ``mini-`` serve mini on 4.
+serve swc on 8 cores, and those with ``mini-`` serve mini on 4
+(``SWC_CORES`` and ``MINI_CORES`` on make's command line change this).
 
 .. list-table::
    :header-rows: 1
@@ -39,6 +41,15 @@ serve swc on 8 cores, and those with ``mini-`` serve mini on 4.
      - ``start.odb``, bus table, owner's reach
      - ``1_owner.odb`` to ``6_final.odb``, ``6_final.spef``, reports of
        both modes, ``figures.txt``
+   * - planned
+     - ``planned``
+     - ``start.odb``, bus table, ``flow/top/settings.toml.in``
+     - ``plan/``, ``1_replay.odb`` to ``6_final.odb``, ``6_final.spef``,
+       ``signed_off.tsv``, ``correlate/``, ``figures.txt``
+   * - judge
+     - ``judge``
+     - rerun, baseline and planned results, signoff reports
+     - ``judge.json``, ``judge.md``
 
 11.1 Top synthesis
 ------------------
@@ -162,7 +173,7 @@ and the M7 straps see the same blockage.
 
 Over the partitions the M6 straps take 14 of 169 tracks per pair pitch
 (8.3%) and the M7 straps 22 of 338 (6.5%), within the 20% allowed for
-the grid there. The vias between M6 and M7 are cut at a 78 nm pitch and
+the grid there. The vias from M6 to M8 are cut at a 78 nm pitch and those
 between M8 and M9 at 114 nm, because pdngen's default arrays break the
 KLayout deck's via spacing. The platform gives M8 and M9 no resistance,
 so every stage sets them to 8.4e-3 and 8.9e-3 ohm per square.
@@ -241,7 +252,8 @@ with the fixed reach of section 10.1. A chip-port bus is measured from its
 port buffer's far pin. Stage ``k`` of ``S`` is placed at the fraction
 ``k / (S + 1)`` of the straight line from the driver centroid to the
 receiver centroid, one DFFHQNx1 per bit on the bus's clock net
-(``stage_<bus>_<k>_<bit>``), and ``detailed_placement`` legalizes them.
+(``stage_<bus>_<k>_<bit>``), and ``detailed_placement`` legalizes them,
+up to 200 um away, because a stage point can fall inside a partition.
 DFFHQNx1 has only QN, so a bus with an odd stage count gets one INVx1 per
 bit after its last flop. Every bit then keeps its polarity, and the flops
 between carry it inverted or not, which no receiver sees.
@@ -285,3 +297,81 @@ so the muxes' flag is lifted for ``clock_tree_synthesis`` alone and set
 again after it. ASAP7 has one extraction rule set, so the same SPEF is read
 for both corners with ``read_spef -corner``. The planned flow runs the
 same ``flow/top/stock.tcl`` with setup repair off.
+
+11.6 Planned flow
+-----------------
+
+The planned flow starts from the same start database as the baseline. Its
+steps are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Commands
+     - Results
+   * - trial tree
+     - ``grouper::trial_tree`` with a DFFHQNx1 placeholder sink every 25 um
+       in the channel rows, inside the box of each clock's bus pins grown
+       by 10 um, in a scratch session
+     - ``trial/trial.odb``
+   * - clock arrivals
+     - ``grouper::arrivals``, one session for each mode and corner, and
+       ``grouper::clock_offsets``
+     - ``arrivals/clock_arrivals.json``
+   * - plan
+     - ``grouper plan`` on the start's DEF and Verilog and the flat SDC of
+       each mode
+     - ``plan/changes.jsonl``, ``plan/report.json``, ``plan_time.txt``
+   * - replay
+     - ``grouper::replay`` on the start, ``check_placement``, and only if
+       it fails ``detailed_placement`` with every other cell held
+     - ``1_replay.odb``, ``replay.txt``
+   * - clock tree and routing
+     - ``flow/top/stock.tcl`` as in the baseline, with ``repair_timing
+       -hold`` in place of setup and hold repair
+     - ``2_repair.odb`` to ``6_final.odb``, ``layers.txt``
+   * - extraction and slack
+     - ``extract_parasitics``, then ``grouper::signed_off`` in one session
+       for each mode and corner, and ``grouper correlate``
+     - ``6_final.spef``, ``signed_off.tsv``, ``correlate/correlation.json``
+
+The layer ranges of the change list (``set_layers``) are applied in the
+routing session, which reads them again with ``grouper::read_layers``
+because the replay ran in a session of its own. ``grouper::apply_layers``
+runs after ``pin_access`` and before the first ``global_route``, and
+``grouper::release_layers`` right after it, so that the repair steps see
+the planned nets as signal nets again. The detailed router follows the
+guides of that first route. A planned net that repair splits is routed
+again on the signal range, and the clock tree's non-leaf nets share the
+planned range while it is applied. After detailed routing the flow writes
+every planned net's routed length inside and outside its range
+(``routed_layers.tsv``), and ``layers.txt`` gives the share of planned
+wire on M6 and M7 and the worst net's share inside its range.
+
+11.7 Judge
+----------
+
+``flow/judge/judge.py`` measures the bars of section 12 on the baseline
+and the planned chip from their figures, their signed-off slack, their
+cell lists and ``grouper check``, with the rerun as noise floor. It writes
+``judge.json`` and ``judge.md`` and exits with 0 when the planned chip
+passes every bar, 1 when a bar fails and 2 when an input is missing or
+cannot be read.
+
+Setup endpoints are also counted in three kinds, so that the two chips
+can be compared on their partition buses alone. A partition-bus endpoint
+belongs to a bus between two partitions. A chip-port endpoint belongs to a
+bus to or from a chip pin, or has a chip port as its endpoint or
+startpoint, and its budget counts from the mean clock arrival at the top's
+registers (section 11.3). Every other endpoint is counted as other. The
+cause of a failing endpoint on a planned bus is the cause that ``grouper
+correlate`` gives the bus for that mode, with predicted and signed-off
+slack. Elsewhere it is read from the kind of path and from the corners at
+which it fails.
+
+``flow/judge/faults.sh`` runs the judge on copies of its inputs with one
+planted fault each (an added cell moved onto a partition, late setup,
+one hold miss, a bus that ``grouper check`` refuses, area, overflow, a new
+DRC rule and an unreadable slack file) and fails unless every fault fails
+its bar or stops the judge (``make mini-judge-faults``).

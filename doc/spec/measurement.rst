@@ -46,14 +46,17 @@ measurement are given in the table below.
    * - 2, testbench
      - the chip testbench's runs
      - the testbench on the final Verilog, partitions as RTL and cells
-       from the platform's models
+       from the platform's models (``flow/judge/logic.sh``, section 12.1)
      - every run ends with a pass
    * - 2, structure and equivalence
      - the final netlist against the start netlist with the reported
-       stages inserted by a separate Yosys script
-     - ``grouper check`` for the structure, an equivalence proof for the
-       logic
-     - every added stage is accounted for and the proof closes
+       stages inserted by a script of the judge's own, not by grouper's
+       writer
+     - ``grouper check`` for the structure, a Yosys equivalence proof for
+       the logic (``flow/judge/logic.sh``, section 12.1)
+     - every added stage is accounted for, the proof closes on every
+       compared output, and the final netlist holds exactly the reported
+       stage flops
    * - 3, legality and containment
      - ``check_placement`` on the final database, and every added cell
        against the channels and islands
@@ -101,3 +104,99 @@ Its design description and a typical Liberty view of each master, which
 its typical corner needs and the blocks do not ship, are written with the
 run under ``build/signoff-<arrangement>/`` (``flow/top/typical.sh``).
 Where its figures and those above differ, both are recorded.
+
+12.1 Logic checks
+-----------------
+
+The testbench and the equivalence proof of bar 2 run on the final Verilog
+of a routed top (``6_final.v`` of the baseline or the planned flow), which
+holds the stage flops with the inverters behind them, repeaters, repair
+and hold buffers and the clock tree, but no tap, fill or decap cells and
+no supply pins. ``flow/judge/logic.sh ARRANGEMENT FLOW`` runs both checks
+for one chip and writes their result to
+``build/ARRANGEMENT/judge/FLOW/logic/logic.txt``. It exits with 0 when
+every check passes, 1 when a check fails or cannot run, and 2 on a usage
+error.
+
+The testbench is the netlist build of section 9.8.6
+(``run.sh --netlist 6_final.v --netlist-only --no-icarus``), without the
+four-state run. The partitions come from their RTL and the cells from the
+platform's RVT Verilog models at the typical corner, with its behavioural
+model of the DFFHQN flops, which Verilator needs. Every cell is simulated with zero delay. Verilator
+settles the combinational logic of a clock path before it runs the flops
+that an edge triggers, so the clock tree's buffers and the clock muxes do
+not race the partitions' flops. The ``rate`` run asserts full rate on
+every rx and tx link with the stages that the netlist holds. Full rate
+with every bus at its table maximum is shown by the RTL runs with
+``SIM_STAGES``.
+
+The proof compares the final netlist with a reference that is built in
+three steps:
+
+1. Yosys reads the start netlist (``start/start.v``) with the cells and
+   the partitions as black boxes and writes it as JSON.
+2. ``flow/judge/stages.py`` inserts the reported stages. Each bit of each
+   bus gets as many plain positive-edge flops in series in front of its
+   receiver as its bus has stages, clocked by the bus's clock net of mode
+   func, and each flop takes the name that the flow gave the stage flop.
+   For the planned chip the counts come from ``report.json`` and the names
+   from the ``stage`` cells of the change list, which must hold exactly
+   one flop for every bus, stage and bit that the counts need. For the
+   baseline the counts come from ``owner_stages.txt`` and the names are
+   ``stage_BUS_STAGE_BIT``. A count above the table maximum, a bus
+   missing from the report or a bit whose driver and receiver are not on
+   one net stops the step.
+3. ``flow/judge/equiv.tcl`` reads both netlists in one Yosys session. The
+   cells get their functions from the platform's RVT Liberty, and each
+   partition is a black box from its slow Liberty view.
+
+Both netlists are then flattened and prepared in the same way. The clock
+pin of every stage flop is made an output of its own, so that the proof
+also covers the clock that each flop takes through the tree and the muxes.
+Every partition pin is made a port of the top (``expose -evert``), so that
+a partition input becomes a compared output and a partition output a free
+input. Supply ports are removed, and only ports keep their names.
+``equiv_make`` pairs the two netlists by port, and ``equiv_simple -seq D``
+proves every compared output, with ``D`` the largest ``max_stages`` of the
+bus table plus two. The top has no path from a flop back to itself outside
+the partitions, so every compared output is a function of the inputs of
+the last ``max_stages + 1`` cycles, and a proof from free flop states at
+that depth is complete. No flop state is paired, so a stage flop may hold
+its bit inverted, as DFFHQN does. ``equiv_induct`` is not used, because it
+proves only that outputs which have once agreed go on agreeing.
+
+Besides the proof, the sequential cells of the final netlist must be
+exactly the reference's stage flops, by name. A dropped, added or
+reordered stage on any bit, a bit swapped or inverted, a stage flop on the
+wrong clock and a partition pin on the wrong net each leave an output
+unproven. Supply connections, timing and the partitions themselves are
+not covered.
+
+``logic.txt`` holds one line for each item below, each a name followed by
+a value or by ``pass`` or ``fail`` and pairs of a figure's name and its
+integer value. Lines that start with ``note`` follow and give the reason
+for each failure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Figures
+     - Passes when
+   * - ``arrangement``, ``flow``
+     - the arrangement and the flow
+     -
+   * - ``testbench``
+     - ``runs``, ``passed``
+     - run.sh ends with 0 and every run passes
+   * - ``equivalence``
+     - ``outputs`` (compared output bits), ``proven``, ``clock_pins``
+       (stage flop clock pins among the outputs)
+     - Yosys ends with 0, every output is proven and every reported flop's
+       clock pin is compared
+   * - ``stage_flops``
+     - ``reference``, ``final``, ``missing``, ``extra``
+     - no reported flop is missing and no other flop is present
+   * - ``logic``
+     - ``pass`` or ``fail``
+     - all three checks pass

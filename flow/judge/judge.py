@@ -63,6 +63,7 @@ class Buses:
         self.sha256 = hashlib.sha256(raw).hexdigest()
         self.table = tomllib.loads(raw.decode())["bus"]
         self.names = sorted((bus["name"] for bus in self.table), key=len, reverse=True)
+        self.port_buses = {bus["name"] for bus in self.table if "/" not in bus["from"] or "/" not in bus["to"]}
         self.pins = {}
         for bus in self.table:
             for side in ("from", "to"):
@@ -186,6 +187,41 @@ def inside(box, other):
         box["y0"] >= other["y0"] - 1e-3 and box["y1"] <= other["y1"] + 1e-3
 
 
+# Chip-port endpoints are counted apart from the partition buses, because
+# their budgets count from the top's mean clock arrival and not from the
+# partitions' own clocks.
+def endpoint_group(bus, endpoint, startpoint, buses):
+    if bus:
+        return "port" if bus in buses.port_buses else "bus"
+    if "/" not in endpoint or "/" not in startpoint:
+        return "port"
+    return "other"
+
+
+# Without a correlation, the cause is read from the endpoint's kind and
+# from the corners at which it fails
+def endpoint_cause(endpoint, startpoint, corners):
+    cell = endpoint.split("/")[0]
+    if "/" not in endpoint:
+        kind = "chip output port"
+    elif cell.startswith(("gbp_", "stage_")):
+        kind = "stage flop"
+    elif cell.startswith("u_") and not cell.startswith("u_port_"):
+        kind = f"input of {cell}"
+    else:
+        kind = f"top cell {cell}"
+    if "/" not in startpoint:
+        kind += " from a chip input port"
+    if "/" not in endpoint or "/" not in startpoint:
+        budget = "port budget counted from the top's mean clock arrival"
+        if "fast" in corners:
+            return f"{kind}, fails at the fast corner too: {budget} against the partition's own clock"
+        return f"{kind}, {budget}, path too slow at the slow corner"
+    if "fast" in corners:
+        return f"{kind}, fails at the fast corner too: clock arrival, not wire delay"
+    return f"{kind}, path too slow at the slow corner"
+
+
 def timing(rows, buses, causes):
     result = {}
     for mode in MODES:
@@ -207,9 +243,19 @@ def timing(rows, buses, causes):
                               and r["endpoint"] == endpoint and r["slack_ps"] < 0})
             cause = causes.get((bus, mode)) if bus else None
             if cause is None:
-                cause = f"bus {bus}" if bus else f"not on a bus, from {row['startpoint']}"
+                cause = endpoint_cause(endpoint, row["startpoint"], corners)
             failing.append({"endpoint": endpoint, "startpoint": row["startpoint"], "slack_ps": row["slack_ps"],
-                            "corners": corners, "bus": bus, "cause": cause})
+                            "corners": corners, "bus": bus, "cause": cause,
+                            "group": endpoint_group(bus, endpoint, row["startpoint"], buses)})
+        groups = {}
+        for endpoint, row in setup.items():
+            bus = buses.of(endpoint) or buses.of(row["startpoint"])
+            entry = groups.setdefault(endpoint_group(bus, endpoint, row["startpoint"], buses),
+                                      {"endpoints": 0, "setup_failing": 0, "setup_worst_ps": None})
+            entry["endpoints"] += 1
+            entry["setup_failing"] += row["slack_ps"] < 0
+            if entry["setup_worst_ps"] is None or row["slack_ps"] < entry["setup_worst_ps"]:
+                entry["setup_worst_ps"] = row["slack_ps"]
         hold_failing = [{"endpoint": e, "startpoint": r["startpoint"], "slack_ps": r["slack_ps"],
                          "bus": buses.of(e) or buses.of(r["startpoint"])}
                         for e, r in sorted(hold.items()) if r["slack_ps"] < 0]
@@ -221,6 +267,7 @@ def timing(rows, buses, causes):
             "setup_worst_ps": min((r["slack_ps"] for r in setup.values()), default=None),
             "hold_failing": len(hold_failing),
             "hold_worst_ps": min((r["slack_ps"] for r in hold.values()), default=None),
+            "groups": groups,
             "setup_list": failing,
             "hold_list": hold_failing,
         }
@@ -264,6 +311,27 @@ def grouper_check(folder):
     return number(values, "rc", folder) == 0, (Path(folder) / "check.txt").read_text().strip().splitlines()[-5:]
 
 
+# Testbench and equivalence proof on the final netlist (flow/judge/logic.sh)
+def logic(folder):
+    path = Path(folder) / "logic" / "logic.txt"
+    checks = {}
+    notes = []
+    for line in need(path).read_text().splitlines():
+        words = line.split()
+        if not words or words[0] in ("arrangement", "flow"):
+            continue
+        if words[0] == "note":
+            notes.append(" ".join(words[1:]))
+            continue
+        if len(words) < 2 or words[1] not in ("pass", "fail"):
+            raise Unreadable(f"{path}: unreadable line '{line}'")
+        checks[words[0]] = {"pass": words[1] == "pass", "figures": " ".join(words[2:])}
+    for name in ("testbench", "equivalence", "stage_flops"):
+        if name not in checks:
+            raise Unreadable(f"{path}: no {name} line")
+    return {"checks": checks, "notes": notes}
+
+
 def electrical(folder, mode):
     path = Path(folder) / f"{mode}_figures.txt"
     values = figures(path)
@@ -273,10 +341,21 @@ def electrical(folder, mode):
 
 # grouper correlate gives each bus, mode, corner and check its predicted
 # and signed-off slack, and a cause where the bus fails
-def correlate_causes(folder):
-    report = json.loads(need(Path(folder) / "correlation.json").read_text())
-    causes = {}
+def correlation(folder):
+    path = need(Path(folder) / "correlation.json")
+    report = json.loads(path.read_text())
+    if not isinstance(report.get("buses"), list):
+        raise Unreadable(f"{path}: no bus list")
     for entry in report["buses"]:
+        for key in ("bus", "mode", "corner", "check", "predicted_ps", "signed_off_ps"):
+            if key not in entry:
+                raise Unreadable(f"{path}: entry without {key}")
+    return report["buses"]
+
+
+def correlate_causes(entries):
+    causes = {}
+    for entry in entries:
         if entry["check"] != "setup" or entry["signed_off_ps"] >= 0:
             continue
         key = (entry["bus"], entry["mode"])
@@ -301,13 +380,38 @@ def signoff_checks(path):
     return result
 
 
+# Stages of every bus: the owner's script's record, or the plan report
+def bus_stages(name, root, buses):
+    stages = {}
+    if name == "baseline":
+        path = need(root / "owner_stages.txt")
+        lines = path.read_text().splitlines()
+        if lines[0].split()[:4] != ["bus", "width", "length_um", "stages"]:
+            raise Unreadable(f"{path}: header is '{lines[0]}'")
+        for line in lines[1:]:
+            parts = line.split()
+            if len(parts) == 7 and parts[3].isdigit():
+                stages[parts[0]] = int(parts[3])
+    else:
+        path = need(root / "plan" / "report.json")
+        for entry in json.loads(path.read_text())["buses"]:
+            stages[entry["name"]] = int(entry["stages"])
+    missing = [bus["name"] for bus in buses.table if bus["name"] not in stages]
+    if missing:
+        raise Unreadable(f"{path}: no stage count for {', '.join(missing)}")
+    return stages
+
+
 def flow(name, build, buses, start_cells, signoff_report):
     root = build / name
     work = build / "judge" / name
-    causes = correlate_causes(root / "correlate") if name == "planned" else {}
-    result = {"timing": timing(signed_off(work / "signed_off"), buses, causes)}
+    result = {"correlation": correlation(root / "correlate") if name == "planned" else []}
+    causes = correlate_causes(result["correlation"])
+    result["timing"] = timing(signed_off(work / "signed_off"), buses, causes)
+    result["stages"] = bus_stages(name, root, buses)
     result["electrical"] = {mode: electrical(root, mode) for mode in MODES}
     result["stages_pass"], result["stages_log"] = grouper_check(work)
+    result["logic"] = logic(work)
     final = cells(work)
     core, islands = areas(work)
     result["legal"], result["legal_message"] = legal(work)
@@ -337,6 +441,13 @@ def flow_bars(bars, name, result, floor):
 
     bar(bars, "stages equal and within maximum", name, "", "pass" if result["stages_pass"] else "fail", "pass",
         result["stages_pass"], detail="grouper check")
+    for check, title in (("testbench", "chip testbench on the final netlist"),
+                         ("equivalence", "equivalence with the reported stages"),
+                         ("stage_flops", "stage flops against the reported stages")):
+        item = result["logic"]["checks"][check]
+        notes = [note for note in result["logic"]["notes"] if note.startswith(check)]
+        bar(bars, title, name, "", "pass" if item["pass"] else "fail", "pass", item["pass"],
+            detail="; ".join([item["figures"]] + notes))
     bar(bars, "placement legal", name, "", "yes" if result["legal"] else "no", "yes", result["legal"],
         detail=result["legal_message"])
     outside = result["added"]["outside"]
@@ -397,6 +508,7 @@ def judge(args):
     return {
         "version": 1,
         "arrangement": args.arrangement,
+        "buses": [bus["name"] for bus in buses.table],
         "bus_table_sha256": buses.sha256,
         "pass": all(b["pass"] for b in bars if b["flow"] == "planned"),
         "bars": bars,
@@ -451,18 +563,54 @@ def markdown(result):
             lines.append(f"| {check} | {result['flows']['baseline']['signoff'].get(check, '')} | "
                          f"{result['flows']['planned']['signoff'].get(check, '')} |")
 
+    lines += ["", "Setup endpoints by kind are given in the table below, failing over timed. Partition buses "
+              "run between partitions, and chip ports include every endpoint of a bus to or from a chip pin.",
+              "", "| Kind | Mode | Baseline | Planned | Baseline worst (ps) | Planned worst (ps) |",
+              "|---|---|---|---|---|---|"]
+    for group, title in (("bus", "partition buses"), ("port", "chip ports"), ("other", "other")):
+        for mode in MODES:
+            cells = []
+            worst = []
+            for flow_name in ("baseline", "planned"):
+                entry = result["flows"][flow_name]["timing"][mode]["groups"].get(group)
+                cells.append(f"{entry['setup_failing']} / {entry['endpoints']}" if entry else "0 / 0")
+                worst.append(f"{entry['setup_worst_ps']:.1f}" if entry else "")
+            lines.append(f"| {title} | {mode} | {cells[0]} | {cells[1]} | {worst[0]} | {worst[1]} |")
+
+    lines += ["", "Stages and setup slack of every bus are given in the table below. Predicted is the plan's "
+              "estimate and signed off the worst endpoint of the bus on the routed chip, both at the slow corner.",
+              "", "| Bus | Baseline stages | Planned stages | Predicted func | Signed off func | "
+              "Predicted coresync | Signed off coresync | Cause |", "|---|---|---|---|---|---|---|---|"]
+    table = {(e["bus"], e["mode"]): e for e in result["flows"]["planned"]["correlation"]
+             if e["check"] == "setup" and e["corner"] == "slow"}
+    for bus in result["buses"]:
+        cells = [bus, str(result["flows"]["baseline"]["stages"][bus]), str(result["flows"]["planned"]["stages"][bus])]
+        causes = []
+        for mode in MODES:
+            entry = table.get((bus, mode))
+            cells += [f"{entry['predicted_ps']:.1f}", f"{entry['signed_off_ps']:.1f}"] if entry else ["", ""]
+            if entry and entry.get("cause") and entry["cause"].replace("_", " ") not in causes:
+                causes.append(entry["cause"].replace("_", " "))
+        lines.append("| " + " | ".join(cells + [", ".join(causes)]) + " |")
+
+    # Failing setup endpoints, one row a bus; judge.json lists each endpoint
     for flow_name in ("baseline", "planned"):
         for mode in MODES:
             failing = result["flows"][flow_name]["timing"][mode]["setup_list"]
             if not failing:
                 continue
-            lines += ["", f"The failing setup endpoints of the {flow_name} chip in mode {mode} are listed below.",
-                      "", "| Endpoint | Slack (ps) | Corners | Bus | Cause |", "|---|---|---|---|---|"]
-            for item in failing[:40]:
-                lines.append(f"| {item['endpoint']} | {item['slack_ps']:.1f} | {' '.join(item['corners'])} | "
-                             f"{item['bus'] or ''} | {item['cause']} |")
-            if len(failing) > 40:
-                lines.append(f"| {len(failing) - 40} more in judge.json | | | | |")
+            groups = {}
+            for item in failing:
+                groups.setdefault((item["group"], item["bus"] or "-"), []).append(item)
+            lines += ["", f"The failing setup endpoints of the {flow_name} chip in mode {mode} are given in the "
+                      "table below, by bus.", "",
+                      "| Kind | Bus | Endpoints | Worst (ps) | Corners | Cause |", "|---|---|---|---|---|---|"]
+            for (group, bus), items in sorted(groups.items(), key=lambda entry: min(i["slack_ps"] for i in entry[1])):
+                worst = min(items, key=lambda i: i["slack_ps"])
+                corners = sorted({c for i in items for c in i["corners"]})
+                cause = worst["cause"] if bus != "-" else f"{worst['cause']}, worst from {worst['startpoint']}"
+                lines.append(f"| {group} | {bus} | {len(items)} | {worst['slack_ps']:.1f} | {' '.join(corners)} | "
+                             f"{cause} |")
     lines += ["", f"Verdict on the planned chip: {'pass' if result['pass'] else 'fail'}."]
     return "\n".join(lines) + "\n"
 

@@ -23,6 +23,7 @@ foreach master $masters {
 }
 read_db $::env(DATABASE)
 source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
 
 # Propagated tree
 set ::clock_tree_built 1

@@ -56,7 +56,11 @@ proc load_design {file} {
   }
 
   # Layer RC
+  # The platform estimates clock wires at 51 ohm/um. The top's tree runs on
+  # M5 and above, which has 19, and the trial tree on the stock figure put
+  # 1.2 ns of insertion and 225 ps of skew on the partitions' clock pins.
   source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
   # The platform gives M8 and M9 no resistance, which stops grid analysis
   # (PSM-0021). These are the extraction rules' values.
   set_layer_rc -layer M8 -resistance 8.4e-3

@@ -34,8 +34,11 @@ set setup_margin  0.0
 set fill_cells    {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R
                    DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R
                    DECAPx10_ASAP7_75t_R}
+# Hold repair stops at 20% of the top's instances by default, and the top
+# holds few cells of its own besides the stages: a mini baseline needed
+# 886 hold buffers and stopped at 883 (RSZ-0060).
 set timing_args   [list -setup_margin $setup_margin -hold_margin $hold_margin \
-                     -repair_tns 100 -verbose]
+                     -repair_tns 100 -max_buffer_percent 100 -verbose]
 if {$::env(SETUP_REPAIR) == 0} {
   lappend timing_args -hold
 }
@@ -85,8 +88,23 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 pin_access
+
+# Planned layer ranges
+# The planned nets hold their range through the first global route only.
+# They are signal nets again before repair, which skips clock nets, and
+# the detailed router then follows their guides.
+set layer_ranges [info exists ::env(LAYER_CHANGES)]
+if {$layer_ranges} {
+  source $::env(GROUPER_TCL)
+  grouper::read_layers -changes $::env(LAYER_CHANGES)
+  grouper::apply_layers
+}
+
 global_route -congestion_iterations 30 -congestion_report_iter_step 5 \
   -congestion_report_file $out/congestion.rpt -verbose
+if {$layer_ranges} {
+  grouper::release_layers
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
@@ -114,6 +132,35 @@ detailed_route -output_drc $out/route_drc.rpt -output_maze $out/maze.log \
   -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
 write_db $out/5_route.odb
 stage_time detail_route
+
+# Routed layers of the planned nets
+if {$layer_ranges} {
+  set worst [grouper::routed_layers -out $out/routed_layers.tsv]
+  set lengths [dict create]
+  foreach item $grouper::layer_nets {
+    set net [$block findNet [lindex $item 0]]
+    if {$net eq "NULL"} continue
+    dict for {layer length} [grouper::wire_lengths $net] {
+      dict incr lengths $layer $length
+    }
+  }
+  set total 0
+  set upper 0
+  dict for {layer length} $lengths {
+    incr total $length
+    if {$layer in {M6 M7}} { incr upper $length }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set file [open $out/layers.txt w]
+  puts $file [format "%-24s %d" planned_layer_nets [llength $grouper::layer_nets]]
+  puts $file [format "%-24s %.1f" planned_wire_um [expr {$total / double($dbu)}]]
+  puts $file [format "%-24s %.1f" planned_wire_m6_m7_pct [expr {100.0 * $upper / max(1, $total)}]]
+  puts $file [format "%-24s %.1f" planned_net_worst_pct [expr {100.0 * $worst}]]
+  foreach layer [lsort [dict keys $lengths]] {
+    puts $file [format "%-24s %.1f" planned_wire_${layer}_um [expr {[dict get $lengths $layer] / double($dbu)}]]
+  }
+  close $file
+}
 
 # ==========================================================================
 # Fill
