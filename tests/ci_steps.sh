@@ -46,6 +46,10 @@ step rtl-checks     tests/cases/swc/rtl_checks/run.sh
 step chip-bench     tests/cases/swc/tb/run.sh
 step sdc            flow/top/check_sdc.sh mini
 
+# Mini arrangement end to end
+step e2e-mini       tests/e2e/run.sh
+cat build/ci-e2e/e2e/bars.txt 2>/dev/null
+
 # Planted faults
 step faults         tests/faults/run.sh
 

@@ -259,3 +259,153 @@ never need more than half of it, so a lost credit on them shows only as
 a loss of rate that the test does not see. No SRAM error is injected, so
 the ``err`` path of section 9.4.1 is not exercised. Verilator is
 two-state, so unknown values are looked for in the four-state run only.
+
+9.9 End-to-end run
+------------------
+
+CI takes the mini arrangement from RTL to a routed and extracted chip and
+measures the bars on it (``tests/e2e/run.sh``, step ``e2e-mini`` of
+``make test``). A mini master takes 30 to 60 minutes to harden, most of
+it in detailed routing, so each master runs through the stock flow of
+``flow/blocks/harden.sh`` only up to its clock tree, on the same
+configuration, and its views are written from that database
+(``flow/blocks/placed.sh``). The top-level stages of section 11 then run
+unchanged, with ``BUILD_DIR`` set to ``build/ci-e2e``.
+
+The views differ from those of a routed master as given in the table
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Routed master
+     - Master to its clock tree
+   * - Abstract LEF
+     - ``write_abstract_lef -bloat_occupied_layers`` of ``6_final.odb``,
+       with the macro-layer obstructions
+     - the same of ``4_cts.odb``, and any layer from M1 to the block's top
+       routing layer that is still open is closed over the whole die
+   * - Liberty, slow and fast
+     - one corner a session, routed SPEF, propagated clocks
+     - one corner a session, parasitics estimated from placement with the
+       clock wires on M5, propagated clocks
+   * - GDS
+     - streamed by ORFS
+     - none
+
+The masters go as far as the tree because a view written from placement
+alone gives the top a clock pin of 0.5 to 1.7 pF with no insertion delay.
+On such views the trial tree inserted 213 delay buffers and put every
+partition's clock about 2 ns after the core clock's pin. With the tree
+the clock pins take 4 to 14 fF, and the mean clock arrival inside the
+masters comes to 89 to 123 ps at the slow corner, against 87 to 128 ps
+for the routed masters.
+
+9.9.1 Steps
+~~~~~~~~~~~
+
+The steps are given in the table below. Each stops the run when it fails
+or leaves one of its results missing or empty. The times come from one
+run, 1,823 s in all, on a machine shared with other jobs at a load of 6
+to 27 on 15 cores, with 4 OpenROAD threads in all. The last four steps
+were timed again on its results, because an edit to a flow file during
+the run had made its judge step start the flows again (the step now
+takes the flows' results as they are). That run used a build
+of grouper that reads the clock-tree-path groups of the views, the
+``[list ...]`` queries of a flat SDC and partition pins without timing
+arcs, which the planner otherwise refuses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Commands
+     - Time
+   * - tool
+     - ``make tool``
+     - 0 s (built by the earlier steps)
+   * - blocks
+     - ``placed.sh`` for the three masters side by side, on 1, 1 and 2
+       threads
+     - 649 s
+   * - start
+     - synthesis of the top and the start floorplan
+     - 42 s
+   * - flows
+     - the planned flow of section 11.6 from the trial tree to ``grouper
+       correlate``, and ``report.tcl`` in both modes
+     - 1,020 s
+   * - judge inputs
+     - ``cells.tcl``, ``grouper check`` and signed-off slack of each flow
+     - 69 s
+   * - bench
+     - the chip testbench's netlist build on the planned netlist
+     - 38 s
+   * - bad input
+     - the stage bar on a planted fault (section 9.9.3)
+     - 2 s
+   * - bars
+     - ``tests/e2e/bars.py``
+     - 3 s
+
+Detailed routing of the top is most of the flows step (two full passes of
+24 to 30 CPU minutes each). With ``--baseline`` the run also routes the
+start once with no edit (``rerun.tcl``) and builds the baseline, beside
+the planned flow on half of the threads. That doubles the routing, so CI
+runs without it.
+
+9.9.2 Bars
+~~~~~~~~~~
+
+``tests/e2e/bars.py`` reads the judge's inputs with the functions of
+``flow/judge/judge.py`` and gives each bar of the planned chip one of four
+results: pass, FAIL, known (a failing bar listed with its reason in
+``tests/e2e/known_misses.txt``) or SKIPPED, with its reason. A listed bar
+that passes, or a listed name that matches no bar, fails the run, so the
+list always holds exactly what fails. An input that is missing or cannot
+be read stops it with exit status 2. The bars are given in the table
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bar
+     - In this run
+   * - 1, setup, hold, slew and capacitance
+     - measured in both modes as in section 12
+   * - 2, stage equality
+     - ``grouper check`` on the planned netlist against the plan report
+   * - 2, testbench
+     - the netlist runs of section 9.8.6 on the planned netlist
+   * - 2, equivalence
+     - not run
+   * - 3, legality and containment
+     - measured as in section 12
+   * - 3, overflow and router markers
+     - against the rerun with ``--baseline``, otherwise against zero, which
+       is stricter than the bar
+   * - 3, KLayout DRC
+     - not run: the masters have no GDS, and the deck takes about 12
+       minutes a chip on the mini die
+   * - 4, area
+     - against the baseline with ``--baseline``, otherwise not run
+   * - run time
+     - ``grouper plan`` and the replay, under 15 minutes
+   * - signoff checks
+     - not run: signoff reads routed masters and their typical views
+
+The figures describe the chip on views of unrouted masters, not the chip
+of section 12. Inside each master the parasitics are estimated from
+placement and the tree has not been repaired after routing, so the run
+shows that every stage works and that the bars can be measured, and it
+catches a change that breaks them. The bars of a release come from the
+full flows.
+
+9.9.3 Bad input
+~~~~~~~~~~~~~~~
+
+Before the bars, the run copies the judge's inputs, raises the stage count
+of one bus that passes ``grouper check`` in the copy of the plan report
+and runs the check and the bars on the copy. It fails unless the check
+fails that bus and the stage bar of the copy fails.

@@ -29,11 +29,11 @@ main() {
   # Input hash
   # Every shared file of flow/blocks and this master's own, the arrangement's
   # package and the shared RTL. Comment lines of the flow files do not
-  # count, and neither does this script, which only schedules the run.
+  # count, nor do this script and the scripts of placed views.
   inputs=()
   for file in "$flow_dir"/blocks/*; do
     case $(basename "$file") in
-      harden.sh) ;;
+      harden.sh|placed*) ;;
       swc_*) [[ $(basename "$file") == "$design".* ]] && inputs+=("$file") ;;
       *) inputs+=("$file") ;;
     esac
