@@ -17,6 +17,11 @@ export REMOVE_ABC_BUFFERS = 0
 # east pins sit too. A full bank with its pairs flush with the west and
 # east edges left a column of logic between them that reached the channels
 # only by way of the band, and global routing overflowed across the SRAMs.
+# Mirrored top to bottom (MACRO_FLIP), the SRAMs put their read data at the
+# top of the channels, and the decode logic placed there crossed the SRAMs
+# on M2 and M4, where they leave no track (1,874 overflows). The full
+# bank's die reaches 13 um above its core, so that nets between the two
+# channels can also pass over the SRAMs' north ends.
 ifeq ($(ARRANGEMENT),mini)
 FAKERAM              = fakeram7_256x32
 export DIE_AREA      = 0 0 46 58
@@ -24,10 +29,9 @@ export CORE_AREA     = 1 1 45 57
 export MACRO_ALIGN   = edges
 else
 FAKERAM              = fakeram7_2048x39
-export DIE_AREA      = 0 0 120.5 214
+export DIE_AREA      = 0 0 120.5 226
 export CORE_AREA     = 1 1 119.5 213
 export MACRO_ALIGN   = center
-export MACRO_FLIP    = 1
 endif
 export MACRO_CHANNEL = 12
 
