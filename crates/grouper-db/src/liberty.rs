@@ -1267,7 +1267,13 @@ library (small) {
     }",
         );
         let library = LibertyLibrary::read_str("block.lib", &text).unwrap();
-        assert!(library.cell("DFF").unwrap().pin("CLK").unwrap().timing.is_empty());
+        assert!(library
+            .cell("DFF")
+            .unwrap()
+            .pin("CLK")
+            .unwrap()
+            .timing
+            .is_empty());
 
         let unrelated = text.replace("max_clock_tree_path", "combinational");
         let error = LibertyLibrary::read_str("block.lib", &unrelated).unwrap_err();
