@@ -1,69 +1,97 @@
 # baseline-mini
 
-Baseline of the mini arrangement (`make mini-baseline`): the owner's
-script with the fixed reach of 300 um, then the stock repair, clock tree,
-routing and extraction at the slow and fast corners, repaired in mode func
-and timed in both modes. Bus table SHA-256 `11fae50753b80ea0...`.
+## 1. Run
 
-The owner's script added no stage. The longest bus in mini is desc, 89.8 um
+The baseline of the mini arrangement was built by `make mini-baseline`:
+the owner's script with the fixed reach of 300 um, then the stock repair,
+clock tree, routing and extraction at the slow and fast corners, repaired
+in mode func and timed in both modes. The flow files were the working tree
+on top of commit 5e1b1ba, the bus table had SHA-256 `11fae50753b80ea0...`,
+and the stock steps ran on two threads beside other jobs. This record
+describes the run on the second start (runs/start-mini, with the clock
+wires estimated on M5). Two earlier runs on the first start are described
+in section 4.
+
+## 2. Results
+
+The owner's script added no stage. The longest mini bus is desc0, 99.7 um
 between pin centroids, well under the 300 um reach, so every bus stays a
-wire (`owner_stages.txt`). The stock steps then added 817 hold buffers,
-5 clock buffers and 5 repair cells, and the router finished with no
-violation.
+wire (`owner_stages.txt`). The stock steps then added 686 hold buffers,
+10 clock cells and 5 repair cells, and the router finished with no
+violation. The routed figures are given in the table below, against the
+rerun of the start (runs/rerun-mini).
 
-Bar 1 fails in both modes, on the chip ports only. The port budgets count
-from the clock's mean arrival at the top's registers, and with no stage
-at the top that is the clock pin. The scheduler's tx registers see the
-clock 145 ps after the pin (top tree) and launch 268 ps after that
-(its own insertion delay and clock to output), so every tx bit misses the
-30% output budget by about 200 ps, and no stock step can fix it. The rx
-inputs see the same insertion delay on the capture side: the hold repair
-put about 300 ps of BUFx2 chains on every rx and tx credit input at the
-fast corner, which costs about twice that at the slow corner and breaks
-setup on the rx inputs (20 in func at 625 ps, 44 in coresync at 400 ps).
-Only flops beside the pins, or budgets that follow the partitions' own
-insertion delay, can meet these ports.
+| Figure | Rerun | Baseline func | Baseline coresync |
+|---|---|---|---|
+| Top-level endpoints | | 329 | 329 |
+| Setup failing, slow or fast | | 50 (15.2%) | 94 (28.6%) |
+| Worst setup, slow | | -181.5 ps | -233.8 ps |
+| Hold failing | | 0 | 0 |
+| Worst hold, fast | | +17.1 ps | +7.7 ps |
+| Max slew, max capacitance | | 0, 0 | 0, 0 |
+| Stages added | | 0 | 0 |
+| Added top cell area | | 54.38 um2 (hold 50.01) | |
+| Global-route overflow | 0 | 0 | |
+| Router DRC markers | 0 | 0 | |
+| KLayout DRC markers | 11,508 | 11,510 (M4.S.5 30 against 28) | |
+| Detailed route | 484 s | 1,377 s | |
+
+Every failing endpoint is at a chip port. Bar 1 fails in both modes, as in
+the earlier runs. The port budgets count from the clock's mean arrival at
+the top's registers, and with no stage at the top that is the clock pin.
+The scheduler's tx registers see the clock 141 ps after the pin (top
+tree) and launch about 255 ps after that (its own insertion delay and
+clock to output), so every tx bit misses the 30% output budget by up to
+182 ps, which no stock step can fix. The rx inputs see the parsers'
+insertion delay on the capture side, and hold repair put chains of hold
+buffers on every rx and tx credit input for the fast corner. They cost
+about twice as much at the slow corner and break setup on all 44 rx inputs
+in coresync, where the rx links are timed at 400 ps. The worst path reads as
+follows.
 
 ```
-u_sched/tx_o[22] (swc)     tx1_o[0] (output)      -198.36
-     4   35.77   41.57   45.25  133.28 ^ clkbuf_1_0_1_core_clk/Y (BUFx24_ASAP7_75t_R)
-                 52.83   11.56  144.84 ^ u_sched/core_clk (swc_sched)
-     1    5.29   37.57  268.36  413.20 ^ u_sched/tx_o[22] (swc_sched)
+  44.27  132.31 ^ clkbuf_1_0_1_core_clk/Y (BUFx24_ASAP7_75t_R)
+   8.91  141.22 ^ u_sched/core_clk (swc_sched)
+ 257.55  398.77 ^ u_sched/tx_o[43] (swc_sched)
+  37.13  435.91 ^ u_port_tx1_o_21/Y (BUFx6f_ASAP7_75t_R)
+u_sched/tx_o[43] (swc)               tx1_o[21] (output)                   -181.54
 [INFO RSZ-0046] Found 48 endpoints with hold violations.
-[INFO RSZ-0032] Inserted 843 hold buffers.
+[INFO RSZ-0032] Inserted 683 hold buffers.
 [WARNING RSZ-0062] Unable to repair all setup violations.
 ```
 
-The routed figures are given in the table below, against the start and
-the rerun of the same start (`runs/rerun-mini`).
+![baseline placement](baseline.png)
 
-| Figure | Start | Rerun | Baseline func | Baseline coresync |
-|---|---|---|---|---|
-| Top-level endpoints | | | 329 | 329 |
-| Setup failing (slow or fast) | | | 66 (20.1%) | 92 (28.0%) |
-| Worst setup, slow | | | -198.4 ps | -239.7 ps |
-| Hold failing | | | 0 | 0 |
-| Worst hold, fast | | | +2.4 ps | +2.4 ps |
-| Max slew, max capacitance | | | 0, 0 | 0, 0 |
-| Stages added | | | 0 | 0 |
-| Top cell area | 11.96 um2 | 11.96 um2 | 77.90 um2 | |
-| Added top cell area | | | 65.94 um2 (hold 59.56) | |
-| Global-route overflow | | 0 | 0 | |
-| Router DRC markers | | 0 | 0 | |
-| Detailed route | | 232 s | 821 s | |
+The picture shows the hold buffers (blue) in fans at the rx pins of both
+parsers and at the tx credit pins.
 
-The setup failures by endpoint are: tx outputs 42 in both modes (21 of
-the 22 bits of each port), rx credit outputs 4, tx credit inputs of the
-scheduler 2, and rx inputs of the parsers 18 in func (parser 0 only) and
-44 in coresync. signoff's timing check (`signoff/mini_baseline.toml --only
-timing,placement,routing`) gave the same worst slacks, -0.198 ns in func
-and -0.240 ns in coresync at SS and +2.4 ps of hold. It also failed
-`constrained`: tx0_o[17] and tx1_o[17] have no timing arc in the
-scheduler's Liberty view, so they are unconstrained endpoints. Placement,
-routing, electrical, clocks, sdc and exceptions passed.
+## 3. signoff
 
-Not checked: the KLayout DRC ran on 16 windows of 10 um (17 cut), not the
-whole die, and its markers (12,051, nearly all in the grid's via arrays and
-in the rules that stock blocks break) are compared with the rerun's
-windows, not judged alone. Bars 2 to 4 are judged against the planned chip
-elsewhere.
+signoff's timing, placement and routing checks (`signoff run
+signoff/mini_baseline.toml --only timing,placement,routing`) gave the same
+worst slacks, -0.182 ns in func and -0.234 ns in coresync at SS and +7.7 ps
+of hold, and failed `slack` on the tx outputs (46 of 46 at SS in func) and
+on four tx credit inputs (-8.8 ps). It also failed `constrained`,
+because tx0_o[17] and tx1_o[17] have no timing arc in the scheduler's
+Liberty view (the scheduler ties them off), so they are unconstrained
+endpoints. Placement, routing, electrical, clocks, corners, parasitics, sdc
+and exceptions passed.
+
+## 4. Fault in the first run
+
+The first run on the first start stopped after 24 minutes of detailed
+routing with `Error: stock.tcl, 174 invalid command name "cement"`. The
+flow script had been edited while the session ran (a `-max_buffer_percent
+100` for hold repair), and OpenROAD reads its script as it executes it, so
+the session went on in the middle of a line of the new file. Nothing in
+the flow was wrong. The repeat on the first start completed with 71 (func)
+and 94 (coresync) of 329 endpoints failing setup and 826 hold buffers, and
+the run on the second start, recorded above, needed 686. Scripts of a
+running stage must not be edited.
+
+## 5. Not checked
+
+The KLayout deck ran on 17 windows of 10 um, not on the whole die, and
+its markers are compared with the rerun's windows, not judged alone. The
+rerun was routed on the first start (runs/rerun-mini). Bars 2 to 4 are
+judged against the planned chip in runs/planned-mini.
