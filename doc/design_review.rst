@@ -121,8 +121,10 @@ added the cases S1 to S5.
        which may put the segment on M4/M5 and miss by about 28 ps.
      - high
      - The change list gives each planned net the layer range its delay
-       assumed.
-     - ``stage_count_that_needs_the_upper_layers_asks_for_them``; ``grouper::apply_layers`` and ``grouper::routed_layers`` (runs/layer-ranges)
+       assumed, and the planned flow hands it to the first global route.
+       The router takes one range, so nets planned on the other pair get
+       none (open).
+     - ``stage_count_that_needs_the_upper_layers_asks_for_them``; ``grouper::apply_layers`` and ``grouper::routed_layers`` (runs/layer-ranges); runs/planned-mini (97.2% of M4-M5 nets in range, M6-M7 nets without a range)
    * - S4
      - A route fixed before staging can cross an unplaceable stretch exactly
        where the single allowed flop must sit, refusing a bus that a longer

@@ -11,9 +11,15 @@ load_design $::env(DATABASE)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# ASAP7 has one extraction rule set, so both corners read the same SPEF
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(SPEF)
+# ASAP7 has one extraction rule set, so both corners read the same SPEF.
+# SPEF=placement reads a database that was never routed to the end with
+# placement parasitics instead, for interim figures only.
+if {$::env(SPEF) eq "placement"} {
+  estimate_parasitics -placement
+} else {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(SPEF)
+  }
 }
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_DIR)/swc.sdc

@@ -46,12 +46,15 @@ The test command, which CI runs through `.ci/run`, is:
 
     make test
 
-It runs the Rust tests, the RTL lint and directed benches, the chip
-testbench on mini, the mini arrangement end to end (blocks hardened from
-RTL, start, baseline, planned flow, judge) and the planted faults, and
-prints the time of each step. The tools it needs are OpenROAD, OpenSTA,
-Yosys, Verilator, Icarus Verilog, KLayout, Rust and ORFS with the asap7
-platform in `$FLOW_HOME`.
+It runs the Rust tests, the generator check, the RTL lint and directed
+benches, the chip testbench on mini, the SDC check, the mini arrangement
+end to end and the planted faults, and prints the time of each step. The
+end-to-end step (`tests/e2e/run.sh`) hardens each mini master only to its
+clock tree, then runs start, trial tree, plan, replay, the planned flow
+through detailed routing and extraction, the chip testbench on the planned
+netlist and the bars that can run there. The tools it needs are OpenROAD,
+OpenSTA, Yosys, Verilator, Icarus Verilog, KLayout, Rust and ORFS with the
+asap7 platform in `$FLOW_HOME`.
 
 The full-size runs are one target, outside CI:
 
@@ -64,8 +67,9 @@ its inputs changes. `build/` may be a link to a folder elsewhere.
 
 ## 3. Status
 
-The figures below come from the runs recorded under `runs/` at the
-commits their records name. The bus tables were frozen before any planning
+The figures below come from the runs recorded under `runs/`, at the
+commits their records name; this README was written at the commit that
+adds it, on top of 155ca90. The bus tables were frozen before any planning
 run with SHA-256 `96c38275...` (swc) and `11fae507...` (mini), as the
 generated packages record in full.
 
@@ -74,92 +78,140 @@ What has been run and what has not is given in the table below.
 | Item | State |
 |---|---|
 | Planner on the tool case and three small asap7 cases | every specification test passes; predicted minus estimated setup slack +0.5 ps mean, +7.9 ps 95th percentile (runs/correlation-estimate, commit 1eb1400; an estimate after placement, not signed-off slack) |
-| Planner run time, 2,100-bit synthetic chip | about 21 s (aim 1 minute, bar 15 minutes) |
-| Layer ranges of planned nets | 99.8% of each planned net on M6-M7 after detailed routing on a small asap7 case (runs/layer-ranges) |
 | Stage reach | 308 um on M4/M5 and 396 um on M6/M7 at 400 ps (runs/characterization, commit b07fac1) |
-| Chip RTL | lint clean; link, bank, scheduler and chip testbenches pass on mini and swc (commit fb35583) |
-| Mini masters | all three hardened with ORFS at 400 ps, 33 to 60 minutes each on four cores (runs/blocks-mini) |
-| Mini start and baseline | run: the owner's script adds no stage (longest mini bus 90 um), and bar 1 fails with 20.1% (func) and 28.0% (coresync) of 329 endpoints missing setup, all at chip ports (runs/baseline-mini) |
-| Mini planned flow | routed once, but its planning step had failed on the bus table reader, so that run planned nothing; the reader is fixed (commit 1939bee) and the flow has not been rerun |
-| Full swc: blocks, start, rerun, baseline, planned, judge | not run |
+| Chip RTL | lint clean; link, bank, scheduler and chip testbenches pass on mini and swc (commit 600e9da) |
+| Mini masters | all three routed at 400 ps with setup and hold met, 50 to 95 minutes each (runs/blocks-mini) |
+| Mini baseline | routed and judged: setup fails on 15.9% (func) and 29.8% (coresync) of endpoints, all at chip ports; no hold, slew or capacitance violation (runs/baseline-mini) |
+| Mini planned chip | routed and judged (runs/planned-mini, planner of 5e1b1ba): 5 buses planned, none refused, 88 stage flops; setup fails on 0% (func) and 1.74% (coresync); 88 hold misses in coresync; 4 new KLayout markers; added area +17.4% over the baseline; plan 3.4 s, replay 0.4 s |
+| Layer ranges in the planned flow | mini: 483 of 498 planned nets given M4-M5 stayed 97.2% in range; the 15 nets planned for M6-M7 got no range (runs/planned-mini) |
+| Logic checks of bar 2 | testbench on the final netlist and equivalence proof pass on the routed mini baseline and planned chips, and fail on doctored netlists (flow/judge/logic.sh; specification 12.1) |
+| Full masters | parser routed (-8.8 ps setup, +8.0 ps hold); bank and scheduler not finished (runs/blocks-swc) |
+| Full start | built on the routed parser's and the other masters' clock-tree views (runs/start-swc) |
+| Full plan | `grouper plan` 253.5 s, replay 0.1 s on 1,848 bits: 6 buses planned, 22 unchanged, 28 refused (runs/top-swc) |
+| Full rerun, baseline and planned flow | routed globally without overflow; detailed routing stopped unfinished; not extracted, judged or signed off (runs/top-swc) |
 | Bars 1 to 4 on swc | not measured: open |
 
-CI runs the Rust tests, the generator check, the RTL lint, the directed RTL
-benches, the chip testbench on mini, the SDC check and the planted faults
-(three caught, one listed as equivalent), about ten minutes in all. It
-does not run the mini arrangement's physical flow, which takes over two
-hours here and has not yet completed with a plan.
+CI (`make test`) runs the steps of section 2 in about 45 minutes on an
+idle machine, of which the end-to-end step takes about 30, over the
+20-minute aim.
 
 ## 4. Known issues
 
 Every target that is not met, every test that fails and every part not
 yet built is listed below with its reason.
 
-1. The full-size runs (blocks, start, rerun, baseline, planned flow and
-   judge on swc) have not been run, so none of the four acceptance bars
-   has been measured and the planner has not been compared with a
-   signed-off result. The correlation so far is against placement-based
-   parasitic estimates.
-2. The mini arrangement's physical flow has not completed end to end with
-   a plan, and CI does not run it. The mini masters take 33 to 60 minutes
-   each to harden on four cores, well over the 20-minute aim for all of
-   CI.
-3. On mini, bar 1 fails in the baseline in both modes, on the chip ports
-   alone: the port budgets count from the clock's mean arrival at the
-   top's registers, which without a stage is the partition's clock pin,
-   and the scheduler launches tx 268 ps after its pin (its own insertion
-   delay and clock to output). Hold repair then puts about 300 ps of
-   buffers on every rx and credit input, which breaks setup there. Only
-   stage flops beside the pins, or budgets that count the partitions'
-   insertion delay, can meet these ports; the planner places no stage on
-   a bus that its timing does not need.
-4. The full scheduler synthesizes to about 57,000 cells against an
-   estimate of 19,000, so the chip comes to about 177,000 cells against
-   the 131,000 of the requirements. Its twelve-deep link FIFOs (fixed by
-   the round trip) and per-bank read engines hold most of its 14,000
-   flops. The mini masters are 4,400 to 11,800 cells, more than the few
-   thousand that were planned.
-5. After synthesis with ideal clocks the full scheduler has only +23 ps
-   of slack at 400 ps, under the +60 ps aimed for to leave room for wires
-   and the tree; the other masters, full and mini, have +65 ps or more.
-   The masters use SLVT, LVT and RVT cells. The top-level planner and
-   both top flows use RVT only.
-6. The planner has no ECO round (architecture step 7): `grouper correlate`
-   gives offsets, guard bands and causes, but nothing resizes or respaces
-   repeaters after routing. Review finding R8 is therefore not covered.
-7. Layer ranges reach the router through its clock layer range, so only
-   the range shared by most planned nets is applied, the clock tree's
-   trunk nets move to that range too, and a planned net that a later
-   repair splits loses its range.
-8. Repeater islands (priority three) are read and used by the planner but
-   have not been exercised on a real floorplan, and the OVERLAP experiment
-   of the plan has not been done.
-9. Each bus uses one layer pair for its whole trunk. Hold on a long trunk
-   that detours through tile centres is optimistic by about 6 ps, lateral
-   wire inside a flop block is modelled only on vertical trunks, and a
-   partition output's max capacitance is not enforced by the planner.
-10. The platform's fakeram7 Verilog models OR each write into the old word,
+1. No full-size run reached the bars. The rerun, baseline and planned flow
+   on swc were stopped in detailed routing, so nothing was extracted,
+   judged or signed off, and predicted against signed-off slack has been
+   measured on mini only. Their global-route databases, timed with
+   placement parasitics, fail setup on 36 to 60% of top-level endpoints
+   in both flows (runs/top-swc).
+2. The full-size top runs used block views written from the bank's and
+   the scheduler's clock-tree databases, not routed views, and the bank's
+   came from a variant (SRAMs mirrored) that failed global routing and was
+   replaced; 166 of its 384 pins moved.
+3. The full bank and scheduler were not routed in this session. The bank
+   missed 400 ps by 51 ps after its tree on the SRAM read path, whose clock
+   pin sits 166 um from the logic; the scheduler missed by 24 ps after
+   global route and hold by 30 ps on inputs from the banks, and its
+   detailed route was killed once for lack of memory (16 GB). The full
+   parser misses setup by 8.8 ps (rx FIFO full flag to its write
+   enables). Block DRC, LVS and antenna checks were never run, and block
+   IR drop was measured with the supply on every M5 strap.
+4. The top clock tree decides the results. The stock tree builder puts
+   the partitions on a macro tree and balances it against the register
+   tree with chains of delay buffers: at full size the partitions' clock
+   pins spread over 400 ps and the channel sinks arrive 260 to 660 ps
+   after them, the baseline took 16,209 hold buffers after the tree and
+   the planner refused 28 of 56 buses. A tree that balances partitions and
+   stage flops together has not been built.
+5. The chip-port budgets count from the top registers' mean clock arrival
+   (`at_mean_arrival`). The planner takes the channel arrival for it, but
+   a chip with no top-level stage flop has no such register, and its
+   budgets then count from the clock source: the full planned chip, which
+   gained no stage, fails its tx pins by up to 733 ps. In coresync the rx
+   stage flops take core_clk through the clock muxes about 400 ps after
+   the tx stage flops, which moves that mean, and the arrival file holds
+   one figure per partition, so a parser in coresync is timed with its
+   core pin's arrival on its port side too.
+6. The stock steps repair hold in mode func only. The mini planned chip
+   misses hold on 88 endpoints in coresync (worst -105.6 ps in CI's run)
+   and setup on 1.74% of endpoints there; both are listed misses of the
+   CI end-to-end step.
+7. On mini the planned chip adds 17.4% more top-level cell area than the
+   baseline (limit 3%), because stages at the chip pins cost flops and
+   inverters where the baseline adds hold buffers; it shows 4 new KLayout
+   markers (M4.S.5) against the rerun's 2. The planner also stages bits
+   that a partition ties off (tx*_o[17]), which signoff's `constrained`
+   check fails, as it fails the baseline on the same pins.
+8. The planner is 100 to 130 ps optimistic on the port-clock rx buses in
+   func and 57 to 284 ps on credit returns at the chip ports in coresync;
+   partition buses were predicted 1 to 45 ps low. There is no ECO round
+   (architecture step 7), so review finding R8 is not covered.
+9. The router takes one layer range: nets that the plan puts on M6-M7 get
+   none when most planned nets are on M4-M5, the clock tree's trunk nets
+   move to the shared range, and a planned net that a later repair splits
+   loses its range. On mini 10% of planned wire lies on M6-M7.
+10. CI's end-to-end step takes about 30 minutes alone (55 at a load of
+    20) and uses masters that stop at the clock tree, so its figures are
+    not sign-off figures. It runs no KLayout DRC, signoff or equivalence
+    proof, and without `--baseline` no rerun, baseline or area bar; it
+    holds overflow and router markers to zero instead.
+11. The chip testbench does not see every bit: it passed with two desc1
+    bits swapped on the routed mini planned netlist and with one desc0 bit
+    a stage short, which only the equivalence proof caught. On real routed
+    netlists the logic checks have run only on chips with no stage flop
+    or with stages at the chip pins; their run time on swc is unknown.
+12. The full scheduler synthesizes to about 58,000 cells against an
+    estimate of 19,000, so the chip comes to about 177,000 cells against
+    the 131,000 of the requirements. Its twelve-deep link FIFOs (fixed by
+    the round trip) and per-bank read engines hold most of its flops. The
+    mini masters are 4,700 to 12,200 cells.
+13. The mini masters were hardened with the first form of the SRAM clock
+    step, so their input stamps are older than the committed flow files
+    and `make mini-blocks` hardens them again. The mini runs take 50 to 95
+    minutes each, far over the 6 minutes aimed at.
+14. Repeater islands are read and used by the planner but have not been
+    exercised on a real floorplan, and the OVERLAP experiment of the plan
+    has not been done. Each bus uses one layer pair for its whole trunk.
+    Hold on a long trunk that detours through tile centres is optimistic
+    by about 6 ps, lateral wire inside a flop block is modelled only on
+    vertical trunks, and a partition output's max capacitance is not
+    enforced by the planner.
+15. KLayout DRC runs on sampled 10 um windows only, because the deck did
+    not finish on the whole mini die. The bank's M6 and M7 obstructions
+    are lifted to top-level obstructions for pdngen (PDN-0006), so
+    signoff's macros check would see LEFs that differ from the blocks'; it
+    was not run.
+16. The judge counts fewer timed endpoints (315 and 403 on mini) than
+    `sta::endpoint_count` (329 and 419). `grouper check` exits 1 both for
+    a failing bus and for an error, and the judge reads both as a failed
+    bar.
+17. A flow script edited while a stage runs changes that run, because
+    OpenROAD reads its script as it goes, and the planner binary shared by
+    several make runs re-triggers planning when it is rebuilt.
+18. The platform's fakeram7 Verilog models OR each write into the old word,
     and fakeram7_256x32.sv never drives its read output. The benches use
     corrected run-time copies under `build/`.
-11. Back-to-back longest rx frames run at 85 to 90% of line rate, because
-    each fills the parser's port-to-core FIFO. An off-chip sender that
-    breaks the link protocol by raising ack before it has seen up can lose
-    a frame without notice.
-12. The chip testbench injects no SRAM error, so the bank's and
+19. Back-to-back longest rx frames run at 85 to 90% of line rate, because
+    each fills the parser's port-to-core FIFO, and swc long packets at 947
+    beats per 1,000 cycles. An off-chip sender that breaks the link
+    protocol by raising ack before it has seen up can lose a frame without
+    notice.
+20. The chip testbench injects no SRAM error, so the bank's and
     scheduler's error paths are exercised only by their directed benches.
     Icarus resolves an unknown branch condition to its else arm, so the
     four-state run cannot show a dropped reset on ack, valid or up; the
     functional runs catch those instead.
-13. Release 2 (two parsers, six banks, three classes): the parser's
+21. Release 2 (two parsers, six banks, three classes): the parser's
     several write ports are linted but not simulated.
-14. The planned flow does not yet call `grouper::apply_layers`, so layer
-    ranges have been shown on the small case of runs/layer-ranges only.
-15. The mini start's partitions fill 34% of the die, not the plan's 70%,
-    because every channel is held at its 20 um minimum around small
-    masters.
-16. `grouper apply` reads no LEF, so a bus port whose range neither the
+22. `grouper apply` reads no LEF, so a bus port whose range neither the
     netlist nor the DEF pin names show could be mapped wrongly. Standard
     cells placed S are accepted; only partitions are held to N, FN and FS.
+23. `duplicates --change` shows repeated set-up blocks in the planner's
+    unit tests and in the specification tests, between the placed-view
+    and routed-view scripts of flow/blocks, and between the two CI step
+    runners; they were left as they are.
 
 ## 5. Dependencies
 
