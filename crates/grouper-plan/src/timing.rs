@@ -544,17 +544,23 @@ mod tests {
     }
 
     #[test]
-    fn port_segments_count_from_the_source() {
+    fn port_segments_count_from_the_channel() {
         let context = context();
         let input = context.base(ClockPoint::Port, ClockPoint::Channel, 0, 0.0);
-        // capture early = 200 * 0.95, launch = input delay 100
-        assert!((input.setup_base - (190.0 + 400.0 - 25.0 - 100.0)).abs() < 1e-9);
-        assert!((input.hold_base - (20.0 - 210.0 - 10.0)).abs() < 1e-9);
+        // launch and capture both at the channel (200), input delay 100
+        assert!((input.setup_base - (200.0 + 400.0 - 25.0 - 200.0 - 100.0)).abs() < 1e-9);
+        assert!((input.hold_base - (200.0 + 20.0 - 200.0 - 10.0)).abs() < 1e-9);
 
         let output = context.base(ClockPoint::Channel, ClockPoint::Port, 0, 0.0);
-        // launch late = 200 * 1.05, required = 400 - 120
-        assert!((output.setup_base - (400.0 - 25.0 - 120.0 - 210.0)).abs() < 1e-9);
-        assert!((output.hold_base - (190.0 - 10.0 + 10.0)).abs() < 1e-9);
+        // required = channel + 400 - 120
+        assert!((output.setup_base - (200.0 + 400.0 - 25.0 - 120.0 - 200.0)).abs() < 1e-9);
+        assert!((output.hold_base - (200.0 - 200.0 - 10.0 + 10.0)).abs() < 1e-9);
+
+        // a partition clocked 50 ps before the channel gains that much less
+        // the late derate on its own branch
+        let early = context.base(ClockPoint::Partition, ClockPoint::Port, 0, 0.0);
+        let launch_late = 250.0 + 0.05 * 85.0;
+        assert!((early.setup_base - (200.0 + 400.0 - 25.0 - 120.0 - launch_late)).abs() < 1e-9);
     }
 
     #[test]
