@@ -311,10 +311,11 @@ run, 1,823 s in all, on a machine shared with other jobs at a load of 6
 to 27 on 15 cores, with 4 OpenROAD threads in all. The last four steps
 were timed again on its results, because an edit to a flow file during
 the run had made its judge step start the flows again (the step now
-takes the flows' results as they are). That run used a build
-of grouper that reads the clock-tree-path groups of the views, the
-``[list ...]`` queries of a flat SDC and partition pins without timing
-arcs, which the planner otherwise refuses.
+takes the flows' results as they are). That run used a scratch build of
+grouper with the reader fixes that were committed later. A run of
+``.ci/run`` on a clean clone of commit 155ca90, with an empty HOME and at
+a load of 10 to 20, took 1,761 s for this step, 584 s of it for the
+masters.
 
 .. list-table::
    :header-rows: 1

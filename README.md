@@ -91,9 +91,11 @@ What has been run and what has not is given in the table below.
 | Full rerun, baseline and planned flow | routed globally without overflow; detailed routing stopped unfinished; not extracted, judged or signed off (runs/top-swc) |
 | Bars 1 to 4 on swc | not measured: open |
 
-CI (`make test`) runs the steps of section 2 in about 45 minutes on an
-idle machine, of which the end-to-end step takes about 30, over the
-20-minute aim.
+CI (`make test`) ran the steps of section 2 in 40 minutes on a clean
+clone of commit 155ca90 with an empty HOME, at a load of 10 to 20; the
+end-to-end step took 29 of them, over the 20-minute aim. That run failed
+one unit test that still held the chip-port reference at the clock
+source, fixed in 344827c.
 
 ## 4. Known issues
 
