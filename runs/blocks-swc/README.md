@@ -44,10 +44,12 @@ from their pin registers. Three changes followed.
 | stock tree, SRAMs on a macro tree | -113 ps | overflow after repair |
 | SRAM clock pins on the nearest register's leaf net | -79 ps (SRAM read, 100 ps late) | not reached |
 | own clock buffer per SRAM, read path without mux, SRAMs mirrored | -23.7 ps, +10.1 ps after repair | 1,874 and 1,910 overflows |
-| as above, SRAMs not mirrored, die 13 um above the core | -51.3 ps after repair | running |
+| as above, SRAMs not mirrored, die 13 um above the core | -51.3 ps after repair | no overflow; hold repair at -175 ps on SRAM address pins |
 
-The SRAM clock pin sits at the far end of the 166.6 um macro from the
-logic, and its 25 fF load on a shared leaf net arrived with 169 ps of
+The unmirrored bank's SRAM clock buffers reach the pins late, so its
+hold repair after global route started at -175 ps on the SRAM address
+pins and was still running when this record was written. The SRAM clock
+pin sits at the far end of the 166.6 um macro from the logic, and its 25 fF load on a shared leaf net arrived with 169 ps of
 slew. flow/blocks/pre_cts.tcl now takes the SRAM clock pins off the net
 before the tree, and post_cts.tcl gives each its own BUFx24 fed one level
 above the nearest register's leaf. With ECC, capture_q loads every cycle,
@@ -67,7 +69,9 @@ global route stopped at -29.8 ps on inputs from the banks
 give. Detailed routing ran for 26 minutes and was then killed by the
 kernel when the machine ran out of memory (16.2 GB peak, with two
 full-size top routes beside it). It was resumed from its global-route
-database when memory allowed.
+database on ten threads once the top routes were stopped. Its first pass
+ended with 17,603 violations (19.7 GB), and it was still in its first
+repair iteration when this record was written.
 
 ## 5. Not met or not checked
 
