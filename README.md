@@ -95,7 +95,8 @@ CI (`make test`) ran the steps of section 2 in 40 minutes on a clean
 clone of commit 155ca90 with an empty HOME, at a load of 10 to 20; the
 end-to-end step took 29 of them, over the 20-minute aim. That run failed
 one unit test that still held the chip-port reference at the clock
-source, fixed in 344827c.
+source, fixed in 344827c; the same run on a clean clone of 344827c passed
+all ten steps in 38 minutes (end-to-end step 1,710 s).
 
 ## 4. Known issues
 
