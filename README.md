@@ -113,7 +113,7 @@ yet built is listed below with its reason.
    the scheduler's clock-tree databases, not routed views, and the bank's
    came from a variant (SRAMs mirrored) that failed global routing and was
    replaced; 166 of its 384 pins moved.
-3. The full bank and scheduler were not routed in this session. The bank
+3. The full bank and scheduler have not been routed (runs/blocks-swc). The bank
    missed 400 ps by 51 ps after its tree on the SRAM read path, whose clock
    pin sits 166 um from the logic; the scheduler missed by 24 ps after
    global route and hold by 30 ps on inputs from the banks, and its
