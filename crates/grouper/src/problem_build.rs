@@ -1283,6 +1283,26 @@ impl<'a> Builder<'a> {
         })
     }
 
+    // The pin's own arc, else a sibling bit's, else an error naming it
+    fn partition_arc<'p>(
+        &'p self,
+        role: CornerRole,
+        master: &str,
+        nets: &BusNets,
+        pin: &'p LibPin,
+        output: bool,
+        find: fn(&LibPin) -> Option<&TimingArc>,
+        missing: &str,
+    ) -> Result<&'p TimingArc> {
+        find(pin)
+            .or_else(|| self.sibling_arc(role, master, nets, output, find))
+            .ok_or_else(|| {
+                let direction = if output { "output" } else { "input" };
+                let message = format!("{} {} has no {} arc", direction, pin.name, missing);
+                self.cell_error(role, master, message)
+            })
+    }
+
     fn bus(&self, nets: &BusNets, port_buffers: &mut BTreeSet<String>) -> Result<plan::Bus> {
         let design = &self.inputs.design;
         let table_bus = self.inputs.bus_table.bus(&nets.name).unwrap();
@@ -1343,15 +1363,15 @@ impl<'a> Builder<'a> {
                         &design.instances[design.instance_id(&driver_instance).unwrap()].master;
                     let timing = self.per_corner(|role| {
                         let pin = self.partition_pin(role, master, &driver_pin)?;
-                        let arc = edge_arc(pin)
-                            .or_else(|| self.sibling_arc(role, master, nets, true, edge_arc))
-                            .ok_or_else(|| {
-                                self.cell_error(
-                                    role,
-                                    master,
-                                    format!("output {} has no clock-to-output arc", driver_pin),
-                                )
-                            })?;
+                        let arc = self.partition_arc(
+                            role,
+                            master,
+                            nets,
+                            pin,
+                            true,
+                            edge_arc,
+                            "clock-to-output",
+                        )?;
                         Ok(plan::DriveModel::Tables {
                             arc: arc_tables(arc).map_err(|m| self.cell_error(role, master, m))?,
                         })
@@ -1379,24 +1399,10 @@ impl<'a> Builder<'a> {
                         &design.instances[design.instance_id(&receiver_instance).unwrap()].master;
                     let timing = self.per_corner(|role| {
                         let pin = self.partition_pin(role, master, &receiver_pin)?;
-                        let setup = check_arc(pin, false)
-                            .or_else(|| self.sibling_arc(role, master, nets, false, setup_arc))
-                            .ok_or_else(|| {
-                                self.cell_error(
-                                    role,
-                                    master,
-                                    format!("input {} has no setup arc", receiver_pin),
-                                )
-                            })?;
-                        let hold = check_arc(pin, true)
-                            .or_else(|| self.sibling_arc(role, master, nets, false, hold_arc))
-                            .ok_or_else(|| {
-                                self.cell_error(
-                                    role,
-                                    master,
-                                    format!("input {} has no hold arc", receiver_pin),
-                                )
-                            })?;
+                        let setup =
+                            self.partition_arc(role, master, nets, pin, false, setup_arc, "setup")?;
+                        let hold =
+                            self.partition_arc(role, master, nets, pin, false, hold_arc, "hold")?;
                         let wrap = |m: String| self.cell_error(role, master, m);
                         Ok(plan::CapturePin {
                             cap_ff: pin.capacitance_ff.unwrap_or(0.0),
