@@ -99,7 +99,8 @@ table below. Each raises a Tcl error on failure.
      - after global routing, return those nets to signal nets and restore
        the clock layer range
    * - ``grouper::routed_layers -out FILE``
-     - write the routed length of every planned net on each layer
+     - write the routed length of every planned net on each layer, and
+       return the worst in-range share and the total length per layer
    * - ``grouper::signed_off -mode M -corner C -out FILE``
      - in a session with one mode and one corner loaded, write the
        signed-off slack of every top-level endpoint (section 7.2)

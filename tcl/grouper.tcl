@@ -377,6 +377,7 @@ proc grouper::routed_layers {args} {
     set file [open [dict get $option out] w]
     puts $file "net\tmin\tmax\tinside_um\toutside_um"
     set worst 1.0
+    set totals [dict create]
     foreach item $layer_nets {
         lassign $item name low high
         set net [$block findNet $name]
@@ -386,6 +387,7 @@ proc grouper::routed_layers {args} {
         set inside 0
         set outside 0
         dict for {layer length} [grouper::wire_lengths $net] {
+            dict incr totals $layer $length
             set level [[$tech findLayer $layer] getRoutingLevel]
             if {$level >= $bottom && $level <= $top} {
                 incr inside $length
@@ -400,7 +402,7 @@ proc grouper::routed_layers {args} {
             [expr {double($inside) / $units}] [expr {double($outside) / $units}]]
     }
     close $file
-    return $worst
+    return [dict create worst $worst lengths $totals]
 }
 
 # --------------------------------------------------------------------------

@@ -135,15 +135,9 @@ stage_time detail_route
 
 # Routed layers of the planned nets
 if {$layer_ranges} {
-  set worst [grouper::routed_layers -out $out/routed_layers.tsv]
-  set lengths [dict create]
-  foreach item $grouper::layer_nets {
-    set net [$block findNet [lindex $item 0]]
-    if {$net eq "NULL"} continue
-    dict for {layer length} [grouper::wire_lengths $net] {
-      dict incr lengths $layer $length
-    }
-  }
+  set routed  [grouper::routed_layers -out $out/routed_layers.tsv]
+  set worst   [dict get $routed worst]
+  set lengths [dict get $routed lengths]
   set total 0
   set upper 0
   dict for {layer length} $lengths {
