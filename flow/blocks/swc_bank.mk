@@ -32,6 +32,11 @@ FAKERAM              = fakeram7_2048x39
 export DIE_AREA      = 0 0 120.5 226
 export CORE_AREA     = 1 1 119.5 213
 export MACRO_ALIGN   = center
+# The repair after global route held hold at -147 ps on the write stage
+# for 90 minutes without progress, each hold buffer there costing setup.
+# The full bank is routed on the clock-tree stage's repair, and what that
+# leaves is listed with the run.
+export SKIP_INCREMENTAL_REPAIR = 1
 endif
 export MACRO_CHANNEL = 12
 
