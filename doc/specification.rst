@@ -76,10 +76,12 @@ table below. Each raises a Tcl error on failure.
 
    * - Procedure
      - Function
-   * - ``grouper::trial_tree -clock_nets NETS -flop MASTER -out DB``
+   * - ``grouper::trial_tree -clock_nets NETS -flop MASTER -out DB
+       [-build SCRIPT]``
      - in a scratch session of the start, place placeholder sinks on a grid
-       of the channel rows of every clock net, build the stock clock tree and
-       write the trial database
+       of the channel rows of every clock net, build the stock clock tree
+       (or run SCRIPT, the flow's own tree builder) and write the trial
+       database
    * - ``grouper::arrivals -mode M -corner C -out FILE``
      - in a session of the trial database with one mode and one corner
        loaded, write that mode and corner's clock arrivals

@@ -82,7 +82,7 @@ $(1)_TABLE    := $(PROJECT_ROOT)/tests/cases/$(1)/buses.toml
 $(1)_VIEWS    := $(foreach master,$(PLAN_MASTERS),$(BUILD_DIR)/$(1)/blocks/$(master)/$(master).lef \
                    $(BUILD_DIR)/$(1)/blocks/$(master)/$(master)_slow.lib \
                    $(BUILD_DIR)/$(1)/blocks/$(master)/$(master)_fast.lib)
-$(1)_SETUP    := $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/swc.sdc $(GROUPER_TCL) $$($(1)_VIEWS)
+$(1)_SETUP    := $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/tree.tcl $(TOP_FLOW)/swc.sdc $(GROUPER_TCL) $$($(1)_VIEWS)
 $(1)_ENV      := FLOW_DIR=$(TOP_FLOW) ARRANGEMENT=$(1) BLOCKS=$$($(1)_BLOCKS) GROUPER_TCL=$(GROUPER_TCL)
 
 # --------------------------------------------------------------------------
@@ -294,6 +294,7 @@ $$($(1)_JUDGE)/planned/signoff/report.json: $$($(1)_PLANNED)/figures.txt \
     $(PROJECT_ROOT)/signoff/$(1)_baseline.toml
 	mkdir -p $$(@D)
 	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/$(1)_baseline.toml -D stage=planned -j $(2) \
+	  -D build=$(BUILD_DIR)/$(1) -D judge=$(BUILD_DIR)/signoff-$(1) \
 	  --only $(JUDGE_SIGNOFF) --out $$(@D) > $$(@D).log 2>&1 || true
 	tail -3 $$(@D).log
 	test -s $$@

@@ -65,7 +65,7 @@ top_$(1)_drc      := DRC_JOBS=$(2) DRC_WINDOWS=$(3) $(TOP_FLOW)/drc.sh
 top_$(1)_png      := klayout -b -r $(TOP_FLOW)/placement_png.py \
                        -rd lefs="$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
                        $$(foreach master,$(TOP_MASTERS),$$(top_$(1)_start)/views/$$(master).lef)"
-top_$(1)_setup    := $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/swc.sdc $$(top_$(1)_views)
+top_$(1)_setup    := $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/tree.tcl $(TOP_FLOW)/swc.sdc $$(top_$(1)_views)
 
 # --------------------------------------------------------------------------
 # Synthesis
@@ -176,13 +176,14 @@ $$(top_$(1)_judge)/design.json: $(TOP_FLOW)/design.json.in
 	sed 's/@ARR@/$(1)/g' $$< > $$@
 
 $$(top_$(1)_judge)/views/swc_sched_typical.lib: $$(top_$(1)_views) $(TOP_FLOW)/typical.sh
-	$(TOP_FLOW)/typical.sh $(1) $$(@D)
+	$(TOP_FLOW)/typical.sh $(1) $$(@D) $$(top_$(1)_blocks)
 
 # A failing check is a result here, so only a missing report stops make
 $$(top_$(1)_judge)/baseline/report.json: $$(top_$(1)_judge)/design.json \
     $$(top_$(1)_judge)/views/swc_sched_typical.lib \
     $$(top_$(1)_baseline)/figures.txt $(PROJECT_ROOT)/signoff/$(1)_baseline.toml
 	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/$(1)_baseline.toml --only $(TOP_SIGNOFF) \
+	  -D build=$(BUILD_DIR)/$(1) -D judge=$$(top_$(1)_judge) \
 	  --out $$(@D) > $$(@D).log 2>&1 || true
 	tail -3 $$(@D).log
 	test -s $$@

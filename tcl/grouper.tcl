@@ -471,11 +471,11 @@ proc grouper::signed_off {args} {
 # --------------------------------------------------------------------------
 
 # Trial tree: placeholder sinks on a grid in the channel rows of every
-# clock net, then the stock tree builder. Runs in a scratch session, so the
+# clock net, then the stock tree builder or the flow's own (-build). Runs in a scratch session, so the
 # caller's database is never changed.
 proc grouper::trial_tree {args} {
     set option [grouper::options {
-        clock_nets "\0" flop "\0" pitch_um 100 out "\0" cts_args "" regions ""
+        clock_nets "\0" flop "\0" pitch_um 100 out "\0" cts_args "" regions "" build ""
     } $args]
     set block [grouper::block]
     set db [ord::get_db]
@@ -540,8 +540,13 @@ proc grouper::trial_tree {args} {
     }
     puts "grouper: $index placeholder sinks"
 
+    # A flow with a tree builder of its own names it in -build
     detailed_placement
-    clock_tree_synthesis {*}[dict get $option cts_args]
+    if {[dict get $option build] ne ""} {
+        uplevel #0 [dict get $option build]
+    } else {
+        clock_tree_synthesis {*}[dict get $option cts_args]
+    }
     write_db [dict get $option out]
 }
 

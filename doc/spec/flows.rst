@@ -271,10 +271,10 @@ slow and fast corners loaded. They are given in the table below.
      - ``repair_design``, ``detailed_placement``
      - ``2_repair.odb``
    * - clock tree
-     - ``repair_clock_inverters``, ``clock_tree_synthesis
-       -sink_clustering_enable -repair_clock_nets``, SDC read again,
-       ``repair_timing`` (setup, then hold, 5 ps hold margin),
-       ``detailed_placement``
+     - ``repair_clock_inverters``, the top tree of section 11.5.1 (stock
+       ``clock_tree_synthesis -sink_clustering_enable -repair_clock_nets``
+       on its nets), SDC read again, ``repair_timing`` (setup, then hold,
+       5 ps hold margin), ``detailed_placement``
      - ``3_cts.odb``
    * - global route
      - ``global_route``, ``repair_design`` and ``repair_timing`` on its
@@ -298,6 +298,46 @@ again after it. ASAP7 has one extraction rule set, so the same SPEF is read
 for both corners with ``read_spef -corner``. The planned flow runs the
 same ``flow/top/stock.tcl`` with setup repair off.
 
+11.5.1 Top clock tree
+~~~~~~~~~~~~~~~~~~~~~
+
+Given the partitions' clock pins together with the top's flops, the stock
+tree builder puts the pins on one macro tree and balances it against the
+register tree with chains of delay cells. On the full top that spread the
+partitions' internal clock arrivals over 800 ps and took 16,209 hold
+buffers in the baseline (runs/top-swc). ``flow/top/tree.tcl`` splits the
+core clock at its port into two trees instead, both built by the stock
+builder (``-clk_nets``), as given in the table below. The port clock and
+the clock muxes' outputs keep the stock builder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Sinks
+     - Balance
+   * - partitions
+     - one placeholder flop just outside each partition clock pin and each
+       clock mux's core input, replaced after the tree by a BUFx24 that
+       drives the pin alone
+     - a chain of BUFx4 in front of each pin buffer: first the partition's
+       insertion short of the largest (``max_clock_tree_path`` of its slow
+       view, 30 ps a cell), then up to three rounds in which each chain
+       grows until its registers (pin arrival plus insertion) meet the
+       latest partition's; a mux input counts the port clock's delay from
+       the mux to the parser's port pin
+   * - stage
+     - every other core clock sink: stage flops, and the trial tree's
+       placeholder sinks
+     - a chain of BUFx4 after a head cell beside the port, grown or
+       shortened in up to four rounds until the mean stage arrival is
+       within one cell of the mean partition register arrival; a chip
+       with no stage flop has no stage tree
+
+Arrivals in the rounds are the slow corner's, with placement parasitics.
+The trial tree and the stock steps build the tree with the same code, so
+the planner's arrivals come from the tree that the chip gets.
+
 11.6 Planned flow
 -----------------
 
@@ -313,7 +353,7 @@ steps are given in the table below.
    * - trial tree
      - ``grouper::trial_tree`` with a DFFHQNx1 placeholder sink every 25 um
        in the channel rows, inside the box of each clock's bus pins grown
-       by 10 um, in a scratch session
+       by 10 um, and the top tree of section 11.5.1, in a scratch session
      - ``trial/trial.odb``
    * - clock arrivals
      - ``grouper::arrivals``, one session for each mode and corner, and

@@ -61,9 +61,12 @@ stage_time repair_design
 # The tree builder moves the clock mux inputs onto its leaf nets, which a
 # dont-touch instance refuses (ODB-0370). The flag is lifted for the tree
 # alone and set again after it.
+# The tree itself is flow/top/tree.tcl: partitions and stage flops on
+# trees of their own, balanced on the partitions' insertion delays.
 unset_dont_touch [get_cells u_pclk_mux_*]
 repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets
+source $::env(FLOW_DIR)/tree.tcl
+top_tree::build {-sink_clustering_enable -repair_clock_nets}
 set_dont_touch [get_cells u_pclk_mux_*]
 estimate_parasitics -placement
 detailed_placement

@@ -64,9 +64,11 @@ foreach clock [lsort [array names region]] {
 unset_dont_touch [get_cells u_pclk_mux_*]
 repair_clock_inverters
 
+# The tree is built as the stock flow builds it (flow/top/tree.tcl)
+source $::env(FLOW_DIR)/tree.tcl
 grouper::trial_tree -clock_nets [dict keys $regions] -regions $regions \
   -flop DFFHQNx1_ASAP7_75t_R -pitch_um $::env(SINK_PITCH_UM) -out $out/trial.odb \
-  -cts_args {-sink_clustering_enable -repair_clock_nets}
+  -build {top_tree::build {-sink_clustering_enable -repair_clock_nets}}
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -3,13 +3,13 @@
 # typical.sh
 # Typical Liberty views of the hardened masters
 # ==========================================================================
-# usage: typical.sh ARRANGEMENT OUT
+# usage: typical.sh ARRANGEMENT OUT [BLOCKS]
 set -e
 
 arrangement=$1
 out=$(realpath -m "$2")
 repo=$(cd "$(dirname "$0")/../.." && pwd)
-blocks=$repo/build/$arrangement/blocks
+blocks=$(realpath -m "${3:-$repo/build/$arrangement/blocks}")
 lib=$FLOW_HOME/platforms/asap7/lib/NLDM
 mkdir -p "$out"
 
@@ -25,10 +25,21 @@ for vt in SLVT LVT RVT; do
 done
 libs="$libs $lib/fakeram7_256x32.lib $lib/fakeram7_2048x39.lib"
 
+# A master that stopped at its clock tree (4_cts.odb beside its views)
+# gets its view from that database with placement parasitics.
 for master in swc_parser swc_bank swc_sched; do
+  if [ -s "$blocks/$master/6_final.odb" ]; then
+    script=views.tcl
+  elif [ -s "$blocks/$master/4_cts.odb" ]; then
+    script=placed_views.tcl
+  else
+    echo "typical.sh: $blocks/$master has neither 6_final.odb nor 4_cts.odb" >&2
+    exit 1
+  fi
   VIEW_CORNER=typical VIEW_LIB_FILES="$libs" VIEW_RESULTS="$blocks/$master" VIEW_OUT="$out" \
+  VIEW_DB="$blocks/$master/4_cts.odb" \
   DESIGN_NAME=$master BLOCK_SDC="$repo/flow/blocks/$master.sdc" BLOCKS_DIR="$repo/flow/blocks" \
-    openroad -no_init -exit "$repo/flow/blocks/views.tcl" > "$out/${master}_typical.log" 2>&1 || {
+    openroad -no_init -exit "$repo/flow/blocks/$script" > "$out/${master}_typical.log" 2>&1 || {
       tail -20 "$out/${master}_typical.log"
       exit 1
     }
