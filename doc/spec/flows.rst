@@ -320,12 +320,13 @@ the clock muxes' outputs keep the stock builder.
      - one placeholder flop just outside each partition clock pin and each
        clock mux's core input, replaced after the tree by a BUFx24 that
        drives the pin alone
-     - a chain of BUFx4 in front of each pin buffer: first the partition's
-       insertion short of the largest (``max_clock_tree_path`` of its slow
-       view, 30 ps a cell), then up to three rounds in which each chain
-       grows until its registers (pin arrival plus insertion) meet the
-       latest partition's; a mux input counts the port clock's delay from
-       the mux to the parser's port pin
+     - a chain of BUFx4 (about 30 ps a cell) in front of each pin
+       buffer, grown in up to four rounds until the pin's registers (pin
+       arrival plus the ``max_clock_tree_path`` of the partition's slow
+       view) meet the latest partition's; a mux input counts the port
+       clock's delay from the mux to the parser's port pin, and only
+       follows that aim, since setting it would add about 200 ps to every
+       sink at full size
    * - stage
      - every other core clock sink: stage flops, and the trial tree's
        placeholder sinks
@@ -335,6 +336,11 @@ the clock muxes' outputs keep the stock builder.
        with no stage flop has no stage tree
 
 Arrivals in the rounds are the slow corner's, with placement parasitics.
+The roots and the stage chain are locked in place before the build,
+because the stock builder moves the driver of a net it builds on towards
+the sinks, which cost 400 ps of unbuffered wire from the port. On the full
+start the partition registers end within 30 ps of one another at 884 ps,
+against 643 to 1,460 ps with the stock builder (runs/top-swc).
 The trial tree and the stock steps build the tree with the same code, so
 the planner's arrivals come from the tree that the chip gets.
 

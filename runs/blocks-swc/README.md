@@ -6,21 +6,36 @@ The three masters of the full swc arrangement were hardened with ORFS on
 asap7 by `make blocks` (flow/blocks/harden.sh for each master), side by side
 on three to six cores, on the RTL of commit 600e9da. Each master's results
 go to build/swc/blocks/<master>/. Every master is closed at 400 ps on
-core_clk, and the parser's port clock at 400 ps too. This record covers the
-runs of this session, in which only the parser came through to its views.
+core_clk, and the parser's port clock at 400 ps too. The parser came
+through to its views in the first session. The bank was resumed in a
+second session from its clock-tree database with the repair after global
+route skipped (commit b53064e, `SKIP_INCREMENTAL_REPAIR`), and routed to
+its views; the harden stamp of its build folder is that commit's.
 
 ## 2. Results
 
-The masters at the end of the session are given in the table below.
-Setup is read at the slow corner and hold at the fast corner. The bank and
-scheduler rows give the repair tables of the flow, since neither reached
-its views.
+The masters are given in the table below. Setup is read at the slow corner
+and hold at the fast corner, from the views' own timing reports.
 
-| Master | Cells (synthesis) | Stage reached | Setup | Hold | Insertion | Run time |
+| Master | Cells | Stage reached | Setup | Hold | Insertion (slow/fast) | Run time |
 |---|---|---|---|---|---|---|
 | swc_parser | 14,436 (14,228 routed) | routed, views written | -8.8 ps | +8.0 ps | core 88/64 ps, port 116/83 ps | 99 min |
-| swc_bank | 16,825 | global route of the last floorplan | -51.3 ps after the tree | | | |
-| swc_sched | 57,792 | detailed route killed (out of memory) | -24.0 ps after global route | -29.8 ps at inputs | 263/192 ps (tree) | |
+| swc_bank | 16,825 (18,993 routed) | routed (router: 0 violations), views written | -258.4 ps | -113.5 ps | 276/214 ps | 74 min from the tree |
+| swc_sched | 57,792 | global route; detailed route stopped twice | -24.0 ps after global route | -29.8 ps at inputs | 263/192 ps (tree) | |
+
+The routed bank is 27.8% full on a 120.5 x 226 um die (3,198.6 um2 of
+cells). Both of its misses sit on the SRAM pins. The hold buffers that the
+tree step put on the address pins were routed along the SRAMs with 230 ps
+of delay each, and with no repair after global route nothing took them
+out again; at the fast corner the SRAM clock reaches the macro 220 ps after
+its address registers.
+
+```
+slow  u_store.address_q[2] -> u_store.g_lane[3].u_ram/addr_in[2]  setup -258.4 ps
+      hold4112, hold4108, hold4132 (BUFx2, 77 to 232 ps each, 246 ps slew)
+fast  u_store.address_q[6] -> u_store.g_lane[1].u_ram/addr_in[6]  hold  -113.5 ps
+      clock at the register 145.5 ps, at the SRAM 364.7 ps
+```
 
 The parser is 44.8% full on a 76 x 76 um die (2,442 um2 of cells). Its one
 failing path group is the rx FIFO's full flag fanning out to the write
@@ -45,10 +60,12 @@ from their pin registers. Three changes followed.
 | SRAM clock pins on the nearest register's leaf net | -79 ps (SRAM read, 100 ps late) | not reached |
 | own clock buffer per SRAM, read path without mux, SRAMs mirrored | -23.7 ps, +10.1 ps after repair | 1,874 and 1,910 overflows |
 | as above, SRAMs not mirrored, die 13 um above the core | -51.3 ps after repair | no overflow; hold repair at -175 ps on SRAM address pins |
+| as above, no repair after global route | -258.4 ps routed | no overflow; routed without violations |
 
 The unmirrored bank's SRAM clock buffers reach the pins late, so its
 hold repair after global route started at -175 ps on the SRAM address
-pins and was still running when this record was written. The SRAM clock
+pins, and it held at -147 ps on the write stage for 90 minutes without
+progress before it was stopped; the routed bank skips it. The SRAM clock
 pin sits at the far end of the 166.6 um macro from the logic, and its 25 fF load on a shared leaf net arrived with 169 ps of
 slew. flow/blocks/pre_cts.tcl now takes the SRAM clock pins off the net
 before the tree, and post_cts.tcl gives each its own BUFx24 fed one level
