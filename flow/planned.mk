@@ -274,6 +274,7 @@ $$($(1)_JUDGE)/%/logic/logic.txt: $$($(1)_BUILD)/%/6_final.v $$($(1)_START)/star
     $$($(1)_TABLE) $$($(1)_VIEWS) $(JUDGE_FLOW)/logic.sh $(JUDGE_FLOW)/stages.py \
     $(JUDGE_FLOW)/equiv.tcl $(wildcard $(PROJECT_ROOT)/tests/cases/swc/tb/* \
     $(PROJECT_ROOT)/tests/cases/swc/rtl/*.sv $(PROJECT_ROOT)/tests/cases/$(1)/rtl/*.sv)
+	mkdir -p $$(@D)
 	rc=0; JOBS=$(2) $(JUDGE_FLOW)/logic.sh $(1) $$* $$(@D) > $$(@D).log 2>&1 || rc=$$$$?; \
 	cat $$(@D).log; test $$$$rc -le 1 && test -s $$@
 
