@@ -60,15 +60,19 @@ added the cases S1 to S5.
        every bit, and the last segment into it loses hold.
      - high
      - A trial tree gives each partition's clock arrival per corner and
-       mode, and the planner uses it with the clock-path derate.
-     - ``grouper::trial_tree`` and ``grouper::arrivals`` in the planned flow; ``port_segment_counts_the_channel_arrival``
+       mode, and the planner uses it with the clock-path derate. The top
+       tree (flow/top/tree.tcl) clocks all partitions' registers together
+       and the stage flops at their mean. The stage flops themselves
+       spread over 370 ps on the full chip while the planner takes one
+       mean channel arrival (open).
+     - ``grouper::trial_tree`` and ``grouper::arrivals`` in the planned flow; ``port_segment_counts_the_channel_arrival``; runs/top-swc (partition registers within 30 ps; stage flops 694 to 1,051 ps, the main cause of a 152 ps mean setup misprediction)
    * - R6
      - With no guard band, a 25 to 50 ps estimate error fails a whole wide
        bus, which alone exceeds 1% of the top-level endpoints.
      - high
      - Each segment keeps a setup guard band, 40 ps at first, then the 95th
        percentile of predicted minus signed-off slack.
-     - ``setup_guard_ps`` in every planning run; ``correlation_of_a_plan_gives_the_next_guard_band``; runs/correlation-estimate
+     - ``setup_guard_ps`` in every planning run; ``correlation_of_a_plan_gives_the_next_guard_band``; runs/correlation-estimate; runs/top-swc (the full chip's correlation gives 284.2 ps, not yet used in a plan)
    * - R7
      - CI cannot harden full-size masters in 20 minutes.
      - high
@@ -124,7 +128,7 @@ added the cases S1 to S5.
        assumed, and the planned flow hands it to the first global route.
        The router takes one range, so nets planned on the other pair get
        none (open).
-     - ``stage_count_that_needs_the_upper_layers_asks_for_them``; ``grouper::apply_layers`` and ``grouper::routed_layers`` (runs/layer-ranges); runs/planned-mini (97.2% of M4-M5 nets in range, M6-M7 nets without a range)
+     - ``stage_count_that_needs_the_upper_layers_asks_for_them``; ``grouper::apply_layers`` and ``grouper::routed_layers`` (runs/layer-ranges); runs/planned-mini (97.2% of M4-M5 nets in range, M6-M7 nets without a range); runs/top-swc (0.3% of the full chip's planned wire on M6-M7)
    * - S4
      - A route fixed before staging can cross an unplaceable stretch exactly
        where the single allowed flop must sit, refusing a bus that a longer

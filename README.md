@@ -69,7 +69,7 @@ its inputs changes. `build/` may be a link to a folder elsewhere.
 
 The figures below come from the runs recorded under `runs/`, at the
 commits their records name; this README was written at the commit that
-adds it, on top of 155ca90. The bus tables were frozen before any planning
+adds it. The bus tables were frozen before any planning
 run with SHA-256 `96c38275...` (swc) and `11fae507...` (mini), as the
 generated packages record in full.
 
@@ -85,76 +85,95 @@ What has been run and what has not is given in the table below.
 | Mini planned chip | routed and judged (runs/planned-mini, planner of 5e1b1ba): 5 buses planned, none refused, 88 stage flops; setup fails on 0% (func) and 1.74% (coresync); 88 hold misses in coresync; 4 new KLayout markers; added area +17.4% over the baseline; plan 3.4 s, replay 0.4 s |
 | Layer ranges in the planned flow | mini: 483 of 498 planned nets given M4-M5 stayed 97.2% in range; the 15 nets planned for M6-M7 got no range (runs/planned-mini) |
 | Logic checks of bar 2 | testbench on the final netlist and equivalence proof pass on the routed mini baseline and planned chips, and fail on doctored netlists (flow/judge/logic.sh; specification 12.1) |
-| Full masters | parser routed (-8.8 ps setup, +8.0 ps hold); bank and scheduler not finished (runs/blocks-swc) |
-| Full start | built on the routed parser's and the other masters' clock-tree views (runs/start-swc) |
-| Full plan | `grouper plan` 253.5 s, replay 0.1 s on 1,848 bits: 6 buses planned, 22 unchanged, 28 refused (runs/top-swc) |
-| Full rerun, baseline and planned flow | routed globally without overflow; detailed routing stopped unfinished; not extracted, judged or signed off (runs/top-swc) |
-| Bars 1 to 4 on swc | not measured: open |
+| Full masters | parser routed (-8.8 ps setup, +8.0 ps hold); bank routed, router clean, -258.4 ps setup and -113.5 ps hold on its SRAM address pins; scheduler not routed (runs/blocks-swc) |
+| Full start | built on the routed parser's and the other masters' clock-tree views (runs/start-swc, commit cd849d8) |
+| Top clock tree | flow/top/tree.tcl: partition registers within 30 ps of one another at 884 ps, against 667 to 913 ps with the stock builder; stage flops spread over 370 ps (runs/top-swc) |
+| Full plan | `grouper plan` 38.9 s, replay 5.7 s on 1,848 bits: 47 buses planned, 9 unchanged, none refused; 1,531 stage flops (runs/top-swc) |
+| Full rerun | routed twice: no global-route overflow, no router violation (runs/top-swc) |
+| Full baseline | routed, extracted and judged (`make judge`, signoff timing and placement): setup fails on 44.69% (func) and 58.20% (coresync) of endpoints; 329 and 41 hold misses; logic checks pass (runs/top-swc) |
+| Full planned chip | routed, extracted and judged: setup fails on 48.75% (func) and 53.97% (coresync); 1,171 and 1,355 hold misses; added cell area 1,196.7 um2 against the baseline's 651.2 (limit 670.7); 118 new KLayout markers in the sampled windows; logic checks pass; the planner 152 ps optimistic on setup at the slow corner (mean; runs/top-swc) |
+| Bars 1 to 4 on swc | measured: the planned chip passes eleven bars (run time 44.6 s among them) and fails setup, hold, slew, DRC and area; the baseline fails setup, hold and slew too (runs/top-swc) |
 
-CI (`make test`) ran the steps of section 2 in 40 minutes on a clean
-clone of commit 155ca90 with an empty HOME, at a load of 10 to 20; the
-end-to-end step took 29 of them, over the 20-minute aim. That run failed
-one unit test that still held the chip-port reference at the clock
-source, fixed in 344827c; the same run on a clean clone of 344827c passed
-all ten steps in 38 minutes (end-to-end step 1,710 s).
+CI (`make test`) passed all ten steps of section 2 on a clean clone of
+commit df01486 with an empty HOME in 48 minutes, at a load of 20 with the
+full-size runs beside it; the end-to-end step took 1,676 s of them, over
+the 20-minute aim.
 
 ## 4. Known issues
 
 Every target that is not met, every test that fails and every part not
 yet built is listed below with its reason.
 
-1. No full-size run reached the bars. The rerun, baseline and planned flow
-   on swc were stopped in detailed routing, so nothing was extracted,
-   judged or signed off, and predicted against signed-off slack has been
-   measured on mini only. Their global-route databases, timed with
-   placement parasitics, fail setup on 36 to 60% of top-level endpoints
-   in both flows (runs/top-swc).
-2. The full-size top runs used block views written from the bank's and
-   the scheduler's clock-tree databases, not routed views, and the bank's
-   came from a variant (SRAMs mirrored) that failed global routing and was
-   replaced; 166 of its 384 pins moved.
-3. The full bank and scheduler have not been routed (runs/blocks-swc). The bank
-   missed 400 ps by 51 ps after its tree on the SRAM read path, whose clock
-   pin sits 166 um from the logic; the scheduler missed by 24 ps after
-   global route and hold by 30 ps on inputs from the banks, and its
-   detailed route was killed once for lack of memory (16 GB). The full
-   parser misses setup by 8.8 ps (rx FIFO full flag to its write
-   enables). Block DRC, LVS and antenna checks were never run, and block
-   IR drop was measured with the supply on every M5 strap.
-4. The top clock tree decides the results. The stock tree builder puts
-   the partitions on a macro tree and balances it against the register
-   tree with chains of delay buffers: at full size the partitions' clock
-   pins spread over 400 ps and the channel sinks arrive 260 to 660 ps
-   after them, the baseline took 16,209 hold buffers after the tree and
-   the planner refused 28 of 56 buses. A tree that balances partitions and
-   stage flops together has not been built.
-5. The chip-port budgets count from the top registers' mean clock arrival
-   (`at_mean_arrival`). The planner takes the channel arrival for it, but
-   a chip with no top-level stage flop has no such register, and its
-   budgets then count from the clock source: the full planned chip, which
-   gained no stage, fails its tx pins by up to 733 ps. In coresync the rx
-   stage flops take core_clk through the clock muxes about 400 ps after
-   the tx stage flops, which moves that mean, and the arrival file holds
-   one figure per partition, so a parser in coresync is timed with its
-   core pin's arrival on its port side too.
-6. The stock steps repair hold in mode func only. The mini planned chip
-   misses hold on 88 endpoints in coresync (worst -105.6 ps in CI's run)
-   and setup on 1.74% of endpoints there; both are listed misses of the
-   CI end-to-end step.
-7. On mini the planned chip adds 17.4% more top-level cell area than the
-   baseline (limit 3%), because stages at the chip pins cost flops and
-   inverters where the baseline adds hold buffers; it shows 4 new KLayout
-   markers (M4.S.5) against the rerun's 2. The planner also stages bits
-   that a partition ties off (tx*_o[17]), which signoff's `constrained`
-   check fails, as it fails the baseline on the same pins.
-8. The planner is 100 to 130 ps optimistic on the port-clock rx buses in
-   func and 57 to 284 ps on credit returns at the chip ports in coresync;
-   partition buses were predicted 1 to 45 ps low. There is no ECO round
-   (architecture step 7), so review finding R8 is not covered.
-9. The router takes one layer range: nets that the plan puts on M6-M7 get
+1. The planned full chip is not better than the baseline. Setup fails on
+   48.75% (func) and 53.97% (coresync) of its endpoints against the
+   baseline's 44.69% and 58.20% (limit 1%), hold on 1,171 and 1,355
+   endpoints against 329 and 41, its added cell area is 84% above the
+   baseline's (limit 3%), and it shows 118 new KLayout markers in the
+   sampled windows (LIG.S.4-5, V1.S.4, M4.S.5 and others). The planner
+   was 152 ps optimistic on setup at the slow corner (mean; 273 ps at the
+   95th percentile), for the three causes of items 2 to 4
+   (runs/top-swc). The baseline fails bar 1 too, on bank-to-scheduler
+   buses and on chip ports, and its stage bar, because `grouper check`
+   does not take the owner's stage flops for stage cells.
+2. The planner times every stage flop at one mean channel arrival of the
+   trial tree (847 ps), while the stage tree that the stock builder makes
+   on sinks along the channels spreads them from 694 to 1,051 ps; its
+   `-obstruction_aware` and `-balance_levels` changed nothing, and a trial
+   that put delay cells in front of every stage leaf did not converge in
+   three rounds. The arrival file (specification 7.1) has no place for
+   an arrival by location.
+3. The router takes one layer range: nets that the plan puts on M6-M7 get
    none when most planned nets are on M4-M5, the clock tree's trunk nets
    move to the shared range, and a planned net that a later repair splits
-   loses its range. On mini 10% of planned wire lies on M6-M7.
+   loses its range. On the full chip 0.3% of the planned wire lies on
+   M6-M7, though the plan put the desc, tx and several credit buses
+   there with the M6-M7 repeater spacing; on mini 10%.
+4. The planned flow repairs hold but not setup (review R2), so a hold
+   buffer at a stage flop's input costs its segment's setup: hold repair
+   stopped at -90.9 ps after the tree and -138.4 ps after global route on
+   stage flop inputs. The stock steps also repair hold in mode func only;
+   the mini planned chip misses hold on 86 endpoints in coresync in CI's
+   run, a listed miss of the end-to-end step.
+5. The full-size top runs used block views written from the bank's and
+   the scheduler's clock-tree databases, not routed views. The bank was
+   routed afterwards with the same pins and its GDS used for KLayout DRC;
+   the scheduler never was, and its GDS for DRC holds its placed cells
+   without wires.
+6. The full scheduler has not been routed. Its detailed route needs about
+   26 GB, and it was killed by the kernel for lack of memory twice (once
+   in each session, with full-size top routes or signoff beside it) and
+   stopped once to leave room for them. The routed bank misses setup by
+   258.4 ps and hold by 113.5 ps on its SRAM address pins (hold buffers
+   from the tree step routed along the SRAMs, with no repair after global
+   route, which held at -147 ps for 90 minutes; the SRAM clock reaches
+   the macro 220 ps after its address registers at the fast corner). The
+   full parser misses setup by 8.8 ps (rx FIFO full flag to its write
+   enables). Block DRC, LVS and antenna checks were never run, and block
+   IR drop was measured with the supply on every M5 strap.
+7. The top clock tree (flow/top/tree.tcl) clocks every partition's
+   registers together, but at 884 ps, because the partitions' tree is the
+   stock builder's H-tree over 13 sparse sinks; on-chip variation of 5%
+   on that latency costs each segment about 90 ps. A parser's port side
+   in coresync only follows the aim and arrives up to 48 ps after it in
+   the planned chip. The chip-port budgets count from the top registers'
+   mean clock arrival (`at_mean_arrival`): a chip with no top register on
+   a clock, such as the baseline on the port clock, has them counted from
+   the clock source (baseline rx credit outputs -504 ps), and the
+   planner counts from the channel arrival whether or not it adds a stage
+   flop there. The arrival file holds one figure per partition, so a
+   parser in coresync is timed with its core pin's arrival on its port
+   side too.
+8. On mini the planned chip (stock tree) added 17.4% more top-level cell
+   area than the baseline (limit 3%), because stages at the chip pins cost
+   flops and inverters where the baseline adds hold buffers; it showed 4
+   new KLayout markers (M4.S.5) against the rerun's 2. The planner also
+   stages bits that a partition ties off (tx*_o[17]), which signoff's
+   `constrained` check fails, as it fails the baseline on the same pins.
+9. On mini (stock tree) the planner was 100 to 130 ps optimistic on the
+   port-clock rx buses in func and 57 to 284 ps on credit returns at the
+   chip ports in coresync; partition buses were predicted 1 to 45 ps low.
+   There is no ECO round (architecture step 7), so review finding R8 is
+   not covered.
 10. CI's end-to-end step takes about 30 minutes alone (55 at a load of
     20) and uses masters that stop at the clock tree, so its figures are
     not sign-off figures. It runs no KLayout DRC, signoff or equivalence
@@ -162,9 +181,8 @@ yet built is listed below with its reason.
     holds overflow and router markers to zero instead.
 11. The chip testbench does not see every bit: it passed with two desc1
     bits swapped on the routed mini planned netlist and with one desc0 bit
-    a stage short, which only the equivalence proof caught. On real routed
-    netlists the logic checks have run only on chips with no stage flop
-    or with stages at the chip pins; their run time on swc is unknown.
+    a stage short, which only the equivalence proof caught. On the full
+    chips both logic checks took a few minutes each.
 12. The full scheduler synthesizes to about 58,000 cells against an
     estimate of 19,000, so the chip comes to about 177,000 cells against
     the 131,000 of the requirements. Its twelve-deep link FIFOs (fixed by
@@ -172,7 +190,10 @@ yet built is listed below with its reason.
     mini masters are 4,700 to 12,200 cells.
 13. The mini masters were hardened with the first form of the SRAM clock
     step, so their input stamps are older than the committed flow files
-    and `make mini-blocks` hardens them again. The mini runs take 50 to 95
+    and `make mini-blocks` hardens them again. The mini records (start,
+    rerun, baseline, planned) predate the top tree of flow/top/tree.tcl;
+    with it, CI's end-to-end run shows 0% setup failures in func and
+    2.15% in coresync on the planned chip. The mini runs take 50 to 95
     minutes each, far over the 6 minutes aimed at.
 14. Repeater islands are read and used by the planner but have not been
     exercised on a real floorplan, and the OVERLAP experiment of the plan
@@ -182,7 +203,16 @@ yet built is listed below with its reason.
     vertical trunks, and a partition output's max capacitance is not
     enforced by the planner.
 15. KLayout DRC runs on sampled 10 um windows only, because the deck did
-    not finish on the whole mini die. The bank's M6 and M7 obstructions
+    not finish on the whole mini die. On the full chips 49 windows hold
+    about 34,000 markers in all, most of them V4.M5.AUX.2 (25,400 to
+    25,900), about the same in the rerun, baseline and planned chip.
+    signoff's routing check was not run at full size: it reroutes the top
+    in strips, and after 35 minutes it had finished one of about 13, so
+    the full chips were judged with `--only timing,placement`
+    (TOP_SIGNOFF and JUDGE_SIGNOFF on make's command line). Both fail its
+    clocks check (baseline: stage flop clock slew 114.6 ps against 60;
+    planned: port-register skew 84 ps against 30) and its electrical
+    check (6 slew pins each). The bank's M6 and M7 obstructions
     are lifted to top-level obstructions for pdngen (PDN-0006), so
     signoff's macros check would see LEFs that differ from the blocks'; it
     was not run.
