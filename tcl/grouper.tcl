@@ -471,8 +471,8 @@ proc grouper::signed_off {args} {
 # --------------------------------------------------------------------------
 
 # Trial tree: placeholder sinks on a grid in the channel rows of every
-# clock net, then the stock tree builder or the flow's own (-build). Runs in a scratch session, so the
-# caller's database is never changed.
+# clock net, then the stock tree builder or the flow's own (-build). Runs
+# in a scratch session, so the caller's database is never changed.
 proc grouper::trial_tree {args} {
     set option [grouper::options {
         clock_nets "\0" flop "\0" pitch_um 100 out "\0" cts_args "" regions "" build ""
