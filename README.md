@@ -85,7 +85,7 @@ What has been run and what has not is given in the table below.
 | Mini planned chip | routed and judged (runs/planned-mini, planner of 5e1b1ba): 5 buses planned, none refused, 88 stage flops; setup fails on 0% (func) and 1.74% (coresync); 88 hold misses in coresync; 4 new KLayout markers; added area +17.4% over the baseline; plan 3.4 s, replay 0.4 s |
 | Layer ranges in the planned flow | mini: 483 of 498 planned nets given M4-M5 stayed 97.2% in range; the 15 nets planned for M6-M7 got no range (runs/planned-mini) |
 | Logic checks of bar 2 | testbench on the final netlist and equivalence proof pass on the routed mini baseline and planned chips, and fail on doctored netlists (flow/judge/logic.sh; specification 12.1) |
-| Full masters | parser routed (-8.8 ps setup, +8.0 ps hold); bank routed, router clean, -258.4 ps setup and -113.5 ps hold on its SRAM address pins; scheduler not routed (runs/blocks-swc) |
+| Full masters | all three routed with router-clean views: parser -8.8 ps setup and +8.0 ps hold; bank -258.4 ps and -113.5 ps on its SRAM address pins; scheduler -58.9 ps and -25.3 ps (runs/blocks-swc) |
 | Full start | built on the routed parser's and the other masters' clock-tree views (runs/start-swc, commit cd849d8) |
 | Top clock tree | flow/top/tree.tcl: partition registers within 30 ps of one another at 884 ps, against 667 to 913 ps with the stock builder; stage flops spread over 370 ps (runs/top-swc) |
 | Full plan | `grouper plan` 38.9 s, replay 5.7 s on 1,848 bits: 47 buses planned, 9 unchanged, none refused; 1,531 stage flops (runs/top-swc) |
@@ -94,10 +94,10 @@ What has been run and what has not is given in the table below.
 | Full planned chip | routed, extracted and judged: setup fails on 48.75% (func) and 53.97% (coresync); 1,171 and 1,355 hold misses; added cell area 1,196.7 um2 against the baseline's 651.2 (limit 670.7); 118 new KLayout markers in the sampled windows; logic checks pass; the planner 152 ps optimistic on setup at the slow corner (mean; runs/top-swc) |
 | Bars 1 to 4 on swc | measured: the planned chip passes eleven bars (run time 44.6 s among them) and fails setup, hold, slew, DRC and area; the baseline fails setup, hold and slew too (runs/top-swc) |
 
-CI (`make test`) passed all ten steps of section 2 on a clean clone of
-commit df01486 with an empty HOME in 48 minutes, at a load of 20 with the
-full-size runs beside it; the end-to-end step took 1,676 s of them, over
-the 20-minute aim.
+CI (`make test`) passed all ten steps of section 2 on clean clones of
+commits df01486 and d3ea309 with an empty HOME, in 48 and 35 minutes, at
+loads of 15 to 20 with full-size runs beside it; the end-to-end step took
+1,676 s and 1,569 s of them, over the 20-minute aim.
 
 ## 4. Known issues
 
@@ -135,21 +135,22 @@ yet built is listed below with its reason.
    the mini planned chip misses hold on 86 endpoints in coresync in CI's
    run, a listed miss of the end-to-end step.
 5. The full-size top runs used block views written from the bank's and
-   the scheduler's clock-tree databases, not routed views. The bank was
-   routed afterwards with the same pins and its GDS used for KLayout DRC;
-   the scheduler never was, and its GDS for DRC holds its placed cells
-   without wires.
-6. The full scheduler has not been routed. Its detailed route needs about
-   26 GB, and it was killed by the kernel for lack of memory twice (once
-   in each session, with full-size top routes or signoff beside it) and
-   stopped once to leave room for them. The routed bank misses setup by
-   258.4 ps and hold by 113.5 ps on its SRAM address pins (hold buffers
-   from the tree step routed along the SRAMs, with no repair after global
-   route, which held at -147 ps for 90 minutes; the SRAM clock reaches
-   the macro 220 ps after its address registers at the fast corner). The
-   full parser misses setup by 8.8 ps (rx FIFO full flag to its write
-   enables). Block DRC, LVS and antenna checks were never run, and block
-   IR drop was measured with the supply on every M5 strap.
+   the scheduler's clock-tree databases, not routed views. Both were
+   routed afterwards with the same pins; the bank's GDS was used for the
+   top's KLayout DRC, the scheduler's came too late, and a GDS of its
+   placed cells without wires stood in. The top has not been timed on
+   the routed views.
+6. The full masters miss their own timing: the bank by 258.4 ps setup
+   and 113.5 ps hold on its SRAM address pins (hold buffers from the tree
+   step routed along the SRAMs, with no repair after global route, which
+   held at -147 ps for 90 minutes; the SRAM clock reaches the macro
+   220 ps after its address registers at the fast corner), the scheduler
+   by 58.9 ps setup (bank deliver to port word) and 25.3 ps hold (inputs
+   from the banks), the parser by 8.8 ps setup (rx FIFO full flag to its
+   write enables). The scheduler's detailed route needs about 29 GB and
+   was killed for lack of memory twice beside other runs before it ran
+   alone. Block DRC, LVS and antenna checks were never run, and block IR
+   drop was measured with the supply on every M5 strap.
 7. The top clock tree (flow/top/tree.tcl) clocks every partition's
    registers together, but at 884 ps, because the partitions' tree is the
    stock builder's H-tree over 13 sparse sinks; on-chip variation of 5%

@@ -10,7 +10,9 @@ core_clk, and the parser's port clock at 400 ps too. The parser came
 through to its views in the first session. The bank was resumed in a
 second session from its clock-tree database with the repair after global
 route skipped (commit b53064e, `SKIP_INCREMENTAL_REPAIR`), and routed to
-its views; the harden stamp of its build folder is that commit's.
+its views; the harden stamp of its build folder is that commit's. The
+scheduler was resumed from its global-route database of the first
+session, on 13 threads, once the full-size top runs had finished.
 
 ## 2. Results
 
@@ -21,7 +23,7 @@ and hold at the fast corner, from the views' own timing reports.
 |---|---|---|---|---|---|---|
 | swc_parser | 14,436 (14,228 routed) | routed, views written | -8.8 ps | +8.0 ps | core 88/64 ps, port 116/83 ps | 99 min |
 | swc_bank | 16,825 (18,993 routed) | routed (router: 0 violations), views written | -258.4 ps | -113.5 ps | 276/214 ps | 74 min from the tree |
-| swc_sched | 57,792 | global route; detailed route stopped twice | -24.0 ps after global route | -29.8 ps at inputs | 263/192 ps (tree) | |
+| swc_sched | 57,792 (60,273 routed) | routed (router: 0 violations), views written | -58.9 ps | -25.3 ps | 239/175 ps | 75 min from global route |
 
 The routed bank is 27.8% full on a 120.5 x 226 um die (3,198.6 um2 of
 cells). Both of its misses sit on the SRAM pins. The hold buffers that the
@@ -83,18 +85,26 @@ corners, mirrored top to bottom (MACRO_FLIP), facing the logic between
 them. Global routing came through without overflow. Hold repair after
 global route stopped at -29.8 ps on inputs from the banks
 (g_bank[1].u_bank.u_rddata_rx.word), because they have no setup slack to
-give. Detailed routing ran for 26 minutes and was then killed by the
-kernel when the machine ran out of memory (16.2 GB peak, with two
-full-size top routes beside it). It was resumed from its global-route
-database on ten threads once the top routes were stopped. Its first pass
-ended with 17,603 violations (19.7 GB), and it was still in its first
-repair iteration when this record was written.
+give. Its detailed route needs about 29 GB (28,899 MB peak on 13
+threads). It was killed by the kernel for lack of memory twice, with
+full-size top routes or signoff beside it, and stopped once to make room
+for them; run alone it took 60 minutes, from 17,603 violations after the
+first pass to none. The routed scheduler is 30.3% full on a 178 x 232 um
+die (10,192.8 um2 of cells), and its pins are those of the clock-tree
+abstract that the top used.
+
+```
+slow  g_bank[2].u_bank.deliver[0] -> g_port[0].u_port.word_q[0][31]  setup -58.9 ps
+fast  rddata_i[207] -> g_bank[1].u_bank.u_rddata_rx.word[76]          hold  -25.3 ps
+```
 
 ## 5. Not met or not checked
 
-The full-size top runs (runs/start-swc, runs/baseline-swc,
-runs/planned-swc) used views written from the bank's and the scheduler's
-clock-tree databases with placement parasitics, not routed views. The
+The full-size top runs (runs/start-swc, runs/top-swc) used views written
+from the bank's and the scheduler's clock-tree databases with placement
+parasitics, not their routed views, which came later; the top's sampled
+KLayout DRC used the routed bank's GDS and a scheduler GDS of placed cells
+without wires. The
 parser misses setup by 8.8 ps. The placement picture that harden.sh writes
 is blank at full size, so this record has none. DRC, LVS and antenna checks
 were not run on the blocks.

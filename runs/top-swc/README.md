@@ -11,8 +11,9 @@ the judge's logic step ran with the folder fix of the commit that adds
 this record. The block views are those of runs/start-swc: routed for the
 parser, written from the clock-tree databases of the bank and the
 scheduler. For the sampled KLayout DRC the bank's routed GDS was used (its
-pins equal its clock-tree abstract's), and the scheduler, which was never
-routed, was streamed from its clock-tree database, cells without wires.
+pins equal its clock-tree abstract's), and the scheduler, whose route
+finished only after the judge (runs/blocks-swc), was streamed from its
+clock-tree database, cells without wires.
 
 The runs of the first session, on the stock tree builder and a bank
 variant that was replaced, stopped in detailed routing; section 2 keeps
