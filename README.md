@@ -138,8 +138,11 @@ yet built is listed below with its reason.
    the scheduler's clock-tree databases, not routed views. Both were
    routed afterwards with the same pins; the bank's GDS was used for the
    top's KLayout DRC, the scheduler's came too late, and a GDS of its
-   placed cells without wires stood in. The top has not been timed on
-   the routed views.
+   placed cells without wires stood in. Timed again with the routed
+   views, unrepaired, the chips fail setup on 36.3% and 49.7% (baseline)
+   and 42.7% and 47.8% (planned) of endpoints in func and coresync, and
+   hold on 731 and 443 against 834 and 1,021 endpoints (flow reports,
+   runs/top-swc); the judge's bars are those of the clock-tree views.
 6. The full masters miss their own timing: the bank by 258.4 ps setup
    and 113.5 ps hold on its SRAM address pins (hold buffers from the tree
    step routed along the SRAMs, with no repair after global route, which

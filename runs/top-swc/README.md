@@ -80,6 +80,17 @@ The testbench (six runs, partitions from RTL) and the equivalence proof
 pass on both final netlists: 1,906 outputs and 32 stage flops for the
 baseline, 3,405 outputs and 1,531 stage flops for the planned chip.
 
+Once all three masters were routed, the same extracted chips were timed
+again by `flow/top/report.tcl` with the routed masters' Liberty views in
+place of the clock-tree views, in a scratch folder; nothing was repaired
+or rerouted. The figures are given in the table below.
+
+| Figure | Baseline | Planned |
+|---|---|---|
+| setup failing, func | 36.3%, -503.7 ps | 42.7%, -278.2 ps |
+| setup failing, coresync | 49.7%, -1,004.3 ps | 47.8%, -278.2 ps |
+| hold failing, func / coresync | 731 / 443 | 834 / 1,021 |
+
 ## 5. Bars
 
 `make judge` measured the bars of specification section 12 on both
