@@ -156,8 +156,9 @@ yet built is listed below with its reason.
    drop was measured with the supply on every M5 strap.
 7. The top clock tree (flow/top/tree.tcl) clocks every partition's
    registers together, but at 884 ps, because the partitions' tree is the
-   stock builder's H-tree over 13 sparse sinks; on-chip variation of 5%
-   on that latency costs each segment about 90 ps. A parser's port side
+   stock builder's H-tree over 13 sparse sinks; the 5% derate, late on
+   the launch and early on the capture side of that latency, takes about
+   90 ps from each segment (an estimate, not a measured figure). A parser's port side
    in coresync only follows the aim and arrives up to 48 ps after it in
    the planned chip. The chip-port budgets count from the top registers'
    mean clock arrival (`at_mean_arrival`): a chip with no top register on
