@@ -340,7 +340,8 @@ The roots and the stage chain are locked in place before the build,
 because the stock builder moves the driver of a net it builds on towards
 the sinks, which cost 400 ps of unbuffered wire from the port. On the full
 start the partition registers end within 30 ps of one another at 884 ps,
-against 643 to 1,460 ps with the stock builder (runs/top-swc).
+against 667 to 913 ps with the stock builder on the same start
+(runs/top-swc).
 The trial tree and the stock steps build the tree with the same code, so
 the planner's arrivals come from the tree that the chip gets.
 
