@@ -46,8 +46,11 @@ cannot close without it, and the report names that segment.
 
 A flop block is one row of flops along the trunk, one flop per bit, in the
 order of the receiver pins. Every flop of a block hangs on one tap by the
-rule of section 7.1, so a block is placed only in a slot whose placement
-window lies in one tap's area in every mode and corner. A trunk too short
+rule of section 7.1. The stage is timed at the tap nearest its slot, so its
+block is placed only on sites of that tap's area (the points nearer to it
+than to any other tap of the clock) in every mode and corner, within the
+slot's placement window. A slot whose window cannot take the block there
+is given up and the bus staged again without it. A trunk too short
 for a slot of its own gets one half way along its last leg. Parity is
 counted per bit from driver to receiver: the QN output of a stage flop
 counts as one inversion, and the planner makes the total even.

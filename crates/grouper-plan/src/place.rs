@@ -22,6 +22,50 @@ pub struct BlockRequest {
     pub count: u32,
     /// Area the block may use.
     pub window: Rect,
+    /// Tap areas that every cell must lie in, one per clock, none for a
+    /// repeater block.
+    pub areas: Vec<TapArea>,
+}
+
+/// The area of one tap among its neighbours: the points whose nearest tap
+/// (least Manhattan distance, the first on a tie) is `keep`. The taps are
+/// those that can be nearest anywhere in a block window, in the order of
+/// the arrival file, so that ties fall as they do over the whole list.
+#[derive(Clone, Debug, PartialEq)]
+pub struct TapArea {
+    pub taps: Vec<Point>,
+    pub keep: usize,
+}
+
+impl TapArea {
+    /// Tap area of the tap nearest `center` among `taps`, cut to the taps
+    /// that can be nearest within `reach_um` dbu of it. None without taps.
+    pub fn around(taps: &[Point], center: Point, reach: i64) -> Option<TapArea> {
+        let distance = |a: Point, b: Point| (a.x - b.x).abs() + (a.y - b.y).abs();
+        let nearest = taps.iter().map(|&t| distance(t, center)).min()?;
+        // a point within `reach` of the centre has its nearest tap within
+        // nearest + reach of itself, so within nearest + 2 reach of the centre
+        let bound = nearest + 2 * reach;
+        let near: Vec<Point> = taps
+            .iter()
+            .copied()
+            .filter(|&t| distance(t, center) <= bound)
+            .collect();
+        let keep = near.iter().position(|&t| distance(t, center) == nearest)?;
+        Some(TapArea { taps: near, keep })
+    }
+
+    pub fn contains(&self, at: Point) -> bool {
+        let distance = |t: &Point| (t.x - at.x).abs() + (t.y - at.y).abs();
+        let mut best: Option<(i64, usize)> = None;
+        for (index, tap) in self.taps.iter().enumerate() {
+            let d = distance(tap);
+            if best.is_none_or(|(b, _)| d < b) {
+                best = Some((d, index));
+            }
+        }
+        best.map(|(_, index)| index) == Some(self.keep)
+    }
 }
 
 #[derive(Clone, Copy, Debug, PartialEq, Eq)]
@@ -184,22 +228,36 @@ fn candidate(
         ((window.xl - row.segment.origin.x + site_width - 1) / site_width).max(0) as u32;
     let last_site =
         ((window.xh - row.segment.origin.x) / site_width).clamp(0, row.segment.count as i64) as u32;
-    let start = match side {
-        Side::Right => {
-            let from = cursors[slot].0.max(first_site as i64) as u32;
-            row.used.free_at_or_after(from, cells, last_site)?
-        }
-        Side::Left => {
-            let from = cursors[slot].1;
-            if from < first_site as i64 {
-                return None;
+    // the next free start on this side whose cell lies in every tap area
+    let mut from = match side {
+        Side::Right => cursors[slot].0.max(first_site as i64),
+        Side::Left => cursors[slot].1,
+    };
+    let start = loop {
+        let start = match side {
+            Side::Right => row.used.free_at_or_after(from as u32, cells, last_site)?,
+            Side::Left => {
+                if from < first_site as i64 {
+                    return None;
+                }
+                let start = row.used.free_at_or_before(from as u32, cells)?;
+                if start < first_site {
+                    return None;
+                }
+                start
             }
-            let start = row.used.free_at_or_before(from as u32, cells)?;
-            if start < first_site {
-                return None;
-            }
-            start
+        };
+        let at = Point {
+            x: row.x_of(start),
+            y: row.y(),
+        };
+        if request.areas.iter().all(|area| area.contains(at)) {
+            break start;
         }
+        from = match side {
+            Side::Right => start as i64 + 1,
+            Side::Left => start as i64 - 1,
+        };
     };
     let x = row.x_of(start) + request.width / 2;
     let y = row.y() + row.segment.site_height / 2;

@@ -6,7 +6,7 @@
 use crate::grid::Grid;
 use crate::interconnect::RcChain;
 use crate::names;
-use crate::place::{left_normal, place_block, BlockRequest, PlacedSite};
+use crate::place::{left_normal, place_block, BlockRequest, PlacedSite, TapArea};
 use crate::problem::*;
 use crate::route::{route, Charges, Congestion, Heading, LayerPair, Request};
 use crate::sites::SiteMap;
@@ -832,7 +832,7 @@ struct Candidate {
     /// Path index of each slot position, none for the two ends.
     slot_tiles: Vec<Option<usize>>,
     free_sites: Vec<u32>,
-    /// Positions whose block window lies in one tap area of every clock.
+    /// Positions that may take a stage flop block.
     flop_slots: Vec<bool>,
     /// Lateral wire a stage flop's edge bit adds at each position, fF.
     flop_jog_ff: Vec<f64>,
@@ -972,7 +972,8 @@ impl<'a> Planner<'a> {
             positions.push(at);
             slot_tiles.push(Some(i));
             free_sites.push(sites);
-            flop_slots.push(self.one_tap_area(grid, bus, c, r));
+            // a stage block is confined to its tap's area when it is placed
+            flop_slots.push(true);
             flop_jog_ff.push(self.flop_jog(grid, bus, pair, geometry.headings[i]));
             true
         };
@@ -1049,38 +1050,6 @@ impl<'a> Planner<'a> {
         };
         self.restage(&mut candidate, bus, stage_limit);
         candidate
-    }
-
-    /// A stage's flops all hang on one tap, so the window that its block is
-    /// placed in must lie in one tap's area in every mode and corner. The
-    /// corners and centre of the window stand for it.
-    fn one_tap_area(&self, grid: &Grid, bus: usize, column: u32, row: u32) -> bool {
-        let window = block_window(grid, column, row);
-        let points = [
-            Point {
-                x: window.xl,
-                y: window.yl,
-            },
-            Point {
-                x: window.xh,
-                y: window.yl,
-            },
-            Point {
-                x: window.xl,
-                y: window.yh,
-            },
-            Point {
-                x: window.xh,
-                y: window.yh,
-            },
-            grid.center(column, row),
-        ];
-        self.setups[bus].modes.iter().all(|mode| {
-            mode.flops.iter().all(|flops| {
-                let first = flops.nearest(points[0]);
-                points[1..].iter().all(|&at| flops.nearest(at) == first)
-            })
-        })
     }
 
     /// The edge bit of a flop block runs across the trunk to the narrower
@@ -1848,7 +1817,7 @@ fn explain(planner: &Planner, grid: &Grid, bus: usize, candidate: &mut Candidate
     };
     let cause = if max > 0 && !candidate.flop_slots.iter().any(|&usable| usable) {
         format!(
-            "a segment misses setup {ends_text} and no slot on the {trunk} keeps a stage flop block within one clock tap's area"
+            "a segment misses setup {ends_text} and the {trunk} has no slot for a stage flop block"
         )
     } else {
         format!("a segment misses setup {ends_text} even with {max} stages on the {trunk}")
@@ -2069,12 +2038,40 @@ fn place_solution(
         let path_index = candidate.slot_tiles[position].expect("elements sit on slots");
         let (column, row) = candidate.geometry.path[path_index];
         let width = planner.cells.width(planner.cells.kind_of(element));
+        let center = candidate.geometry.point_at(candidate.positions[position]);
+        let window = block_window(grid, column, row);
+
+        // a stage block keeps to the area of the tap that its slot is timed on
+        let areas = if element == Element::Flop {
+            let reach = [
+                (window.xl, window.yl),
+                (window.xh, window.yl),
+                (window.xl, window.yh),
+                (window.xh, window.yh),
+            ]
+            .iter()
+            .map(|&(x, y)| (x - center.x).abs() + (y - center.y).abs())
+            .max()
+            .unwrap_or(0);
+            setup
+                .modes
+                .iter()
+                .flat_map(|mode| mode.flops.iter())
+                .filter_map(|flops| {
+                    let taps: Vec<Point> = flops.taps.iter().map(|tap| tap.location).collect();
+                    TapArea::around(&taps, center, reach)
+                })
+                .collect()
+        } else {
+            Vec::new()
+        };
         let request = BlockRequest {
-            center: candidate.geometry.point_at(candidate.positions[position]),
+            center,
             heading: candidate.geometry.headings[path_index],
             width,
             count: setup.bus.width,
-            window: block_window(grid, column, row),
+            window,
+            areas,
         };
         match place_block(sites, grid, &request) {
             Some(block) => {

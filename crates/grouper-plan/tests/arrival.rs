@@ -239,11 +239,11 @@ fn refusal_names_the_failing_mode() {
     assert_eq!(reason.limit, "setup coresync slow", "{reason:?}");
 }
 
-// Taps 12 um apart leave no three-tile window inside one tap's area, so
-// no stage flop can be placed and the refusal must say so rather than
-// blame the stage count.
+// Taps 12 um apart leave no three-tile window inside one tap's area. A
+// stage block is confined to the area of the tap nearest its slot, so the
+// bus is still staged, and every flop of a stage has that one tap.
 #[test]
-fn refusal_without_flop_slots_names_the_tap_areas() {
+fn dense_taps_confine_each_block_to_one_tap_area() {
     let mut taps = Vec::new();
     for column in 0..58 {
         for row in 0..17 {
@@ -261,11 +261,20 @@ fn refusal_without_flop_slots_names_the_tap_areas() {
         clock_entry(60.0, 20.0, &[("u_src", 60.0), ("u_dst", 60.0)], &taps)
     });
     let plan = plan(&problem).expect("plan");
+    verify(&problem, &plan).unwrap_or_else(|fault| panic!("{fault}"));
     let bus = &plan.buses[0];
-    assert_eq!(bus.status, BusStatus::Refused);
-    let reason = bus.reason.as_ref().expect("reason");
-    assert!(
-        reason.cause.contains("within one clock tap's area") && !reason.cause.contains("even with"),
-        "{reason:?}"
-    );
+    assert_eq!(bus.status, BusStatus::Planned, "{:?}", bus.reason);
+    assert!(bus.stages >= 1, "the bus needs a stage: {bus:?}");
+    let nearest = |at: Point| {
+        taps.iter()
+            .enumerate()
+            .min_by_key(|(index, tap)| ((tap.1.x - at.x).abs() + (tap.1.y - at.y).abs(), *index))
+            .map(|(index, _)| index)
+            .unwrap()
+    };
+    for (stage, origins) in stage_origins(&plan).iter().enumerate() {
+        let areas: std::collections::BTreeSet<usize> = origins.iter().map(|&p| nearest(p)).collect();
+        assert_eq!(areas.len(), 1, "stage {} spans the areas of taps {areas:?}", stage + 1);
+        assert_eq!(bus.taps[stage].taps.len(), 1, "{:?}", bus.taps[stage]);
+    }
 }
