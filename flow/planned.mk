@@ -28,7 +28,7 @@ SWC_CORES      ?= 8
 MINI_CORES     ?= 4
 
 # signoff checks on the planned chip, as on the baseline
-JUDGE_SIGNOFF  ?= timing,placement,routing
+JUDGE_SIGNOFF  ?= timing,placement,routing,clocks
 
 PLAN_MODES     := func coresync
 PLAN_CORNERS   := slow fast
@@ -68,7 +68,7 @@ $(GROUPER): $(CARGO_TARGET_DIR)/grouper_sources.hash
 # Planned flow and judge of one arrangement
 # ==========================================================================
 
-# $(1) arrangement, $(2) cores, $(3) DRC windows
+# $(1) arrangement, $(2) cores
 define planned_flow
 
 $(1)_BUILD    := $(BUILD_DIR)/$(1)
@@ -219,7 +219,7 @@ $$($(1)_PLANNED)/figures.txt: $$($(1)_PLANNED)/6_final.spef $$($(1)_PLANNED)/lay
 	    $$(call session,$(2),$(TOP_FLOW)/report.tcl,$$(@D)/report_$$$$mode.log) || exit 1; \
 	done
 	$(PYTHON) $(TOP_FLOW)/log_figures.py $$(@D)/stock.log > $$@.new
-	DRC_JOBS=$(2) DRC_WINDOWS=$(3) $(TOP_FLOW)/drc.sh $$(@D)/6_final.def $$($(1)_BLOCKS) $$(@D)/drc >> $$@.new
+	DRC_JOBS=$(2) DRC_CACHE=$(BUILD_DIR)/$(1)/drc_cache $(TOP_FLOW)/drc.sh $$(@D)/6_final.def $$($(1)_BLOCKS) $$(@D)/drc >> $$@.new
 	$$(top_$(1)_png) -rd def=$$(@D)/6_final.def -rd png=$$(@D)/planned.png > $$(@D)/image_final.log 2>&1
 	cat $$(@D)/stage_times.txt $$(@D)/stock_added.txt $$(@D)/plan/plan_time.txt $$(@D)/layers.txt >> $$@.new
 	grep replay_s $$(@D)/replay.txt >> $$@.new
@@ -286,7 +286,7 @@ $$($(1)_JUDGE)/planned/signoff/report.json: $$($(1)_PLANNED)/figures.txt \
 	tail -3 $$(@D).log
 	test -s $$@
 
-$(1)_JUDGE_INPUTS := $$($(1)_JUDGE)/start/cells.tsv $$($(1)_RERUN)/routed.odb \
+$(1)_JUDGE_INPUTS := $$($(1)_JUDGE)/start/cells.tsv $$($(1)_RERUN)/routed.txt \
   $$($(1)_BASELINE)/figures.txt $$($(1)_PLANNED)/figures.txt $$($(1)_PLANNED)/correlate/done \
   $$(foreach flow,baseline planned,$$($(1)_JUDGE)/$$(flow)/cells.tsv $$($(1)_JUDGE)/$$(flow)/check.rc \
     $$($(1)_JUDGE)/$$(flow)/logic/logic.txt \
@@ -301,8 +301,8 @@ $$($(1)_JUDGE)/judge.json: $$($(1)_JUDGE_INPUTS)
 
 endef
 
-$(eval $(call planned_flow,swc,$(SWC_CORES),48))
-$(eval $(call planned_flow,mini,$(MINI_CORES),16))
+$(eval $(call planned_flow,swc,$(SWC_CORES)))
+$(eval $(call planned_flow,mini,$(MINI_CORES)))
 
 # ==========================================================================
 # Targets

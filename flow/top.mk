@@ -20,7 +20,7 @@ SWC_CORES      ?= 8
 MINI_CORES     ?= 4
 
 # signoff checks that bear on a routed top
-TOP_SIGNOFF    ?= timing,placement,routing
+TOP_SIGNOFF    ?= timing,placement,routing,clocks
 
 # Owner's fixed reach (um), from the specification's stage reach
 OWNER_REACH_UM ?= 300
@@ -51,7 +51,7 @@ endef
 top_session = $(OPENROAD) -no_init -no_splash -threads $(1) -exit $(2) > $(3) 2>&1 || (tail -30 $(3); exit 1)
 
 # ==========================================================================
-# One arrangement: $(1) name, $(2) cores, $(3) DRC windows
+# One arrangement: $(1) name, $(2) cores
 # ==========================================================================
 
 define top_flow
@@ -61,6 +61,7 @@ top_$(1)_synth    := $(BUILD_DIR)/$(1)/synth
 top_$(1)_start    := $(BUILD_DIR)/$(1)/start
 top_$(1)_rerun    := $(BUILD_DIR)/$(1)/rerun
 top_$(1)_baseline := $(BUILD_DIR)/$(1)/baseline
+top_$(1)_copies   := $$(patsubst %/.,%,$$(addprefix $$(top_$(1)_rerun)/,$(RERUN_COPIES)))
 top_$(1)_judge    := $(BUILD_DIR)/signoff-$(1)
 top_$(1)_table    := $(PROJECT_ROOT)/tests/cases/$(1)/buses.toml
 top_$(1)_rtl      := $(PROJECT_ROOT)/tests/cases/$(1)/rtl
@@ -68,7 +69,7 @@ top_$(1)_views    := $$(foreach master,$(TOP_MASTERS),$$(top_$(1)_blocks)/$$(mas
                        $$(top_$(1)_blocks)/$$(master)/$$(master)_slow.lib \
                        $$(top_$(1)_blocks)/$$(master)/$$(master)_fast.lib)
 top_$(1)_env      := FLOW_DIR=$(TOP_FLOW) ARRANGEMENT=$(1) BLOCKS=$$(top_$(1)_blocks)
-top_$(1)_drc      := DRC_JOBS=$(2) DRC_WINDOWS=$(3) $(TOP_FLOW)/drc.sh
+top_$(1)_drc      := DRC_JOBS=$(2) DRC_CACHE=$(BUILD_DIR)/$(1)/drc_cache $(TOP_FLOW)/drc.sh
 top_$(1)_png      := klayout -b -r $(TOP_FLOW)/placement_png.py \
                        -rd lefs="$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
                        $$(foreach master,$(TOP_MASTERS),$$(top_$(1)_start)/views/$$(master).lef)"
@@ -159,25 +160,47 @@ $$(top_$(1)_judge)/start/report.json: $$(top_$(1)_judge)/design.json \
 	  --out $$(@D) > $$(@D).log 2>&1 || { tail -5 $$(@D).log; exit 1; }
 	tail -3 $$(@D).log
 
+# The start's arrival file against the copy as signoff extracted it
+$$(top_$(1)_start)/check/extracted.txt: $$(top_$(1)_judge)/start/report.json
+	for scene in $(TOP_SCENES); do \
+	  corner=$$$${scene#*_}; spef=SS; [ $$$$corner = fast ] && spef=FF; \
+	  $$(top_$(1)_env) GROUPER_TCL=$(PROJECT_ROOT)/tcl/grouper.tcl DATABASE=$$(@D)/6_final.odb \
+	    MODE=$$$${scene%_*} CORNER=$$$$corner SPEF=$$(<D)/parasitics/$$$$spef.spef \
+	    AGAINST=$$(top_$(1)_start)/clock_arrivals.json OUT=$$(@D)/extracted_$$$$scene.jsonl \
+	    FIGURES=$$(@D)/extracted_$$$$scene.txt \
+	    $$(call top_session,1,$(TOP_FLOW)/arrivals.tcl,$$(@D)/extracted_$$$$scene.log) || exit 1; \
+	done
+	{ printf '%-9s %-9s %-5s %7s %15s %15s %15s %4s %15s\n' clock mode corner aim_ps \
+	    partitions_ps top_flops_ps predicted_ps flops taps_ps; \
+	  cat $$(foreach scene,$(TOP_SCENES),$$(@D)/extracted_$$(scene).txt); } > $$@
+	cat $$@
+
 # --------------------------------------------------------------------------
 # Rerun: the start routed twice without edits
 # --------------------------------------------------------------------------
 
 $$(top_$(1)_rerun)/inputs.sha256: $$(top_$(1)_start)/start.odb $(TOP_FLOW)/rerun.tcl \
-    $(TOP_FLOW)/drc.sh $(TOP_FLOW)/drc_windows.py $(TOP_FLOW)/drc_count.py $(TOP_FLOW)/log_figures.py \
     $$(top_$(1)_setup) FORCE
 	$$(top_stamp)
 
-$$(top_$(1)_rerun)/routed.odb: $$(top_$(1)_rerun)/inputs.sha256
-	for run in $(RERUN_COPIES); do \
-	  mkdir -p $$(@D)/$$$$run; \
-	  $$(top_$(1)_env) DATABASE=$$(top_$(1)_start)/start.odb OUT=$$(@D)/$$$$run \
-	    $$(call top_session,$(2),$(TOP_FLOW)/rerun.tcl,$$(@D)/$$$$run/rerun.log) || exit 1; \
-	  $(PYTHON) $(TOP_FLOW)/log_figures.py $$(@D)/$$$$run/rerun.log > $$(@D)/$$$$run/figures.txt || exit 1; \
-	  $$(top_$(1)_drc) $$(@D)/$$$$run/routed.def $$(top_$(1)_blocks) $$(@D)/$$$$run/drc >> $$(@D)/$$$$run/figures.txt || exit 1; \
-	  cat $$(@D)/$$$$run/stage_times.txt >> $$(@D)/$$$$run/figures.txt; \
-	done
-	paste $(foreach run,$(RERUN_COPIES),$$(@D)/$(run)/figures.txt)
+# Each copy is routed by a rule of its own, so that make -j routes both at
+# once, and its figures and DRC follow in a rule of their own, so that a
+# change to the DRC scripts does not route the copies again.
+$$(top_$(1)_copies:%=%/routed.odb): $$(top_$(1)_rerun)/inputs.sha256
+	mkdir -p $$(@D)
+	$$(top_$(1)_env) DATABASE=$$(top_$(1)_start)/start.odb OUT=$$(@D) \
+	  $$(call top_session,$(2),$(TOP_FLOW)/rerun.tcl,$$(@D)/rerun.log)
+
+$$(top_$(1)_copies:%=%/figures.txt): %/figures.txt: %/routed.odb \
+    $(TOP_FLOW)/drc.sh $(TOP_FLOW)/drc_windows.py $(TOP_FLOW)/drc_count.py $(TOP_FLOW)/log_figures.py
+	$(PYTHON) $(TOP_FLOW)/log_figures.py $$(@D)/rerun.log > $$@.new
+	$$(top_$(1)_drc) $$(@D)/routed.def $$(top_$(1)_blocks) $$(@D)/drc >> $$@.new
+	cat $$(@D)/stage_times.txt >> $$@.new
+	mv $$@.new $$@
+
+$$(top_$(1)_rerun)/routed.txt: $$(top_$(1)_copies:%=%/figures.txt)
+	paste $$^ > $$@
+	cat $$@
 
 # --------------------------------------------------------------------------
 # Baseline: owner's script, then the stock steps
@@ -196,9 +219,6 @@ $$(top_$(1)_baseline)/1_owner.odb: $$(top_$(1)_baseline)/owner.sha256
 	  OWNER_REACH_UM=$(OWNER_REACH_UM) OUT=$$(@D) \
 	  $$(call top_session,$(2),$(TOP_FLOW)/owner.tcl,$$(@D)/owner.log)
 	tail -5 $$(@D)/owner_stages.txt
-
-# The start writes the clock arrivals with its database
-$$(top_$(1)_start)/clock_arrivals.json: $$(top_$(1)_start)/start.odb ;
 
 $$(top_$(1)_baseline)/stock.sha256: $$(top_$(1)_baseline)/1_owner.odb $(TOP_FLOW)/stock.tcl \
     $$(top_$(1)_baseline)/buses.tcl $$(top_$(1)_start)/clock_arrivals.json $$(top_$(1)_setup) FORCE
@@ -255,8 +275,8 @@ $$(top_$(1)_judge)/baseline/report.json: $$(top_$(1)_judge)/design.json \
 
 endef
 
-$(eval $(call top_flow,swc,$(SWC_CORES),48))
-$(eval $(call top_flow,mini,$(MINI_CORES),16))
+$(eval $(call top_flow,swc,$(SWC_CORES)))
+$(eval $(call top_flow,mini,$(MINI_CORES)))
 
 # ==========================================================================
 # Targets
@@ -266,12 +286,12 @@ $(eval $(call top_flow,mini,$(MINI_CORES),16))
 .PHONY: mini-start mini-rerun mini-baseline mini-signoff-baseline
 .PHONY: signoff-start mini-signoff-start
 start:                 $(top_swc_start)/start.odb
-rerun:                 $(top_swc_rerun)/routed.odb
+rerun:                 $(top_swc_rerun)/routed.txt
 baseline:              $(top_swc_baseline)/figures.txt
 signoff-baseline:      $(top_swc_judge)/baseline/report.json
 mini-start:            $(top_mini_start)/start.odb
-mini-rerun:            $(top_mini_rerun)/routed.odb
+mini-rerun:            $(top_mini_rerun)/routed.txt
 mini-baseline:         $(top_mini_baseline)/figures.txt
 mini-signoff-baseline: $(top_mini_judge)/baseline/report.json
-signoff-start:         $(top_swc_judge)/start/report.json
-mini-signoff-start:    $(top_mini_judge)/start/report.json
+signoff-start:         $(top_swc_start)/check/extracted.txt
+mini-signoff-start:    $(top_mini_start)/check/extracted.txt

@@ -46,6 +46,7 @@ step rtl-checks     tests/cases/swc/rtl_checks/run.sh
 step chip-bench     tests/cases/swc/tb/run.sh
 step sdc            flow/top/check_sdc.sh mini
 step islands        tests/cases/islands/run.sh build/ci/islands 2
+step drc-test       flow/top/drc_test.sh build/ci/drc-test
 
 # Mini arrangement end to end
 step e2e-mini       tests/e2e/run.sh

@@ -199,7 +199,10 @@ free tile after at most 70 um of path.
 ``core_clk`` runs from a head buffer beside its pin on one trunk to the
 trunk end, the free tile on a shortest path from the pin towards the
 farthest leaves that lies farthest from the pin, so that the common path
-is as long as the floorplan allows. From there a tree follows the
+is as long as the floorplan allows without a later aim. With the
+scheduler at the centre and the pin at the middle of the south edge, that
+is the channel just south of the scheduler, 34 ps from the pin on mini
+and 111 ps on swc at slow (``trunk_ps``). From there a tree follows the
 shortest paths to the leaves. At each fork the branch with the most
 leaves goes on with the net that it came on, and every other branch
 starts with a head buffer. ``port_clk`` reaches the clock muxes' port
@@ -248,10 +251,16 @@ numbered pin-group taps first. Every top flop is clocked from its nearest
 tap by the rule of section 7.1 (``top_tree::attach``), and the start
 attaches its I/O registers so.
 
-The trims are set in three steps. Each step works in rounds that time the
-slow corner with placement parasitics and give every leaf that misses its
-aim by more than 2 ps (with flops behind it) or 5 ps (without) the chain
-nearest to what it needs:
+The distribution is timed at the slow corner with placement parasitics,
+but its clock wires are estimated at 23.5 ohm/um and 0.078 fF/um. Those
+are the figures of the routed and extracted distribution of the mini
+start, which lies on M4 and M5. The platform's estimate for M5 (19.3
+ohm/um and 0.172 fF/um), which the flows keep, put every arrival 12 to
+46 ps later than extraction did. The trims are set in three steps. Each
+step works in rounds that give every leaf that misses its aim by more
+than 2 ps (with flops behind it) or 5 ps (without) the chain nearest to
+what it needs. A leaf that is still off when the rounds stop gets rounds
+of its own.
 
 #. The port taps of each parser and its port clock pin meet the latest of
    them, in mode func.
@@ -264,11 +273,17 @@ nearest to what it needs:
    has one port-clock aim in each mode, that one in func and P in
    coresync.
 
-While the trims are set, the taps with I/O registers get the stock
-builder's local trees (``top_tree::add_local``), so that their registers
-are timed as the flows will clock them, and the trees are taken out
-afterwards. Every cell of the distribution is then LOCKED, and the block
-keeps the root net, taps and aims of each clock in the string property
+The start's session holds both corners, and there the timer gives a wire
+a slower slew than in a session with the slow corner alone, as sign-off
+times it. The pins behind the leaves are therefore timed again in such a
+session for each mode (``arrivals.tcl`` with ``PINS``), and the three
+steps run a second time with each pin's difference added (1.5 to 4.9 ps
+on mini, 3.3 to 11.7 ps on swc). While the trims are set, the taps with
+I/O registers get the stock builder's local trees
+(``top_tree::add_local``), so that their registers are timed as the
+flows will clock them, and the trees are taken out afterwards. Every cell
+of the distribution is then LOCKED, and the block keeps the root net,
+taps and aims of each clock in the string property
 ``clock_distribution``.
 
 The local tree delays of the arrival file (section 7.1) are measured in
@@ -294,67 +309,119 @@ reconvergence pessimism removal on. ``make mini-signoff-start`` (and
 the detailed router because only the extracted wires count there, and
 runs signoff's clocks check on it.
 
-The figures of the mini start are given in the table below
-(``build/mini/start/start.txt``). The prediction is a tap's arrival plus
-the local tree at its sink count, as the planner reads them from the file.
+The figures of the starts are given in the table below, from
+``start.txt``. The mini start was built on the mini masters' clock-tree
+views, and the swc start on the full masters' clock-tree views
+(``flow/blocks/placed.sh``), not on routed ones. The prediction is a tap's
+arrival plus the local tree at its sink count, as the planner reads them
+from the file. At the fast corner the aim is the mean of the partition
+registers.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Aim
-     - Slow
-     - Fast
+     - mini, slow
+     - mini, fast
+     - swc, slow
+     - swc, fast
    * - core aim P (``aim_ps``)
      -
-     - 501.2 ps
-     - 293.3 ps
-   * - port-clock aim, func
-     -
-     - 403.8 ps
-     - 235.5 to 236.9 ps
+     - 477.8 ps
+     - 280.5 ps
+     - 867.4 ps
+     - 562.0 ps
    * - partition registers from the aim
      - 30 ps
-     - 4.3 ps
-     - 4.1 ps
+     - 3.7 ps
+     - 6.9 ps
+     - 4.7 ps
+     - 31.5 ps, not met
    * - top flops from the aim
      - 10 ps
-     - 1.9 ps
-     - 18.7 ps, not met
+     - 2.8 ps
+     - 20.8 ps, not met
+     - 3.7 ps
+     - 84.5 ps, not met
    * - top flops from the prediction
      - 10 ps
-     - 1.5 ps
-     - 1.1 ps
+     - 1.7 ps
+     - 1.7 ps
+     - 2.9 ps
+     - 2.8 ps
    * - top flop clock slew, typical
      - 60 ps
      - 11.5 ps
      -
-   * - derate cost, partition to tap (``u_sched`` into ``u_io_tx0_o_0``)
+     - 11.6 ps
      -
-     - 49.3 ps
+   * - derate cost, scheduler into ``u_io_tx0_o_0``
      -
-   * - derate cost, tap to partition (``u_io_rx0_i_0`` into its parser)
+     - 47.3 ps
      -
-     - 14.7 ps
+     - 77.5 ps
+     -
+   * - derate cost, ``u_io_rx0_i_0`` into its parser
+     -
+     - 14.4 ps
+     -
+     - 15.7 ps
      -
    * - row tile farthest from a core tap
      - 38 um
-     - 34.4 um
+     - 34.6 um
+     -
+     - 36.4 um
      -
    * - distribution cells, area
      -
-     - 355, 66.4 um2
+     - 350, 65.6 um2
+     -
+     - 2,215, 398.8 um2
      -
 
-At the fast corner the aim is the mean of the partition registers, and
-the top flops arrive 9 to 19 ps before it. The partitions' insertion
-shrinks from slow to fast by a factor of 0.59 to 0.72, because their trees
-are SLVT and carry much wire, while the RVT cells of the distribution and
-of the local trees shrink by 0.54 to 0.59. Trims set at the slow corner
-therefore leave the top flops early at fast, and an RVT trim cannot move
-one corner without the other. An empty tap's arrival is read without the
-load of a local tree, which makes it 1.6 to 2.1 ps early at slow and 0.9
-to 1.1 ps at fast.
+The fast corner misses its aims because the partitions' insertion
+shrinks less from slow to fast than the distribution does. The full
+bank's insertion goes from 312.5 to 253.1 ps (a factor of 0.81), the
+scheduler's from 337.3 to 262.4 ps (0.78) and the parser's from 102.8 to
+75.8 ps (0.74), since their trees are SLVT and carry much wire. The RVT
+cells of the distribution and of the local trees shrink by 0.54 to 0.59.
+Trims set at the slow corner therefore leave the banks' registers late
+and the top flops early at fast, and an RVT trim cannot move one corner
+without the other. An empty tap's arrival is read without the load of a
+local tree, which makes it 1.5 to 1.8 ps early at slow and 0.9 ps at
+fast.
+
+``make mini-signoff-start`` was run on the mini start. signoff's clocks
+check passed all 13 of its items, with the I/O registers within 8.3 ps of
+their clock's mean and a clock slew of 11.6 ps at typical. The arrival
+file read against the routed copy on signoff's extracted parasitics
+(``check/extracted.txt``) is given in the table below, over both modes.
+The aims are those of the table above, and 10 ps for a tap against the
+file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Fast
+   * - taps, extracted against the file
+     - -3.6 to +5.0 ps
+     - -3.7 to +4.9 ps
+   * - top flops, extracted against the prediction
+     - -3.9 to +4.3 ps
+     - -4.2 to +4.4 ps
+   * - partition registers from the aim
+     - -6.5 to +3.8 ps
+     - -7.3 to +7.2 ps
+   * - top flops from the aim
+     - -3.2 to +7.1 ps
+     - -18.8 to -5.4 ps, not met
+
+The swc start has not been routed, so its extracted figures are not
+known.
 
 11.2.2 Repeater islands
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -549,18 +616,19 @@ it, is written with the start for the planner.
 The rerun routes the start twice, with no edits, by the same global and
 detailed route as the baseline (M2 to M7 for signals and M4 to M7 for
 clocks, a layer adjustment of 0.25), fills it and streams it to GDS with
-the partitions' GDS. Each copy records the global-route overflow, the
-router's DRC markers and the KLayout DRC markers. The larger of the two is
-the noise floor for bar 3 (section 12). The router is deterministic, so the
-two copies have so far been equal, and ``RERUN_COPIES=.`` routes one copy
-where time is short.
+the partitions' GDS. Each copy is routed by a make rule of its own, so
+``make -j2`` routes both at once, and its figures follow in a second rule,
+so that a change to the DRC scripts does not route it again. Each copy
+records the global-route overflow, the router's DRC markers and the
+KLayout DRC markers. The larger of the two is the noise floor for bar 3
+(section 12). The router is deterministic, so the two copies have so far
+been equal, and ``RERUN_COPIES=.`` routes one copy where time is short.
 
-KLayout's deck takes hours on a whole top in its own deep mode, so
-``flow/top/drc.sh`` runs it flat on 10 um windows (with 0.6 um of context)
-at fixed places of a lattice that depends on the die size alone: 48 of
-them for swc and 16 for mini. A rerun and a baseline of one start are
-therefore checked at the same places, and their markers are compared by
-rule.
+The KLayout DRC covers the whole die in windows (section 12.2 of the
+measurement chapter). The windows of the rerun, the baseline and the
+planned chip of one arrangement share one cache
+(``build/<arrangement>/drc_cache``), so a window whose content is
+unchanged, such as most of a partition's interior, is checked once.
 
 11.5 Baseline and planned chip
 ------------------------------

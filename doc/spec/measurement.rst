@@ -64,7 +64,7 @@ measurement are given in the table below.
      - legal, with no added cell over a partition outside an island
    * - 3, DRC
      - router DRC markers by rule and layer, and KLayout DRC markers of
-       the streamed GDS
+       the whole die by rule (section 12.2)
      - ``route_drc.rpt`` of the final route, ``flow/top/drc.sh``
      - no rule or layer above the rerun's count
    * - 3, overflow
@@ -280,3 +280,182 @@ below. Scripts read only the first and the last column.
 
 It exits with 0 when every bus passes and with 1 when a bus fails or an
 input cannot be read, as section 2 gives. An input error prints no rows.
+
+12.2 KLayout DRC
+----------------
+
+The KLayout part of bar 3 covers the whole die. ``flow/top/drc.sh DEF
+BLOCKS OUT`` streams the routed top with ORFS's ``def2stream.py``, the
+platform's cell GDS and the routed GDS of every master, and checks the
+stream with run-time copies of the platform's deck (``asap7.lydrc``).
+Every master needs its LEF and its GDS in ``BLOCKS``, and a missing one
+stops the run. So does any cell that the stream leaves empty, except the
+fakeram macros, which the kit ships as abstracts only, so their interiors
+are not checked. ``drc.sh --gds GDS OUT`` checks a stream that exists
+already.
+
+12.2.1 Windows
+~~~~~~~~~~~~~~
+
+The deck runs flat on windows, each in a KLayout process of its own,
+because in its own hierarchical mode it did not finish within 20 minutes
+on a 50 um square of the top's supply grid alone.
+The windows are squares on a lattice that starts at the lower left corner
+of the die's bounding box and depends on nothing else, so two routings of
+one start are cut alike. A window holds every shape that touches it or its
+margin, and each shape is written whole, so that a cut edge never reads as
+a fault. A marker is counted in the one window that holds the centre of
+its bounding box, and the windows along the die's edge also take the
+markers beyond it. A marker on a window edge therefore counts once.
+
+The latch-up rule (ACTIVE.LUP.1) sizes the active area of every device by
+30 um. It is taken out of the main copy and runs alone on the front-end
+layers, in larger windows whose margin exceeds that reach. Sized by 30 um
+at once, a latch-up window of the mini die had not finished after an
+hour, so the copy sizes by 1 um, which merges the devices of a row, and
+then by 29 um.
+Two square sizings of a Manhattan shape add up exactly, and the self-test
+below holds the two forms to the same markers. drc.sh stops when it does
+not find the deck's five mode lines (``deep``, ``tiles``,
+``tile_borders``, ``threads``, ``verbose``), its two latch-up lines or
+their 30 um sizing, since the copies would then check something else. The
+settings are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Main rules
+     - Latch-up rule
+   * - window
+     - 20 um (``DRC_TILE_UM``)
+     - 100 um
+   * - margin
+     - 1 um (``DRC_MARGIN_UM``)
+     - 31 um
+   * - layers
+     - all
+     - 1 (well), 7 (gate), 11 (active), 12 and 13 (implants)
+   * - processes
+     - ``DRC_JOBS`` (4), for cutting and for checking
+     - the same
+
+With ``DRC_CACHE`` set to a folder, a window whose content, deck copies
+and KLayout version equal those of a window checked before takes that
+window's markers and is not checked again. The content is a SHA-256 of the
+window's place and of its sorted polygons. A window enters the cache as
+soon as it is checked, so a stopped run can be taken up again, and the
+rerun, the baseline and the planned chip of one start share their unchanged
+windows.
+
+12.2.2 Results and comparison
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The files that a run writes to ``OUT`` are given in the table below.
+drc.sh prints ``drc.txt`` and ``drc_time.txt``, and the flows append them
+to ``figures.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``drc.txt``
+     - ``klayout_drc_windows`` (both sets), ``klayout_drc_markers`` and one
+       line ``klayout_drc RULE COUNT`` for each rule with markers
+   * - ``markers.tsv``
+     - the rule and the bounding box (um) of every counted marker
+   * - ``drc_time.txt``
+     - wall seconds of streaming, cutting and checking, processor seconds
+       of the checks, the largest resident set of one process (MB), and the
+       number of windows checked
+   * - ``main/``, ``latchup/``
+     - ``windows.txt`` (the lattice, and each window with its digest), and
+       for each window its layout (OASIS), report and log
+
+``flow/top/drc_compare.py REFERENCE RUN`` reads the counts of two runs
+(``drc.txt`` or ``figures.txt``) and prints a row for each rule with the
+reference's count, the run's count and the new markers, which are the
+run's count less the reference's where that is positive. Given both marker
+lists (``--reference-markers``, ``--run-markers``), it also lists where the
+new markers lie, as the run's markers that the reference lacks at the same
+place. It exits with 0 when no rule has new markers, 1 when one has, and 2
+when a count file cannot be read or its rules do not add up to its total.
+For bar 3 the reference is the rerun, rule by rule the larger of its two
+copies (section 11.4).
+
+``flow/top/drc_test.sh OUT`` checks the tiling on a 30 um layout drawn for
+it, with markers on window edges and corners, in about three minutes. It
+passes when every check of the table below holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Passes when
+   * - windows
+     - the layout gives 9 main windows of 10 um and one latch-up window
+   * - latch-up
+     - a device in a well without a tap gives the one ACTIVE.LUP.1 marker,
+       a device 3 um from its tap none, and the deck's own 30 um sizing
+       gives the same marker
+   * - tiling
+     - the 10 um windows give the count of one flat window in every rule,
+       compared both ways
+   * - reuse
+     - a second run of the same layout checks no window and counts the same
+   * - short
+     - one M5 jumper between two M5 wires shows as new markers at its place
+       (M5.AUX.3 and M5.W.5), and only its window is checked again
+   * - bad counts
+     - the compare exits with 2 on counts without a total
+   * - missing master
+     - drc.sh exits with 1 and names the master whose GDS is missing
+
+12.2.3 Supply grid vias
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Most markers of every run belong to V4.M5.AUX.2 and V2.M3.AUX.2, and none
+of them lies on a signal route. The design rule manual (section 3.15,
+table 3.15.1) wants each V4 exactly as wide as the M5 above it, across the
+M5's length, and the deck marks every V4 whose sides do not meet the M5's
+sides. The supply grids of the top (``flow/top/pdn.tcl``) and of the
+masters (``flow/blocks/pdn.tcl``) join 120 nm M5 straps downward through
+pdngen's arrays of 24 nm cuts. Where a strap crosses an M2 rail, the stack
+holds two V4 cuts and three V2 cuts in an M3 pad wider than a cut, and
+where it crosses an M4 ring bar, 2 x 2 V4 cuts. The markers of the two
+rules in the whole-die run of the mini rerun are given in the table below,
+by the cell that holds the via.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Via
+     - Grid
+     - V4.M5.AUX.2
+     - V2.M3.AUX.2
+   * - M2 rail to M5 strap (``VIA45_1_2``, ``VIA23_1_3``)
+     - top
+     - 33,756
+     - 16,878
+   * - M2 rail to M5 strap
+     - masters (two parsers, two banks, scheduler)
+     - 31,096
+     - 14,558
+   * - M4 ring to M5 strap (``VIA45_2_2``)
+     - masters
+     - 1,344
+     - none
+
+The counts follow the grids alone, so a rerun, a baseline and a planned
+chip of one start show the same, and the comparison with the rerun
+cancels them. The technology LEF gives a via as wide as its strap
+(``M5_M4widePWR0p864``) only for 216 nm straps, and its M4 ends flush with
+the cut, which breaks V4.M4.EN.1 of the manual although the deck does not
+mark it. Straps of 24 nm move the markers to V3.M4.AUX.2, because pdngen
+widens the stack's M4 to its minimum area. A via of one cut as wide as
+the strap, with its M4 11 nm beyond both ends, meets both rules. Put in
+place of pdngen's pairs on a copy of the routed mini rerun, it took
+V4.M5.AUX.2 in a 40 um corner of the die from 2,372 markers to 308 (those
+of the parser's own grid) and added none in any rule. Neither grid uses
+it yet.

@@ -25,10 +25,15 @@ read_db $::env(DATABASE)
 source $platform/setRC.tcl
 top_tree::clock_wires
 
-# Propagated clocks, placement parasitics
+# Propagated clocks, and placement parasitics or those that signoff
+# extracted from a routed copy
 read_sdc $::env(FLOW_DIR)/swc.sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
 set block [ord::get_db_block]
 
 # Flop clock pins behind a net, through the buffers of a local tree
@@ -83,20 +88,41 @@ proc bounds {values} {
 }
 
 # Partition registers and top flops against the aim, and each top flop
-# against its tap's arrival plus the local tree at its sink count
+# against its tap's arrival plus the local tree at its sink count. With
+# AGAINST, the aims and taps are those of that arrival file, so that a
+# routed copy is read against what the start predicted, and each tap's
+# difference from the file follows.
 set file [open $::env(OUT)]
 set entries [lmap line [split [string trim [read $file]] "\n"] {::json::json2dict $line}]
 close $file
+set references [dict create]
+if {[info exists ::env(AGAINST)]} {
+  set file [open $::env(AGAINST)]
+  foreach entry [dict get [::json::json2dict [read $file]] arrivals] {
+    dict set references [dict get $entry clock]/[dict get $entry mode]/[dict get $entry corner] $entry
+  }
+  close $file
+}
 set figures [open $::env(FIGURES) w]
 foreach entry $entries {
-  set aim [dict get $entry aim_ps]
+  set key [dict get $entry clock]/$mode/$corner
+  set reference $entry
+  if {[dict size $references]} {
+    if {![dict exists $references $key]} { error "arrivals: $::env(AGAINST) has no entry $key" }
+    set reference [dict get $references $key]
+  }
+  set aim [dict get $reference aim_ps]
+  set predicted_taps [dict create]
+  foreach tap [dict get $reference taps] { dict set predicted_taps [dict get $tap name] [dict get $tap arrival_ps] }
   set registers [lmap value [dict values [dict get $entry registers]] {expr {$value - $aim}}]
   set flops {}
   set errors {}
+  set taps {}
   foreach tap [dict get $entry taps] {
+    set tap_ps [dict get $predicted_taps [dict get $tap name]]
+    lappend taps [expr {[dict get $tap arrival_ps] - $tap_ps}]
     set pins [flops_behind [$block findNet [dict get $tap net]]]
-    set predicted [expr {[dict get $tap arrival_ps] + \
-                         [top_tree::local [dict get $entry local_tree] [llength $pins]]}]
+    set predicted [expr {$tap_ps + [top_tree::local [dict get $reference local_tree] [llength $pins]]}]
     foreach pin $pins {
       set arrival [grouper::pin_arrival $pin]
       lappend flops [expr {$arrival - $aim}]
@@ -111,6 +137,7 @@ foreach entry $entries {
   } else {
     append columns [format " %7s %7s %7s %7s %4d" - - - - 0]
   }
+  if {[dict size $references]} { append columns [format " %+7.1f %+7.1f" {*}[bounds $taps]] }
   puts $figures $columns
 }
 close $figures

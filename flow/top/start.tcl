@@ -478,7 +478,7 @@ foreach sinks $local_counts {
 }
 
 # Trims, with the I/O registers' taps on local trees of their own
-set local_taps [top_tree::add_local]
+top_tree::add_local
 lassign [top_tree::trim [dict get $local_trees slow]] aim_core aim_port
 
 # Trims again, against the slow corner timed alone in each mode
@@ -495,7 +495,9 @@ lassign [top_tree::trim [dict get $local_trees slow]] aim_core aim_port
 top_tree::remove_local
 top_tree::record $aim_core $aim_port $local_trees
 foreach inst $held { $inst setPlacementStatus PLACED }
-set distribution [top_tree::lock]
+top_tree::lock
+# Legalizing the trims can move a tap, so the rule is applied once more
+top_tree::attach
 top_tree::check_attach
 check_placement -verbose
 

@@ -18,7 +18,6 @@ namespace eval top_tree {
   variable loose_ps     5.0
   # Channel taps are trimmed for this many sinks under them
   variable local_sinks  64
-  variable current_mode func
   # Delay left to each leaf when trims move up to a branch
   variable reserve_ps   30.0
   # Leaf drivers and their delay over BUFx12f's at the slow corner (ps)
@@ -30,6 +29,8 @@ namespace eval top_tree {
     BUFx8_ASAP7_75t_R   10.9
     BUFx4_ASAP7_75t_R   15.5
   }
+  # Mode of the last case analysis on clk_sel
+  variable current_mode func
   # Trim cells and their delay in a chain at the slow corner (ps)
   variable trim_cells {
     BUFx12f_ASAP7_75t_R 26.0
@@ -691,26 +692,32 @@ proc top_tree::origin {iterm} {
 }
 
 # Every top-level flop whose clock pin is on a root clock net (core_clk or
-# a pclk_<p>) moves to the tap of that clock whose output pin is nearest,
-# by Manhattan distance from the flop's placed origin, the first tap in
-# creation order on a tie. Returns the number of flops moved.
+# a pclk_<p>) or on one of its taps moves to the tap of that clock whose
+# output pin is nearest, by Manhattan distance from the flop's placed
+# origin, the first tap in creation order on a tie. Returns the number of
+# flops on taps.
 proc top_tree::attach {} {
   set block [ord::get_db_block]
-  set moved 0
+  set attached 0
   foreach clock [top_tree::root_clocks] {
-    set flops [top_tree::flops_on [$block findNet $clock]]
-    if {[llength $flops] == 0} { continue }
     set taps [top_tree::taps $clock]
+    set flops [top_tree::flops_on [$block findNet $clock]]
+    foreach tap $taps {
+      lappend flops {*}[top_tree::flops_on [$block findNet [lindex $tap 1]]]
+    }
+    if {[llength $flops] == 0} { continue }
     if {[llength $taps] == 0} { error "top tree: $clock has flops but no tap" }
     set points [lmap tap $taps {lrange $tap 2 3}]
     foreach iterm $flops {
-      set tap [lindex $taps [top_tree::nearest $points {*}[top_tree::origin $iterm]]]
-      $iterm disconnect
-      $iterm connect [$block findNet [lindex $tap 1]]
-      incr moved
+      set net [$block findNet [lindex $taps [top_tree::nearest $points {*}[top_tree::origin $iterm]] 1]]
+      if {[$iterm getNet] ne $net} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr attached
     }
   }
-  return $moved
+  return $attached
 }
 
 # Every flop on a tap net sits nearest to that tap among its clock's taps
