@@ -33,6 +33,16 @@ the shortfall and the cause. When a bus and its credit return cannot both
 fit, both are refused, and the partner that would fit alone gives the
 other's limit, shortfall and cause.
 
+The segment that a partition or an I/O register launches, and the one that
+it captures, can miss setup at any staging, because the partition's own
+arcs or the port budget leave too little of the cycle. With
+``margins.plan_short_ends`` such a bus is planned instead of refused: the
+planner finds the least shortfall at the driver's segment, then at the
+receiver's, takes both as given, and stages the bus so that every other
+segment closes. The bus is reported as planned (or unchanged, where no
+stage helps), with the limit, the shortfall of the worse end (guard band
+and skew margin included) and a cause that begins with ``planned short``.
+
 Setup is planned at the slow corner in every mode, and hold at the fast
 corner in every mode, both with each segment end at its register's clock
 arrival from the start's arrivals file (section 7.1). Hold is met by the
@@ -203,6 +213,10 @@ table below.
    * - ``margins.skew_ps``
      - float
      - skew allowed between any two top-level sinks
+   * - ``margins.plan_short_ends``
+     - bool
+     - plan a bus whose end segments miss setup at any staging instead of
+       refusing it (section 1), false by default
    * - ``grid.tile_um``
      - float
      - routing tile, 10 by default

@@ -59,6 +59,10 @@ pub struct Margins {
     #[serde(default = "default_derate")]
     pub derate: f64,
     pub skew_ps: f64,
+    /// Plan a bus whose driver or receiver segment cannot meet setup at any
+    /// staging, with the rest closed, instead of refusing it.
+    #[serde(default)]
+    pub plan_short_ends: bool,
 }
 
 #[derive(Debug, Clone, PartialEq, Deserialize)]

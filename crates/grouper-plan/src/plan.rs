@@ -839,6 +839,9 @@ struct Candidate {
     wires: WireTable,
     drives: DriveCache,
     staging: Staging,
+    /// Setup shortfall of the driver's and the receiver's segment that no
+    /// staging removes, ps, taken as given when the bus is planned short.
+    end_short: [f64; 2],
 }
 
 impl Candidate {
@@ -919,6 +922,7 @@ impl<'a> Planner<'a> {
             skew: settings.skew_ps,
             enforce_hold,
             relax,
+            end_relax: [0.0; 2],
         }
     }
 
@@ -1047,6 +1051,7 @@ impl<'a> Planner<'a> {
             wires,
             drives: DriveCache::new(),
             staging: Staging::default(),
+            end_short: [0.0; 2],
         };
         self.restage(&mut candidate, bus, stage_limit);
         candidate
@@ -1087,25 +1092,69 @@ impl<'a> Planner<'a> {
     /// flops from their captures where it can be, and otherwise by delay
     /// cells, never by another stage.
     fn restage(&self, candidate: &mut Candidate, bus: usize, stage_limit: u32) {
+        candidate.end_short = [0.0; 2];
+        if self.stage_within(candidate, bus, stage_limit)
+            || !self.problem.settings.plan_short_ends
+        {
+            return;
+        }
+
+        // Shortfall at the two ends that no staging removes: the driver's
+        // first, with the receiver's left open, then the receiver's
         let setup = &self.setups[bus];
         let ends = setup.ends();
         let width = setup.bus.width;
+        let feasible = |end_relax: [f64; 2]| {
+            let limits = Limits {
+                end_relax,
+                ..self.limits(candidate.pair, stage_limit, false, 0.0)
+            };
+            stage(&candidate.slots(), &self.cells, &ends, &limits, width)
+                .fewest()
+                .is_some()
+        };
+        if !feasible([UNBOUNDED_PS; 2]) {
+            return;
+        }
+        let least = |feasible: &dyn Fn(f64) -> bool| {
+            if feasible(0.0) {
+                0.0
+            } else {
+                least_relax(feasible)
+            }
+        };
+        let driver = least(&|relax| feasible([relax, UNBOUNDED_PS]));
+        let receiver = least(&|relax| feasible([driver, relax]));
+        candidate.end_short = [driver, receiver];
+        self.stage_within(candidate, bus, stage_limit);
+    }
+
+    /// Fewest stages up to the limit that close every segment, with the
+    /// candidate's end shortfall taken as given. Hold is enforced where
+    /// that still finds a staging.
+    fn stage_within(&self, candidate: &mut Candidate, bus: usize, stage_limit: u32) -> bool {
+        let setup = &self.setups[bus];
+        let ends = setup.ends();
+        let width = setup.bus.width;
+        let limits = |limit: u32, enforce_hold: bool| Limits {
+            end_relax: candidate.end_short,
+            ..self.limits(candidate.pair, limit, enforce_hold, 0.0)
+        };
         for limit in 0..=stage_limit {
-            let limits = self.limits(candidate.pair, limit, false, 0.0);
-            candidate.staging = stage(&candidate.slots(), &self.cells, &ends, &limits, width);
+            candidate.staging = stage(&candidate.slots(), &self.cells, &ends, &limits(limit, false), width);
             if candidate.staging.fewest().is_none() {
                 continue;
             }
             if limit > 0 {
-                let limits = self.limits(candidate.pair, limit, true, 0.0);
-                let held = stage(&candidate.slots(), &self.cells, &ends, &limits, width);
+                let held = stage(&candidate.slots(), &self.cells, &ends, &limits(limit, true), width);
                 if held.fewest().is_some() {
                     candidate.staging = held;
                 }
             }
             self.add_hold_cells(candidate, bus);
-            return;
+            return true;
         }
+        false
     }
 
     /// Worst setup slack at the slow corner and hold slack at the fast
@@ -1829,6 +1878,33 @@ fn explain(planner: &Planner, grid: &Grid, bus: usize, candidate: &mut Candidate
         },
         cause,
     }
+}
+
+/// What a bus planned short at its ends misses. The guard band and skew
+/// margin are part of the shortfall.
+fn short_ends(setup: &BusSetup, candidate: &Candidate) -> Option<Refusal> {
+    let [driver, receiver] = candidate.end_short;
+    if driver <= 0.0 && receiver <= 0.0 {
+        return None;
+    }
+    let modes: Vec<&str> = setup.modes.iter().map(|m| m.mode.as_str()).collect();
+    let mut parts = Vec::new();
+    if driver > 0.0 {
+        parts.push(format!("the segment from the driver by {driver:.1} ps"));
+    }
+    if receiver > 0.0 {
+        parts.push(format!("the segment into the receiver by {receiver:.1} ps"));
+    }
+    Some(Refusal {
+        limit: format!("setup {} slow", modes.join(" and ")),
+        shortfall: Shortfall::Picoseconds {
+            ps: (driver.max(receiver) * 10.0).ceil() / 10.0,
+        },
+        cause: format!(
+            "planned short: at any staging setup is missed on {}, and every other segment is closed",
+            parts.join(" and ")
+        ),
+    })
 }
 
 /// Least setup relaxation, within 0.05 ps, at which a staging exists.
@@ -2591,6 +2667,9 @@ fn report(
             } else {
                 BusStatus::Planned
             };
+            if let Some(short) = short_ends(setup, candidate) {
+                entry.reason = Some(short);
+            }
             entry.segments = segments
                 .iter()
                 .enumerate()

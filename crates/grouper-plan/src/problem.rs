@@ -557,6 +557,9 @@ pub struct Settings {
     pub derate: f64,
     /// Skew allowed between any two top-level sinks, ps.
     pub skew_ps: f64,
+    /// Plan a bus short at its ends rather than refuse it.
+    #[serde(default)]
+    pub plan_short_ends: bool,
     /// Routing tile edge, um.
     pub tile_um: f64,
     /// Layers a bus may use in a channel.

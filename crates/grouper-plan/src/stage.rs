@@ -291,6 +291,9 @@ pub struct Limits {
     pub enforce_hold: bool,
     /// Added to every setup budget to measure a shortfall in ps.
     pub relax: f64,
+    /// Added to the setup budget of the segment that the driver launches
+    /// and of the one that the receiver captures, ps.
+    pub end_relax: [f64; 2],
     /// Shortest wire between two repeaters and longest wire into a
     /// repeater, um.
     pub min_spacing_um: f64,
@@ -876,8 +879,14 @@ fn arrival_bounds(cells: &CellSet, ends: &Ends, slots: &Slots, limits: &Limits) 
                     let launch = if kind == 0 { Some(0) } else { earliest_flop[m] };
                     launch.map_or(f64::NEG_INFINITY, |launch| {
                         let base = segment_base(ends, slots, launch, capture, m, SLOW, limits.skew);
-                        (base.setup_base - requirement - limits.setup_guard + limits.relax)
-                            / mode.late
+                        let mut relax = limits.relax;
+                        if kind == 0 {
+                            relax += limits.end_relax[0];
+                        }
+                        if capture == last {
+                            relax += limits.end_relax[1];
+                        }
+                        (base.setup_base - requirement - limits.setup_guard + relax) / mode.late
                     })
                 })
                 .fold(f64::INFINITY, f64::min);
@@ -1130,7 +1139,13 @@ fn expand(context: &Context, sink: &mut Sink, layout: &StateLayout, id: u32, las
                 continue;
             }
             let setup = context.setup(label.launch as usize, to, at_receiver, &slow.far);
-            let margin = setup - limits.setup_guard + limits.relax;
+            let mut margin = setup - limits.setup_guard + limits.relax;
+            if label.from_driver {
+                margin += limits.end_relax[0];
+            }
+            if at_receiver {
+                margin += limits.end_relax[1];
+            }
             if margin < 0.0 {
                 continue;
             }
@@ -1471,6 +1486,7 @@ mod tests {
             skew: 20.0,
             enforce_hold,
             relax: 0.0,
+            end_relax: [0.0; 2],
             min_spacing_um: 50.0,
             max_spacing_um: 260.0,
         }

@@ -1651,6 +1651,7 @@ pub fn build(inputs: &Inputs) -> Result<plan::Problem> {
             hold_margin_ps: margins.hold_margin_ps,
             derate: margins.derate,
             skew_ps: margins.skew_ps,
+            plan_short_ends: margins.plan_short_ends,
             tile_um: inputs.settings.grid.tile_um,
             channel_layers: route.channel_layers.clone(),
             over_block_layers: route.over_block_layers.clone(),

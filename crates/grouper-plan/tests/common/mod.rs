@@ -256,6 +256,7 @@ pub fn settings() -> Settings {
         track_share: 0.6,
         congestion_weight: 5.0,
         iterations: 4,
+        plan_short_ends: false,
     }
 }
 
