@@ -219,7 +219,7 @@ $$($(1)_PLANNED)/figures.txt: $$($(1)_PLANNED)/6_final.spef $$($(1)_PLANNED)/lay
 	    $$(call session,$(2),$(TOP_FLOW)/report.tcl,$$(@D)/report_$$$$mode.log) || exit 1; \
 	done
 	$(PYTHON) $(TOP_FLOW)/log_figures.py $$(@D)/stock.log > $$@.new
-	DRC_JOBS=$(2) DRC_CACHE=$(BUILD_DIR)/$(1)/drc_cache $(TOP_FLOW)/drc.sh $$(@D)/6_final.def $$($(1)_BLOCKS) $$(@D)/drc >> $$@.new
+	$$(top_$(1)_drc) $$(@D)/6_final.def $$($(1)_BLOCKS) $$(@D)/drc >> $$@.new
 	$$(top_$(1)_png) -rd def=$$(@D)/6_final.def -rd png=$$(@D)/planned.png > $$(@D)/image_final.log 2>&1
 	cat $$(@D)/stage_times.txt $$(@D)/stock_added.txt $$(@D)/plan/plan_time.txt $$(@D)/layers.txt >> $$@.new
 	grep replay_s $$(@D)/replay.txt >> $$@.new

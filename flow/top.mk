@@ -25,6 +25,12 @@ TOP_SIGNOFF    ?= timing,placement,routing,clocks
 # Owner's fixed reach (um), from the specification's stage reach
 OWNER_REACH_UM ?= 300
 
+# KLayout DRC windows of each arrangement, 0 for the whole die. A 20 um
+# window of a routed master took 166 processor seconds on average, so the
+# whole swc die (910 windows) would take about 42 processor hours a chip.
+DRC_SAMPLE_swc  ?= 48
+DRC_SAMPLE_mini ?= 0
+
 # Copies routed by the rerun, each in a folder of its own
 RERUN_COPIES   ?= . second
 
@@ -69,7 +75,8 @@ top_$(1)_views    := $$(foreach master,$(TOP_MASTERS),$$(top_$(1)_blocks)/$$(mas
                        $$(top_$(1)_blocks)/$$(master)/$$(master)_slow.lib \
                        $$(top_$(1)_blocks)/$$(master)/$$(master)_fast.lib)
 top_$(1)_env      := FLOW_DIR=$(TOP_FLOW) ARRANGEMENT=$(1) BLOCKS=$$(top_$(1)_blocks)
-top_$(1)_drc      := DRC_JOBS=$(2) DRC_CACHE=$(BUILD_DIR)/$(1)/drc_cache $(TOP_FLOW)/drc.sh
+top_$(1)_drc      := DRC_JOBS=$(2) DRC_SAMPLE=$(DRC_SAMPLE_$(1)) DRC_CACHE=$(BUILD_DIR)/$(1)/drc_cache \
+                       $(TOP_FLOW)/drc.sh
 top_$(1)_png      := klayout -b -r $(TOP_FLOW)/placement_png.py \
                        -rd lefs="$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
                        $$(foreach master,$(TOP_MASTERS),$$(top_$(1)_start)/views/$$(master).lef)"

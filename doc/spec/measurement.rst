@@ -340,6 +340,16 @@ settings are given in the table below.
      - ``DRC_JOBS`` (4), for cutting and for checking
      - the same
 
+With ``DRC_SAMPLE`` set to a count W, only every Kth column and line of
+each lattice is cut and checked, K chosen for about W main windows and a
+quarter as many latch-up windows, starting half a stride in. The choice
+depends on the lattice alone, so a rerun and the chips of its start are
+sampled at the same places, and ``drc_count.py`` takes the stride from
+the window list and fails on a list that lacks a window of the sample. The
+full swc flows use 48, because a 20 um window of a routed master took 166
+processor seconds on average, about 42 processor hours for the 910
+windows of the swc die. The mini flows check the whole die.
+
 With ``DRC_CACHE`` set to a folder, a window whose content, deck copies
 and KLayout version equal those of a window checked before takes that
 window's markers and is not checked again. The content is a SHA-256 of the
@@ -404,6 +414,10 @@ passes when every check of the table below holds.
        compared both ways
    * - reuse
      - a second run of the same layout checks no window and counts the same
+   * - sample
+     - a sample of one window checks the centre window and the latch-up
+       window and counts what the tiled run gave them, and a window list
+       without its window is refused
    * - short
      - one M5 jumper between two M5 wires shows as new markers at its place
        (M5.AUX.3 and M5.W.5), and only its window is checked again

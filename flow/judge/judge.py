@@ -170,6 +170,9 @@ def routing(folder):
         raise Unreadable(f"{path}: rules add up to {sum(rules.values())} markers, "
                          f"not {result['klayout_drc_markers']}")
     result["klayout_rules"] = rules
+
+    # a sampled run is compared only with one sampled alike
+    result["klayout_windows"] = (values.get("klayout_drc_windows"), values.get("klayout_drc_strides", "1 1"))
     return result
 
 
@@ -482,6 +485,9 @@ def judge(args):
 
     reports = dict(item.split("=", 1) for item in args.signoff)
     flows = {name: flow(name, build, buses, start_cells, reports.get(name)) for name in ("baseline", "planned")}
+    windows = {run["klayout_windows"] for run in reruns} | {f["routing"]["klayout_windows"] for f in flows.values()}
+    if len(windows) != 1:
+        raise Unreadable(f"the KLayout DRC runs were cut into different windows: {sorted(windows)}")
     bars = []
     for name, result in flows.items():
         flow_bars(bars, name, result, floor)

@@ -10,7 +10,8 @@ usage() {
 usage: drc.sh DEF BLOCKS OUT     stream DEF with every master's GDS, then check
        drc.sh --gds GDS OUT      check a streamed GDS
 environment: DRC_JOBS (4), DRC_TILE_UM (20), DRC_MARGIN_UM (1), DRC_CACHE (none),
-             DRC_WINDOW_S (3600, time allowed to one window)
+             DRC_WINDOW_S (3600, time allowed to one window),
+             DRC_SAMPLE (0 for the whole die, else about that many main windows)
 EOF
   exit 2
 }
@@ -112,11 +113,11 @@ PYTHON
 # Main rules on windows of DRC_TILE_UM, latch-up on 100 um windows of the
 # well, active, gate and implant layers. DRC_JOBS processes cut each set.
 cut_windows() {
-  local name=$1 size=$2 reach=$3 layers=$4 part pids=()
+  local name=$1 size=$2 reach=$3 layers=$4 sample=$5 part pids=()
   for part in $(seq 0 $((jobs - 1))); do
     measure "$out/cut_$name.$part.time" klayout -b -rd in_gds="$gds" -rd out_dir="$out/$name" \
       -rd size_um="$size" -rd margin_um="$reach" -rd layers="$layers" -rd part="$part" -rd parts="$jobs" \
-      -r "$flow/drc_windows.py" > "$out/cut_$name.$part.log" 2>&1 &
+      -rd sample="$sample" -r "$flow/drc_windows.py" > "$out/cut_$name.$part.log" 2>&1 &
     pids+=($!)
   done
   for part in "${!pids[@]}"; do
@@ -126,14 +127,17 @@ cut_windows() {
       exit 1
     fi
   done
-  { head -1 "$out/$name/windows.0.txt"; grep -hv '^#' "$out/$name"/windows.*.txt; } > "$out/$name/windows.txt"
-  if [ "$(cat "$out/$name"/windows.*.txt | grep '^#' | sort -u | wc -l)" -ne 1 ]; then
+  { grep -h '^#' "$out/$name/windows.0.txt"; grep -hv '^#' "$out/$name"/windows.*.txt; } > "$out/$name/windows.txt"
+  if [ "$(cat "$out/$name"/windows.*.txt | grep '^#' | sort -u | wc -l)" -ne "$(grep -c '^#' "$out/$name/windows.0.txt")" ]; then
     echo "drc.sh: the cutting processes disagree on the lattice" >&2
     exit 1
   fi
 }
-cut_windows main "$tile" "$margin" ""
-cut_windows latchup 100 31 "1,7,11,12,13"
+# A sample takes about DRC_SAMPLE main windows and a quarter as many of
+# the latch-up set, at places that depend on the die alone
+sample=${DRC_SAMPLE:-0}
+cut_windows main "$tile" "$margin" "" "$sample"
+cut_windows latchup 100 31 "1,7,11,12,13" "$(( sample > 0 ? (sample + 3) / 4 : 0 ))"
 
 # Reuse
 # With DRC_CACHE set, a window whose shapes, deck and KLayout are those of

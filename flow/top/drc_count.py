@@ -47,21 +47,30 @@ def markers(path, dbu):
 
 
 def read_windows(path):
-    lattice, windows = None, []
+    lattice, windows, stride = None, [], 1
     for number, line in enumerate(open(path), 1):
         parts = line.split()
         if parts[:2] == ["#", "lattice"] and len(parts) == 8:
             x0, y0, step, columns, lines = map(int, parts[2:7])
             lattice = (x0, y0, step, columns, lines, float(parts[7]))
+        elif parts[:2] == ["#", "stride"] and len(parts) == 3 and parts[2].isdigit() and int(parts[2]) > 0:
+            stride = int(parts[2])
         elif len(parts) == 4 and not parts[0].startswith("#"):
             windows.append((parts[0], int(parts[1]), int(parts[2])))
         else:
             raise Unreadable(f"{path}:{number}: cannot read '{line.rstrip()}'")
     if lattice is None:
         raise Unreadable(f"{path}: no lattice line")
-    if len(windows) != lattice[3] * lattice[4] or len(set((c, l) for _, c, l in windows)) != len(windows):
-        raise Unreadable(f"{path}: {len(windows)} windows do not tile a {lattice[3]} x {lattice[4]} lattice")
-    return lattice, windows
+    # a sample keeps every stride-th column and line, half a stride in
+    columns, lines = lattice[3], lattice[4]
+    offsets = (min(stride // 2, columns - 1), min(stride // 2, lines - 1))
+    expected = {(c, l) for c in range(columns) for l in range(lines)
+                if c % stride == offsets[0] and l % stride == offsets[1]}
+    found = [(c, l) for _, c, l in windows]
+    if set(found) != expected or len(set(found)) != len(found):
+        raise Unreadable(f"{path}: {len(windows)} windows do not cover a {columns} x {lines} lattice "
+                         f"at a stride of {stride}")
+    return lattice, windows, stride
 
 
 def owner(box, lattice):
@@ -79,11 +88,12 @@ def main():
     parser.add_argument("--markers", help="write every counted marker to this file")
     args = parser.parse_args()
 
-    counts, kept, total = Counter(), [], 0
+    counts, kept, total, strides = Counter(), [], 0, []
     try:
         for listing in args.windows:
-            lattice, windows = read_windows(listing)
+            lattice, windows, stride = read_windows(listing)
             total += len(windows)
+            strides.append(stride)
             for path, column, line in windows:
                 report = os.path.splitext(path)[0] + ".lyrdb"
                 for rule, box in markers(report, lattice[5]):
@@ -100,6 +110,7 @@ def main():
                 listing.write(rule + "\t" + "\t".join(f"{value:.3f}" for value in box) + "\n")
 
     print(f"{'klayout_drc_windows':<28} {total}")
+    print(f"{'klayout_drc_strides':<28} {' '.join(str(stride) for stride in strides)}")
     print(f"{'klayout_drc_markers':<28} {sum(counts.values())}")
     for rule, count in sorted(counts.items()):
         print(f"{'klayout_drc ' + rule:<28} {count}")

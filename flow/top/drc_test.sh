@@ -102,6 +102,7 @@ check flat clean.gds 1000 ""
 check tiled clean.gds 10 "$out/cache"
 check again clean.gds 10 "$out/cache"
 check short short.gds 10 "$out/cache"
+DRC_SAMPLE=1 check sampled clean.gds 10 ""
 
 windows=$(figure tiled klayout_drc_windows)
 [ "$windows" = 10 ] || fail "the 30 um layout gave ${windows:-no} windows, not 9 of 10 um and one for latch-up"
@@ -138,6 +139,19 @@ python3 "$flow/drc_compare.py" "$out/tiled/drc.txt" "$out/short/drc.txt" \
 rc=$?
 [ $rc -eq 1 ] || fail "the compare returned $rc on the layout with a short, not 1"
 grep -q "^new .* at (6\.0" "$out/short_new.txt" || fail "no new marker listed at the short (short_new.txt)"
+
+# A sample of one main window checks the centre one of the nine, and counts
+# what the tiled run gave that window, with the whole latch-up set
+[ "$(figure sampled klayout_drc_windows)" = 2 ] || fail "the sample checked $(figure sampled klayout_drc_windows) windows, not 2"
+expected=$(awk -F'\t' 'NR > 1 {
+    column = int((($2 + $4) / 2) / 10); line = int((($3 + $5) / 2) / 10)
+    column = column < 0 ? 0 : (column > 2 ? 2 : column); line = line < 0 ? 0 : (line > 2 ? 2 : line)
+    if ($1 == "ACTIVE.LUP.1" || (column == 1 && line == 1)) n++ } END { print n + 0 }' "$out/tiled/markers.tsv")
+[ "$(figure sampled klayout_drc_markers)" = "$expected" ] \
+  || fail "the sample counted $(figure sampled klayout_drc_markers) markers, not the tiled run's $expected there"
+grep -v "window_1_1" "$out/sampled/main/windows.txt" > "$out/sample_missing.txt"
+python3 "$flow/drc_count.py" "$out/sample_missing.txt" > /dev/null 2>&1 \
+  && fail "drc_count.py read a sample without its window"
 
 # Unreadable counts fail the compare
 sed '/^klayout_drc_markers/d' "$out/tiled/drc.txt" > "$out/broken.txt"

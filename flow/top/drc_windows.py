@@ -3,7 +3,7 @@
 # Cut a top GDS into windows that tile the die
 # ==========================================================================
 # klayout -b -rd in_gds=GDS -rd out_dir=DIR -rd size_um=S -rd margin_um=M
-#         [-rd layers=L,L] [-rd part=K -rd parts=N] -r drc_windows.py
+#         [-rd layers=L,L] [-rd part=K -rd parts=N] [-rd sample=W] -r drc_windows.py
 
 import hashlib
 import math
@@ -30,6 +30,15 @@ if die.empty() or step <= 0 or margin < 0:
     sys.exit(f"{in_gds}: empty layout or bad window size")
 columns = max(1, math.ceil(die.width() / step))
 lines = max(1, math.ceil(die.height() / step))
+
+# Sample
+# With a sample of W windows, only every Kth column and line is cut, K
+# chosen for about W windows, starting half a stride in. The choice depends
+# on the lattice alone, like the lattice.
+sample = int(globals().get("sample", 0) or 0)
+stride = max(1, math.ceil(math.sqrt(columns * lines / sample))) if sample > 0 else 1
+offsets = (min(stride // 2, columns - 1), min(stride // 2, lines - 1))
+
 wanted = {int(number) for number in layers.split(",")} if "layers" in globals() and layers else None
 indexes = [index for index in layout.layer_indexes()
           if not top.begin_shapes_rec(index).at_end()
@@ -45,9 +54,12 @@ parts = int(globals().get("parts", 1))
 os.makedirs(out_dir, exist_ok=True)
 with open(os.path.join(out_dir, f"windows.{part}.txt"), "w") as listing:
     listing.write(f"# lattice {die.left} {die.bottom} {step} {columns} {lines} {dbu}\n")
+    listing.write(f"# stride {stride}\n")
     for line in range(lines):
         for column in range(columns):
             if (line * columns + column) % parts != part:
+                continue
+            if column % stride != offsets[0] or line % stride != offsets[1]:
                 continue
             left = die.left + column * step
             bottom = die.bottom + line * step
