@@ -39,7 +39,9 @@ arcs or the port budget leave too little of the cycle. With
 ``margins.plan_short_ends`` such a bus is planned instead of refused: the
 planner finds the least shortfall at the driver's segment, then at the
 receiver's, takes both as given, and stages the bus so that every other
-segment closes. The bus is reported as planned (or unchanged, where no
+segment closes. The shortfalls are measured with six stages beyond the
+table maximum, so a bus that only lacks stages stays refused, and a bus
+without stages times its one segment against the larger of the two. The bus is reported as planned (or unchanged, where no
 stage helps), with the limit, the shortfall of the worse end (guard band
 and skew margin included) and a cause that begins with ``planned short``.
 
@@ -396,7 +398,8 @@ entry of ``buses`` has the fields given in the table below.
    * - ``status``
      - ``planned``, ``unchanged`` (nothing to add) or ``refused``
    * - ``reason``
-     - for a refused bus: the limit, the shortfall and the cause
+     - for a refused bus, and for a bus planned short at its ends
+       (section 1): the limit, the shortfall and the cause
    * - ``max_stages``, ``stages``, ``fixed_stages``
      - table maximum, planned count, and the I/O registers already on the
        bus (0 or 1); ``stages + fixed_stages`` is what counts against the

@@ -690,12 +690,34 @@ load of 28 to 38 on 15 cores. Its times are given in the table below.
      - 43 min, 40 of them in detailed routing
 
 The plan of that trial ended with the summary line
-``28 buses: 6 planned, 18 unchanged, 4 refused``. The planner of this
-version refuses 16 of the mini buses instead (``28 buses: 1 planned, 11
-unchanged, 16 refused``), because no slot on the mini trunks keeps a flop
-block within one clock tap's area, and unstaged those buses fall below the
-setup guard band and skew margin. The reason then names every mode that
-fails alone and the missing slot.
+``28 buses: 6 planned, 18 unchanged, 4 refused``. An earlier version that
+required a slot's whole window inside one tap's area refused 16 of the
+mini buses. The planner of this version places a stage block on the sites
+of its tap's area alone, and on the same mini start it gave ``28 buses:
+12 planned, 16 unchanged, 0 refused``.
+
+9.5 Buses short at a partition
+------------------------------
+
+A partition's own arcs can leave the segment out of it, or into it, short
+of setup whatever the top does: the clock-to-output arc of a master whose
+output logic is deep, or the setup arc of an input that feeds an SRAM
+clocked early. No stage removes such a shortfall. By default the planner
+refuses the bus and says which segment fails. With
+
+.. code-block:: toml
+
+   [margins]
+   plan_short_ends = true
+
+it takes the least shortfall at each end as given and stages the rest of
+the bus so that every other segment closes. The report then lists the bus
+as planned (or unchanged) with a reason that begins with ``planned short``
+and gives each end's shortfall, guard band and skew margin included. The
+flows of this project set it, because the stock repair cannot add the
+stages that the rest of such a bus needs. A bus planned short still fails
+setup at its end after routing, by about its shortfall less the margins,
+and that figure belongs to the partition's owner.
 
 10. Limits and known issues
 ===========================

@@ -394,6 +394,35 @@ iterations = 4
         assert_eq!(error.line, Some(29), "{}", error);
     }
 
+    fn with_short_ends(value: &str) -> String {
+        SETTINGS.replace(
+            "skew_ps = 20\n",
+            &format!("skew_ps = 20\nplan_short_ends = {value}\n"),
+        )
+    }
+
+    #[test]
+    fn plan_short_ends_is_false_unless_set() {
+        let settings = Settings::read_str(Path::new("plan.toml"), SETTINGS).unwrap();
+        assert!(!settings.margins.plan_short_ends);
+        for (value, expected) in [("true", true), ("false", false)] {
+            let text = with_short_ends(value);
+            let settings = Settings::read_str(Path::new("plan.toml"), &text).unwrap();
+            assert_eq!(settings.margins.plan_short_ends, expected, "{value}");
+        }
+    }
+
+    #[test]
+    fn plan_short_ends_must_be_a_boolean() {
+        for value in ["\"true\"", "1", "[true]"] {
+            let text = with_short_ends(value);
+            let error = Settings::read_str(Path::new("plan.toml"), &text).unwrap_err();
+            assert_eq!(error.file, "plan.toml", "{error}");
+            assert_eq!(error.line, Some(29), "{error}");
+            assert!(error.message.contains("boolean"), "{error}");
+        }
+    }
+
     #[test]
     fn two_slow_corners_are_an_error() {
         let text = SETTINGS.replace("role = \"fast\"", "role = \"slow\"");

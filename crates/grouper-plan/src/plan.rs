@@ -1099,21 +1099,22 @@ impl<'a> Planner<'a> {
             return;
         }
 
-        // Shortfall at the two ends that no staging removes: the driver's
-        // first, with the receiver's left open, then the receiver's
+        // Shortfall at the two ends that no staging removes, measured with
+        // stages to spare, so that a bus short of stages stays refused:
+        // both ends together, then the driver's, then the receiver's
         let setup = &self.setups[bus];
         let ends = setup.ends();
         let width = setup.bus.width;
         let feasible = |end_relax: [f64; 2]| {
             let limits = Limits {
                 end_relax,
-                ..self.limits(candidate.pair, stage_limit, false, 0.0)
+                ..self.limits(candidate.pair, stage_limit + EXTRA_STAGES, false, 0.0)
             };
             stage(&candidate.slots(), &self.cells, &ends, &limits, width)
                 .fewest()
                 .is_some()
         };
-        if !feasible([UNBOUNDED_PS; 2]) {
+        if feasible([0.0; 2]) || !feasible([UNBOUNDED_PS; 2]) {
             return;
         }
         let least = |feasible: &dyn Fn(f64) -> bool| {
@@ -1123,10 +1124,13 @@ impl<'a> Planner<'a> {
                 least_relax(feasible)
             }
         };
-        let driver = least(&|relax| feasible([relax, UNBOUNDED_PS]));
+        let both = least(&|relax| feasible([relax, relax]));
+        let driver = least(&|relax| feasible([relax, both]));
         let receiver = least(&|relax| feasible([driver, relax]));
         candidate.end_short = [driver, receiver];
-        self.stage_within(candidate, bus, stage_limit);
+        if !self.stage_within(candidate, bus, stage_limit) {
+            candidate.end_short = [0.0; 2];
+        }
     }
 
     /// Fewest stages up to the limit that close every segment, with the
@@ -1880,25 +1884,60 @@ fn explain(planner: &Planner, grid: &Grid, bus: usize, candidate: &mut Candidate
     }
 }
 
-/// What a bus planned short at its ends misses. The guard band and skew
-/// margin are part of the shortfall.
-fn short_ends(setup: &BusSetup, candidate: &Candidate) -> Option<Refusal> {
+/// What a bus planned short at its ends misses, in the modes whose end
+/// segments miss the guard band. The guard band and skew margin are part
+/// of the shortfall.
+fn short_ends(
+    planner: &Planner,
+    bus: usize,
+    candidate: &Candidate,
+    solution: &Solution,
+) -> Option<Refusal> {
     let [driver, receiver] = candidate.end_short;
     if driver <= 0.0 && receiver <= 0.0 {
         return None;
     }
-    let modes: Vec<&str> = setup.modes.iter().map(|m| m.mode.as_str()).collect();
+    let setup = &planner.setups[bus];
+    let timing = evaluate(
+        &candidate.slots(),
+        &planner.cells,
+        &setup.ends(),
+        planner.problem.settings.skew_ps,
+        solution,
+    );
+    let guard = planner.problem.settings.setup_guard_ps;
+    let last = timing.len().saturating_sub(1);
+    let mut modes: Vec<&str> = setup
+        .modes
+        .iter()
+        .enumerate()
+        .filter(|&(m, _)| {
+            [0, last].iter().any(|&segment| {
+                timing.get(segment).is_some_and(|segment| {
+                    segment
+                        .slack
+                        .iter()
+                        .any(|s| s.0 == m && s.1 == Corner::Slow && s.2 < guard)
+                })
+            })
+        })
+        .map(|(_, mode)| mode.mode.as_str())
+        .collect();
+    if modes.is_empty() {
+        modes = setup.modes.iter().map(|m| m.mode.as_str()).collect();
+    }
+    let round = |ps: f64| (ps * 10.0).ceil() / 10.0;
     let mut parts = Vec::new();
     if driver > 0.0 {
-        parts.push(format!("the segment from the driver by {driver:.1} ps"));
+        parts.push(format!("the segment from the driver by {:.1} ps", round(driver)));
     }
     if receiver > 0.0 {
-        parts.push(format!("the segment into the receiver by {receiver:.1} ps"));
+        parts.push(format!("the segment into the receiver by {:.1} ps", round(receiver)));
     }
     Some(Refusal {
         limit: format!("setup {} slow", modes.join(" and ")),
         shortfall: Shortfall::Picoseconds {
-            ps: (driver.max(receiver) * 10.0).ceil() / 10.0,
+            ps: round(driver.max(receiver)),
         },
         cause: format!(
             "planned short: at any staging setup is missed on {}, and every other segment is closed",
@@ -2667,7 +2706,7 @@ fn report(
             } else {
                 BusStatus::Planned
             };
-            if let Some(short) = short_ends(setup, candidate) {
+            if let Some(short) = short_ends(planner, index, candidate, solution) {
                 entry.reason = Some(short);
             }
             entry.segments = segments

@@ -1139,13 +1139,14 @@ fn expand(context: &Context, sink: &mut Sink, layout: &StateLayout, id: u32, las
                 continue;
             }
             let setup = context.setup(label.launch as usize, to, at_receiver, &slow.far);
-            let mut margin = setup - limits.setup_guard + limits.relax;
-            if label.from_driver {
-                margin += limits.end_relax[0];
-            }
-            if at_receiver {
-                margin += limits.end_relax[1];
-            }
+            // a segment from driver to receiver takes the larger end's relaxation
+            let end = match (label.from_driver, at_receiver) {
+                (true, true) => limits.end_relax[0].max(limits.end_relax[1]),
+                (true, false) => limits.end_relax[0],
+                (false, true) => limits.end_relax[1],
+                (false, false) => 0.0,
+            };
+            let margin = setup - limits.setup_guard + limits.relax + end;
             if margin < 0.0 {
                 continue;
             }
