@@ -775,10 +775,19 @@ The environment of the script is given in the table below.
      - the start's clock arrival file
    * - ``BEFORE``, ``SCENES``
      - signed-off slack files before the round, and the scenes to time
-       after it (``func_slow``)
+       after it (``func_slow``), every scene of ``BEFORE`` among them
    * - ``GROUPER``, ``OPENROAD``, ``THREADS``
      - the planner binary, the OpenROAD binary and its threads
+   * - ``ECO_STEP``
+     - ``edit`` (the default) for a round, ``unfilled`` to write the
+       routed chip's DEF without fill (``unfilled.def``) for ``grouper eco
+       plan``, ``figures`` to write ``figures.txt`` from two slack sets
    * - ``OUT``
      - the round's folder: ``6_final.odb``, ``6_final.def``,
-       ``6_final.spef``, ``signed_off/``, ``verdict.json``, ``eco.txt`` and,
-       in the last round, ``hold/``
+       ``6_final.spef``, ``signed_off/``, ``verdict.json``, ``eco.txt``,
+       ``figures.txt``, ``round.txt`` and, in the last round, ``hold/``
+       with its own ``signed_off/`` and ``figures.txt``
+
+A round with no edits is rebuilt, extracted and timed like any other, so
+that its figures show the drift of the round trip alone. ``grouper eco
+plan`` takes fillers and decaps (``CLASS CORE SPACER``) for free sites.

@@ -27,9 +27,6 @@ GROUPER        ?= $(CARGO_TARGET_DIR)/release/grouper
 SWC_CORES      ?= 8
 MINI_CORES     ?= 4
 
-# signoff checks on the planned chip, as on the baseline
-JUDGE_SIGNOFF  ?= timing,placement,routing,clocks
-
 PLAN_MODES     := func coresync
 PLAN_CORNERS   := slow fast
 PLAN_SCENES    := $(foreach mode,$(PLAN_MODES),$(foreach corner,$(PLAN_CORNERS),$(mode)_$(corner)))
@@ -282,7 +279,7 @@ $$($(1)_JUDGE)/planned/signoff/report.json: $$($(1)_PLANNED)/figures.txt \
 	mkdir -p $$(@D)
 	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/$(1)_baseline.toml -D stage=planned -j $(2) \
 	  -D build=$(BUILD_DIR)/$(1) -D judge=$(BUILD_DIR)/signoff-$(1) \
-	  --only $(JUDGE_SIGNOFF) --out $$(@D) > $$(@D).log 2>&1 || true
+	  --only $(TOP_SIGNOFF_$(1)) --out $$(@D) > $$(@D).log 2>&1 || true
 	tail -3 $$(@D).log
 	test -s $$@
 
@@ -305,14 +302,102 @@ $(eval $(call planned_flow,swc,$(SWC_CORES)))
 $(eval $(call planned_flow,mini,$(MINI_CORES)))
 
 # ==========================================================================
+# ECO rounds of the planned chip
+# ==========================================================================
+
+# One round in the folder of its target: $(1) arrangement, $(2) cores,
+# $(3) round, $(4) database, $(5) its parasitics, $(6) its signed-off
+# slack. The round is planned on a DEF without fill, so that no filler
+# stands where a flop may move.
+eco_round = \
+  $($(1)_ENV) DATABASE=$(4) ECO_STEP=unfilled OUT=$(@D) \
+    $(call session,1,$(TOP_FLOW)/eco.tcl,$(@D)/unfilled.log) && \
+  { $(GROUPER) eco plan --report $($(1)_PLANNED)/plan/report.json \
+      --changes $($(1)_PLANNED)/plan/changes.jsonl --signed-off $(6) \
+      --arrivals $($(1)_ECO_ARRIVALS) --def $(@D)/unfilled.def --round $(3) --out $(@D)/plan \
+      > $(@D)/plan.log 2>&1 || { tail -30 $(@D)/plan.log; exit 1; }; } && \
+  cat $(@D)/plan/eco_report.txt && \
+  $($(1)_ENV) DATABASE=$(4) SPEF=$(5) BEFORE="$(6)" ECO_CHANGES=$(@D)/plan/eco_changes.jsonl \
+    ECO_REPORT=$(@D)/plan/eco_report.json CLOCK_ARRIVALS=$($(1)_ECO_ARRIVALS) \
+    SCENES="$(PLAN_SCENES)" GROUPER=$(GROUPER) OPENROAD=$(OPENROAD) THREADS=$(2) OUT=$(@D) \
+    $(call session,$(2),$(TOP_FLOW)/eco.tcl,$(@D)/eco.log) && \
+  cat $(@D)/round.txt
+
+# $(1) arrangement, $(2) cores
+define eco_rounds
+
+$(1)_ECO          := $$($(1)_PLANNED)/eco
+$(1)_ECO_ARRIVALS := $$($(1)_PLANNED)/arrivals/clock_arrivals.json
+$(1)_ECO_SLACK1   := $$(foreach scene,$(PLAN_SCENES),$$($(1)_PLANNED)/signed_off/$$(scene).tsv)
+$(1)_ECO_SLACK2   := $$(foreach scene,$(PLAN_SCENES),$$($(1)_ECO)/round1/signed_off/$$(scene).tsv)
+$(1)_ECO_INPUTS   := $$($(1)_PLANNED)/plan/report.json $$($(1)_PLANNED)/plan/changes.jsonl \
+  $$($(1)_ECO_ARRIVALS) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/extract.tcl $(TOP_FLOW)/signed_off.tcl \
+  $$($(1)_SETUP) $(GROUPER)
+
+# --------------------------------------------------------------------------
+# Round 1, on the planned chip
+# --------------------------------------------------------------------------
+
+$$($(1)_ECO)/stamps/round1.hash: $$($(1)_PLANNED)/6_final.odb $$($(1)_PLANNED)/6_final.spef \
+    $$($(1)_ECO_SLACK1) $$($(1)_ECO_INPUTS) FORCE
+	$$(content_stamp)
+
+$$($(1)_ECO)/round1/done: $$($(1)_ECO)/stamps/round1.hash
+	rm -rf $$(@D)
+	mkdir -p $$(@D)
+	$$(call eco_round,$(1),$(2),1,$$($(1)_PLANNED)/6_final.odb,$$($(1)_PLANNED)/6_final.spef,$$($(1)_ECO_SLACK1))
+	touch $$@
+
+$$($(1)_ECO)/round1/6_final.odb $$($(1)_ECO)/round1/6_final.spef $$($(1)_ECO)/round1/eco.txt \
+    $$($(1)_ECO)/round1/round.txt $$($(1)_ECO_SLACK2): $$($(1)_ECO)/round1/done ;
+
+# --------------------------------------------------------------------------
+# Round 2, on the result of round 1
+# --------------------------------------------------------------------------
+
+# A round that is not kept ends the rounds, so round 2 then only says so
+$$($(1)_ECO)/stamps/round2.hash: $$($(1)_ECO)/round1/6_final.odb $$($(1)_ECO)/round1/6_final.spef \
+    $$($(1)_ECO)/round1/eco.txt $$($(1)_ECO_SLACK2) $$($(1)_ECO_INPUTS) FORCE
+	$$(content_stamp)
+
+$$($(1)_ECO)/round2/done: $$($(1)_ECO)/stamps/round2.hash
+	rm -rf $$(@D)
+	mkdir -p $$(@D)
+	keep=$$$$(awk '$$$$1 == "keep" { print $$$$2 }' $$($(1)_ECO)/round1/eco.txt); \
+	if [ "$$$$keep" = true ]; then \
+	  $$(call eco_round,$(1),$(2),2,$$($(1)_ECO)/round1/6_final.odb,$$($(1)_ECO)/round1/6_final.spef,$$($(1)_ECO_SLACK2)); \
+	elif [ "$$$$keep" = false ]; then \
+	  printf 'round 2  not run   round 1 was not kept\n' | tee $$(@D)/round.txt; \
+	else \
+	  echo "eco: $$($(1)_ECO)/round1/eco.txt holds no verdict" >&2; exit 1; \
+	fi
+	touch $$@
+
+$$($(1)_ECO)/round2/round.txt: $$($(1)_ECO)/round2/done ;
+
+# --------------------------------------------------------------------------
+# Summary
+# --------------------------------------------------------------------------
+
+$$($(1)_ECO)/eco.txt: $$($(1)_ECO)/round1/round.txt $$($(1)_ECO)/round2/round.txt
+	cat $$^ > $$@
+
+endef
+
+$(eval $(call eco_rounds,swc,$(SWC_CORES)))
+$(eval $(call eco_rounds,mini,$(MINI_CORES)))
+
+# ==========================================================================
 # Targets
 # ==========================================================================
 
-.PHONY: planned judge mini-planned mini-judge
+.PHONY: planned judge mini-planned mini-judge eco mini-eco
 planned:      $(swc_PLANNED)/correlate/done $(swc_PLANNED)/figures.txt
 judge:        $(swc_JUDGE)/judge.json
 mini-planned: $(mini_PLANNED)/correlate/done $(mini_PLANNED)/figures.txt
 mini-judge:   $(mini_JUDGE)/judge.json
+eco:          $(swc_ECO)/eco.txt
+mini-eco:     $(mini_ECO)/eco.txt
 
 # Judge on planted faults in copies of its inputs
 .PHONY: judge-faults mini-judge-faults

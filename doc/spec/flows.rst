@@ -908,6 +908,126 @@ planned chip than on the baseline. On mini that was 1,083 and 1,115 with
 554 guided nets and 188 with 190, against 136 and 141 on the baseline,
 and the later passes cleared them all.
 
+11.6.2 ECO rounds
+~~~~~~~~~~~~~~~~~
+
+After extraction the planned chip gets at most two ECO rounds of section
+13, run by ``make eco`` for swc and ``make mini-eco`` for mini into
+``planned/eco/``. They are targets of their own, so ``planned`` and
+``judge`` never run them, and the judge measures the planned chip as it
+was routed. Round 1 is redone when the content of the planned chip, its
+signed-off slack, the plan, the clock arrivals, the scripts that a round
+runs or the planner binary changes, and round 2 when the results of
+round 1 change.
+
+Each round takes the steps below in its folder ``eco/round<N>/``.
+
+#. ``flow/top/eco.tcl`` with ``ECO_STEP=unfilled`` writes the routed chip
+   without its fill. ``grouper eco plan`` takes every placed cell of its
+   DEF for an obstacle, and on a filled chip it would find no free site
+   for a move or a larger cell.
+#. ``grouper eco plan`` chooses the round's edits from the plan's report
+   and change list, the clock arrivals, that DEF and the signed-off slack
+   of the round's starting database, in all four modes and corners.
+#. ``flow/top/eco.tcl`` applies the edits, routes the edited nets,
+   rebuilds, extracts and times the chip in the same four scenes, and
+   applies the keep rule with ``grouper eco judge`` (section 13.5).
+
+Round 1 starts from the planned chip and round 2 from the database of
+round 1. A round that is not kept ends the rounds, so round 2 runs only
+when round 1 is kept. A round also runs when no bus fails setup. It then
+edits nothing, but its chip is still written to DEF, rebuilt, extracted
+and timed, so that its record shows how far the round's own steps move
+the slack of the unedited endpoints. Round 2 is the last. The stock
+hold repair follows it in each mode on the database that the keep rule
+leaves (round 2's if it is kept, otherwise round 1's), and the repaired
+chip is extracted and timed again. The result of the rounds is then
+``round2/hold/6_final_coresync.odb`` with ``round2/hold/6_final.spef``.
+When round 1 is not kept, no hold repair runs and the planned chip stands
+as routed.
+
+``eco/eco.txt`` holds one line for each round: its number, ``kept``,
+``not kept`` or ``not run``, its edits and the reason. For a kept round
+the reason gives the total negative setup and hold slack of the unedited
+endpoints before and after the round. For a round that is not kept it
+gives each condition of the keep rule that the round broke. The line of
+the last round adds the cells and area of the hold repair.
+
+The files of a round folder are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``unfilled.def``
+     - the starting database without fill, read by ``grouper eco plan``
+   * - ``plan/eco_changes.jsonl``, ``plan/eco_report.json``,
+       ``plan/eco_report.txt``
+     - the round's edits and report (sections 13.2 and 13.3)
+   * - ``patched.def``, ``eco.def``
+     - the edited chip with the edited nets' wiring removed, and the same
+       with the new wiring of those nets spliced in
+   * - ``hold.def``, ``routed.def``
+     - with edits only: every other net held as special wiring, and the
+       route of the edited nets
+   * - ``6_final.odb``, ``6_final.def``, ``6_final.spef``
+     - the round's database and its parasitics
+   * - ``signed_off/<mode>_<corner>.tsv``
+     - signed-off slack of every top-level endpoint after the round
+   * - ``verdict.json``
+     - the keep rule's verdict (section 13.4)
+   * - ``eco.txt``
+     - edits, edited and moved cells, longest move, edited and held nets,
+       route time, the verdict and the unedited endpoints' total negative
+       slack before and after
+   * - ``figures.txt``
+     - edited cells and nets, failing endpoints of each mode, corner and
+       check before and after, and for the edited and the unedited
+       endpoints of each check the rows, the worst and total negative
+       slack before and after, and the largest change of one endpoint
+   * - ``round.txt``
+     - the round's line of ``eco/eco.txt``
+   * - ``hold/``
+     - last round only: the hold repair's log, cells and area in each mode
+       (``hold_<mode>.txt``), ``6_final_<mode>.odb``, ``6_final.spef``,
+       ``signed_off/`` and ``figures.txt`` against the database it
+       started from, every endpoint counted as unedited
+
+A slack file with a header or line that does not parse stops the round.
+
+Both rounds were run on mini with 3 threads, on masters hardened to
+their clock tree, after a planned chip with 11 planned and 17 unchanged
+buses. No bus failed setup, so neither round edited anything and both
+were kept. No endpoint's slack moved by 0.01 ps or more from the planned
+chip to either round, so the DEF round trip, the new fill and the new
+extraction add no drift of their own. Round 1 took 55 s and round 2
+113 s. The hold repair after round 2 inserted nothing (RSZ-0064) and left
+the 44 coresync hold misses of the planned chip at the rx I/O registers,
+at -3.36 ps worst and -77.00 ps in total.
+
+The edit path was run once by hand on the same chip, with the slow-corner
+setup slack of rdreq0's receiver pins lowered by 60 ps in the slack that
+the round starts from. The plan moved the 11 stage flops of rdreq0 by up
+to 8.0 um, and on the filled DEF it found no edit. The figures of that
+round are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - edited nets routed, held nets, route time
+     - 24, 1,315, 39 s
+   * - router markers after the route
+     - 0
+   * - worst setup slack of the edited endpoints, before and after
+     - -11.80 ps (lowered), 57.64 ps
+   * - largest change of an unedited endpoint, setup and hold
+     - +3.82 ps, -3.57 ps
+   * - unedited endpoints newly failing
+     - 0
+
 11.7 Judge
 ----------
 

@@ -34,13 +34,28 @@ proc read_abstracts {} {
   }
 }
 
-# A step of this script, or another flow script, in a session of its own
+# A step of this script, or another flow script, in a session of its own.
+# The settings go to that session alone through env, so that none of them
+# stays behind for the next one.
 proc session {script log args} {
   global openroad threads
-  foreach {name value} $args { set ::env($name) $value }
-  if {[catch {exec $openroad -no_init -no_splash -threads $threads -exit $script >& $log}]} {
+  set settings [lmap {name value} $args {string cat $name = $value}]
+  if {[catch {exec env {*}$settings $openroad -no_init -no_splash -threads $threads -exit $script >& $log}]} {
     error "eco: [file tail $script] failed, see $log"
   }
+}
+
+# Signed-off slack of every scene, one session each
+proc time_scenes {database spef folder} {
+  file mkdir $folder
+  set files {}
+  foreach scene $::env(SCENES) {
+    lassign [split $scene _] mode corner
+    session $::env(FLOW_DIR)/signed_off.tcl $folder/$scene.log \
+      DATABASE $database SPEF $spef MODE $mode CORNER $corner OUT $folder/$scene.tsv
+    lappend files $folder/$scene.tsv
+  }
+  return $files
 }
 
 proc set_routing {} {
@@ -59,6 +74,37 @@ proc write_text {path text} {
   set file [open $path w]
   puts -nonewline $file $text
   close $file
+}
+
+# Signed-off rows of slack files, each {mode corner check endpoint slack}
+proc read_slack {paths} {
+  set rows {}
+  foreach path $paths {
+    set lines [split [string trimright [read_text $path] "\n"] "\n"]
+    if {[lindex $lines 0] ne "mode\tcorner\tcheck\tendpoint\tstartpoint\tslack_ps"} {
+      error "eco: $path:1: not a signed-off slack file"
+    }
+    if {[llength $lines] < 2} { error "eco: $path holds no endpoint" }
+    set number 1
+    foreach line [lrange $lines 1 end] {
+      incr number
+      set fields [split $line "\t"]
+      lassign $fields mode corner check endpoint start slack
+      if {[llength $fields] != 6 || $check ni {setup hold} || ![string is double -strict $slack]} {
+        error "eco: $path:$number: unreadable slack line"
+      }
+      lappend rows [list $mode $corner $check $endpoint $slack]
+    }
+  }
+  return $rows
+}
+
+# A value of a dictionary in a format, or a dash where it has none
+proc figure {values key pattern} {
+  if {[dict exists $values $key]} {
+    return [format $pattern [dict get $values $key]]
+  }
+  return -
 }
 
 # NETS entries of a DEF as written, by net name, each with its lines
@@ -103,6 +149,102 @@ proc splice_nets {path replacements target} {
   }
   close $input
   close $output
+}
+
+# ==========================================================================
+# Unfilled step: the routed chip without fill, for grouper eco plan
+# ==========================================================================
+
+if {$step eq "unfilled"} {
+  load_design $::env(DATABASE)
+  remove_fillers
+  write_def $out/unfilled.def
+  exit
+}
+
+# ==========================================================================
+# Figures step: slack before and after, edited and unedited endpoints
+# ==========================================================================
+
+if {$step eq "figures"} {
+  set edited [dict create]
+  if {$::env(ECO_REPORT) ne ""} {
+    foreach endpoint [dict get [::json::json2dict [read_text $::env(ECO_REPORT)]] edited_endpoints] {
+      dict set edited $endpoint 1
+    }
+  }
+
+  set failing [dict create]
+  set rows    [dict create]
+  set worst   [dict create]
+  set total   [dict create]
+  foreach group {edited unedited} {
+    foreach check {setup hold} {
+      foreach side {before after} {
+        dict set rows  [list $group $check $side] 0
+        dict set total [list $group $check $side] 0.0
+      }
+    }
+  }
+  set previous [dict create]
+  set change   [dict create]
+  foreach side {before after} {
+    foreach row [read_slack $::env([string toupper $side])] {
+      lassign $row mode corner check endpoint slack
+      dict incr failing [list ${mode}_$corner $check $side] [expr {$slack < 0}]
+      set group [expr {[dict exists $edited $endpoint] ? "edited" : "unedited"}]
+      set key [list $group $check $side]
+      dict incr rows $key
+      dict set total $key [expr {[dict get $total $key] + min($slack, 0.0)}]
+      if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
+        dict set worst $key $slack
+      }
+
+      # Largest change of one endpoint, either way
+      set row_key [list $mode $corner $check $endpoint]
+      if {$side eq "before"} {
+        dict set previous $row_key $slack
+      } elseif {[dict exists $previous $row_key]} {
+        set delta [expr {$slack - [dict get $previous $row_key]}]
+        set key [list $group $check]
+        if {![dict exists $change $key] || abs($delta) > abs([dict get $change $key])} {
+          dict set change $key $delta
+        }
+      }
+    }
+  }
+
+  set lines {}
+  if {[info exists ::env(COUNTS)]} {
+    foreach {name value} $::env(COUNTS) {
+      lappend lines [format "%-16s %s" $name $value]
+    }
+  }
+  lappend lines "" [format "%-16s %-6s %14s %14s" scene check failing_before failing_after]
+  foreach key [dict keys $failing] {
+    lassign $key scene check side
+    if {$side ne "before"} { continue }
+    lappend lines [format "%-16s %-6s %14d %14s" $scene $check [dict get $failing $key] \
+      [figure $failing [list $scene $check after] %d]]
+  }
+  lappend lines "" [format "%-16s %-6s %6s %12s %12s %12s %12s %12s" \
+    endpoints check rows worst_before worst_after tns_before tns_after max_change]
+  foreach group {edited unedited} {
+    foreach check {setup hold} {
+      set figures {}
+      foreach side {before after} {
+        set key [list $group $check $side]
+        lappend figures [figure $worst $key %.2f]
+      }
+      set key [list $group $check]
+      lappend lines [format "%-16s %-6s %6d %12s %12s %12.2f %12.2f %12s" $group $check \
+        [dict get $rows [list $group $check after]] {*}$figures \
+        [dict get $total [list $group $check before]] [dict get $total [list $group $check after]] \
+        [figure $change $key %+.2f]]
+    }
+  }
+  write_text $::env(FIGURES) "[join $lines \n]\n"
+  exit
 }
 
 # ==========================================================================
@@ -274,9 +416,6 @@ foreach line [split [string trimright [read_text $path] "\n"] "\n"] {
   }
   lappend edits [list $inst $edit]
 }
-if {[llength $edits] == 0} {
-  error "eco: $path holds no edit"
-}
 set edited [lsort -unique [lmap item $edits {lindex $item 0}]]
 
 # --------------------------------------------------------------------------
@@ -364,15 +503,17 @@ foreach item $edits {
 }
 
 # Only the edited cells may move in legalization
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $edited} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+if {[llength $edited]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $edited} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
 }
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 set moved 0
@@ -441,33 +582,40 @@ proc hold_net {net} {
   $net setSpecial
 }
 
-set held 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL" || $net in $edited_nets} { continue }
-  hold_net $net
-  incr held
-}
-write_def $out/hold.def
-
 # ==========================================================================
 # Route, splice and rebuild
 # ==========================================================================
 
-set start [clock seconds]
-session $script $out/route.log ECO_STEP route
-set route_s [expr {[clock seconds] - $start}]
+# A round without edits routes nothing but is rebuilt, extracted and timed
+# all the same, so that its record shows the drift of the round alone.
+set held    0
+set route_s 0
+if {[llength $edited_nets]} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || $net in $edited_nets} { continue }
+    hold_net $net
+    incr held
+  }
+  write_def $out/hold.def
 
-# The edited nets' wiring goes into the patched DEF, whose other nets keep
-# their wiring as routed.
-set routed [def_nets $out/routed.def]
-set replacements [dict create]
-foreach net $edited_nets {
-  set name [$net getName]
-  set key [expr {[dict exists $routed $name] ? $name : [string map {[ \\[ ] \\]} $name]}]
-  if {![dict exists $routed $key]} { error "eco: net $name is missing from routed.def" }
-  dict set replacements $key [dict get $routed $key]
+  set start [clock seconds]
+  session $script $out/route.log ECO_STEP route
+  set route_s [expr {[clock seconds] - $start}]
+
+  # The edited nets' wiring goes into the patched DEF, whose other nets
+  # keep their wiring as routed.
+  set routed [def_nets $out/routed.def]
+  set replacements [dict create]
+  foreach net $edited_nets {
+    set name [$net getName]
+    set key [expr {[dict exists $routed $name] ? $name : [string map {[ \\[ ] \\]} $name]}]
+    if {![dict exists $routed $key]} { error "eco: net $name is missing from routed.def" }
+    dict set replacements $key [dict get $routed $key]
+  }
+  splice_nets $out/patched.def $replacements $out/eco.def
+} else {
+  file copy -force $out/patched.def $out/eco.def
 }
-splice_nets $out/patched.def $replacements $out/eco.def
 
 session $script $out/rebuild.log ECO_STEP rebuild
 
@@ -477,15 +625,7 @@ session $script $out/rebuild.log ECO_STEP rebuild
 
 session $::env(FLOW_DIR)/extract.tcl $out/extract.log DATABASE $out/6_final.odb OUT $out
 
-file mkdir $out/signed_off
-set after {}
-foreach scene $::env(SCENES) {
-  lassign [split $scene _] mode corner
-  session $::env(FLOW_DIR)/signed_off.tcl $out/signed_off/$scene.log \
-    DATABASE $out/6_final.odb SPEF $out/6_final.spef MODE $mode CORNER $corner \
-    OUT $out/signed_off/$scene.tsv
-  lappend after $out/signed_off/$scene.tsv
-}
+set after [time_scenes $out/6_final.odb $out/6_final.spef $out/signed_off]
 
 exec $::env(GROUPER) eco judge --round-report $::env(ECO_REPORT) --before {*}$::env(BEFORE) \
   --after {*}$after --out $out/verdict.json >@ stdout
@@ -515,27 +655,52 @@ foreach {name value} [list \
 }
 close $record
 
+session $script $out/figures.log ECO_STEP figures AFTER $after FIGURES $out/figures.txt \
+  COUNTS [list edited_cells [llength $edited] edited_nets [llength $edited_nets] moved_cells $moved]
+
+set report [::json::json2dict [read_text $::env(ECO_REPORT)]]
+if {$keep} {
+  set summary [format "no unedited endpoint newly fails, unedited TNS setup %.2f to %.2f ps, hold %.2f to %.2f ps" \
+    [dict get $verdict before setup_ps] [dict get $verdict after setup_ps] \
+    [dict get $verdict before hold_ps] [dict get $verdict after hold_ps]]
+} else {
+  set summary [join [dict get $verdict reasons] ", "]
+}
+
 # --------------------------------------------------------------------------
 # Last round
 # --------------------------------------------------------------------------
 
 # The stock hold repair ends the last round, on the kept database, in each
-# mode in turn.
-set report [::json::json2dict [read_text $::env(ECO_REPORT)]]
+# mode in turn, and the repaired chip is timed again.
 if {[dict get $report last]} {
   if {$keep} {
     set database $out/6_final.odb
     set spef     $out/6_final.spef
+    set base     $after
   } else {
     set database $::env(DATABASE)
     set spef     $::env(SPEF)
+    set base     $::env(BEFORE)
   }
   file mkdir $out/hold
+  set cells 0
+  set area  0.0
   foreach mode {func coresync} {
     session $script $out/hold/hold_$mode.log ECO_STEP hold OUT $out/hold \
       DATABASE $database SPEF $spef MODE $mode
     set database $out/hold/6_final_$mode.odb
     session $::env(FLOW_DIR)/extract.tcl $out/hold/extract_$mode.log DATABASE $database OUT $out/hold
     set spef $out/hold/6_final.spef
+    set added [read_text $out/hold/hold_$mode.txt]
+    incr cells [dict get $added hold_cells]
+    set area [expr {$area + [dict get $added hold_area_um2]}]
   }
+  set repaired [time_scenes $database $spef $out/hold/signed_off]
+  session $script $out/hold/figures.log ECO_STEP figures BEFORE $base AFTER $repaired ECO_REPORT "" \
+    FIGURES $out/hold/figures.txt COUNTS [list hold_cells $cells hold_area_um2 [format %.3f $area]]
+  append summary [format ", then hold repair added %d cells (%.3f um2)" $cells $area]
 }
+
+write_text $out/round.txt [format "round %d  %-8s  %d edits  %s\n" [dict get $report round] \
+  [expr {$keep ? "kept" : "not kept"}] [llength $edits] $summary]

@@ -286,7 +286,7 @@ fn plan_round(paths: &RoundPaths) -> Result<()> {
         });
     }
 
-    // footprints of every placed cell
+    // footprints of every placed cell but the fillers
     let mut occupied = Vec::new();
     for component in &def.components {
         let Some(location) = component.location else {
@@ -305,6 +305,10 @@ fn plan_round(paths: &RoundPaths) -> Result<()> {
                     ),
                 )
             })?;
+        // fillers and decaps give way to an edit, as the refill after it puts them back
+        if cell.class == "CORE SPACER" {
+            continue;
+        }
         let (mut width, mut height) = cell.size_dbu(problem.dbu_per_um);
         if matches!(
             component.orient.map(|o| o.name()),
