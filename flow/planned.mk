@@ -294,7 +294,7 @@ $(1)_JUDGE_INPUTS := $$($(1)_JUDGE)/start/cells.tsv $$($(1)_RERUN)/routed.txt \
 $$($(1)_JUDGE)/judge.json: $$($(1)_JUDGE_INPUTS)
 	$(PYTHON) $(JUDGE_FLOW)/judge.py --arrangement $(1) --bus-table $$($(1)_TABLE) --build $$($(1)_BUILD) \
 	  --signoff baseline=$(BUILD_DIR)/signoff-$(1)/baseline/report.json \
-	  --signoff planned=$$($(1)_JUDGE)/planned/signoff/report.json
+	  --signoff planned=$$($(1)_JUDGE)/planned/signoff/report.json --rerun-copies $(RERUN_COPIES)
 
 endef
 

@@ -474,8 +474,8 @@ def judge(args):
     buses = Buses(args.bus_table)
     start_cells = cells(build / "judge" / "start")
 
-    # Noise floor: the worse of the two unedited routing runs
-    reruns = [routing(build / "rerun"), routing(build / "rerun" / "second")]
+    # Noise floor: the worst of the unedited routing runs
+    reruns = [routing(build / "rerun" / copy) for copy in args.rerun_copies]
     rules = {rule for run in reruns for rule in run["klayout_rules"]}
     floor = {
         "grt_overflow_last": max(run["grt_overflow_last"] for run in reruns),
@@ -518,7 +518,7 @@ def judge(args):
         "bus_table_sha256": buses.sha256,
         "pass": all(b["pass"] for b in bars if b["flow"] == "planned"),
         "bars": bars,
-        "rerun": {"runs": reruns, "floor": floor},
+        "rerun": {"copies": args.rerun_copies, "runs": reruns, "floor": floor},
         "flows": flows,
         "plan": {"plan_s": plan_s, "replay_s": replay_s, "runtime_s": report.get("runtime_s"),
                  "summary": report.get("summary")},
@@ -626,6 +626,8 @@ def main():
     parser.add_argument("--arrangement", required=True)
     parser.add_argument("--bus-table", required=True)
     parser.add_argument("--build", required=True, help="build folder of the arrangement")
+    parser.add_argument("--rerun-copies", nargs="+", default=[".", "second"], metavar="FOLDER",
+                        help="rerun copies under BUILD/rerun that make the noise floor")
     parser.add_argument("--signoff", action="append", default=[], metavar="FLOW=REPORT",
                         help="signoff report.json of a chip, shown beside the bars")
     parser.add_argument("--out", help="folder for judge.json and judge.md (default BUILD/judge)")
