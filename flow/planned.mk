@@ -27,6 +27,11 @@ GROUPER        ?= $(CARGO_TARGET_DIR)/release/grouper
 SWC_CORES      ?= 8
 MINI_CORES     ?= 4
 
+# Guides of the detailed route of planned nets: the plan's (plan) or a
+# fresh global route's (router), see stock.tcl
+DRT_GUIDES_mini ?= plan
+DRT_GUIDES_swc  ?= router
+
 PLAN_MODES     := func coresync
 PLAN_CORNERS   := slow fast
 PLAN_SCENES    := $(foreach mode,$(PLAN_MODES),$(foreach corner,$(PLAN_CORNERS),$(mode)_$(corner)))
@@ -161,7 +166,7 @@ $$($(1)_PLANNED)/6_final.odb: $$($(1)_PLANNED)/stamps/route.hash
 	for stage in $(STOCK_STAGES); do \
 	  $$($(1)_ENV) DATABASE=$$($(1)_PLANNED)/1_replay.odb CHANGES=$$($(1)_PLANNED)/plan/changes.jsonl \
 	    GUIDES=$$($(1)_PLANNED)/plan/guides.txt BUS_LIST=$$($(1)_PLANNED)/inputs/buses.tcl \
-	    CLOCK_ARRIVALS=$$($(1)_START)/clock_arrivals.json STAGE=$$$$stage OUT=$$(@D) \
+	    CLOCK_ARRIVALS=$$($(1)_START)/clock_arrivals.json DRT_GUIDES=$(DRT_GUIDES_$(1)) STAGE=$$$$stage OUT=$$(@D) \
 	    $$(call session,$(2),$(TOP_FLOW)/stock.tcl,$$(@D)/stock_$$$$stage.log) || exit 1; \
 	done
 	cat $(foreach stage,$(STOCK_STAGES),$$(@D)/stock_$(stage).log) > $$(@D)/stock.log

@@ -483,8 +483,16 @@ proc grouper::pin_patch {boxes object tile low} {
 # The router's own routes of those nets move onto the same layer pair, so
 # that the parasitics of the repair steps after global routing see the
 # planned layers. Can be called again after each incremental route.
+#
+# The file's trunk is one planning tile wide, and a bus of 132 bits does not
+# fit one 10 um tile on one layer pair, so every pair rectangle is widened
+# by -widen planning tiles (1 by default) on each side, within the die.
 proc grouper::load_guides {args} {
-    set option [grouper::options {guides "\0"} $args]
+    set option [grouper::options {guides "\0" widen 1} $args]
+    set widen [dict get $option widen]
+    if {![string is integer -strict $widen] || $widen < 0} {
+        error "grouper: -widen $widen is not a tile count"
+    }
     variable layer_nets
     variable guide_families
     set block [grouper::block]
@@ -511,13 +519,28 @@ proc grouper::load_guides {args} {
         error "grouper: no net of [dict get $option guides] is in the design"
     }
 
+    # planning tile: the smallest side of any rectangle of the file
+    set planning 0
+    dict for {name boxes} $guides {
+        foreach box $boxes {
+            lassign $box level x0 y0 x1 y1
+            set side [expr {min($x1 - $x0, $y1 - $y0)}]
+            if {$side > 0 && ($planning == 0 || $side < $planning)} { set planning $side }
+        }
+    }
+    set margin [expr {$widen * $planning}]
+    set die [$block getDieArea]
+
     set pieces 0
     set ranges {}
     dict for {name family} $families {
         set low [lindex [dict get $pairs $name] 0]
         set boxes {}
         foreach box [dict get $guides $name] {
-            if {[lindex $box 0] >= $low} { lappend boxes $box }
+            lassign $box level x0 y0 x1 y1
+            if {$level < $low} { continue }
+            lappend boxes [list $level [expr {max($x0 - $margin, [$die xMin])}] [expr {max($y0 - $margin, [$die yMin])}] \
+                [expr {min($x1 + $margin, [$die xMax])}] [expr {min($y1 + $margin, [$die yMax])}]]
         }
         foreach net $family {
             set own $boxes

@@ -812,8 +812,10 @@ It does the following for each net of the guide file and each net that a
 repair has split off it through a buffer, inverter or delay cell of its
 own:
 
-* The router's guides are replaced by the file's rectangles on the pair.
-  Below the pair, every pin gets a stack three router tiles square on each
+* The router's guides are replaced by the file's rectangles on the pair,
+  each widened by one planning tile on every side within the die
+  (``-widen``), because the file's trunk is one 10 um tile wide and a bus
+  of 132 bits does not fit that on one pair. Below the pair, every pin gets a stack three router tiles square on each
   layer between its own and the pair, in place of the file's pin tiles. A
   pin tile of the plan is 10 um wide, and with it the detailed router ran
   most short nets on the pins' own layers. A pin that no rectangle of the
@@ -825,6 +827,17 @@ own:
   that the parasitics of the repair steps after global routing see the
   planned layers. If the router refuses the moved routes, it keeps its
   own and the log says so.
+
+On swc the detailed router did not get through its first pass on these
+guides: on the plan's one-tile guides it stood at 213,041 violations a
+tenth of the way through, and on guides widened by a tile at 5,655 after a
+tenth and 140,971 after a fifth, against 93 and 234 on the baseline. The
+cause was not found in the time of that run. ``DRT_GUIDES`` therefore
+sets, per arrangement in ``planned.mk``, the guides of the detailed route:
+``plan`` keeps the loaded ones (mini), and ``router`` runs a fresh global
+route just before the detailed route (swc), so the planned nets keep the
+plan's layers through every repair step but are routed where the router
+puts them.
 
 A net's layer range is the pair of the two highest layers of its guide.
 After detailed routing, ``grouper::routed_layers`` writes each planned

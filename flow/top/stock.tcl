@@ -390,6 +390,14 @@ if {$stage eq "route"} {
     bus_cells grt_func_again
   }
 
+  # On swc the detailed router ended a tenth of its first pass with 5,655
+  # violations on the plan's guides, widened by a tile, and a fifth with
+  # 140,971, against 93 and 234 on the baseline. With DRT_GUIDES=router the
+  # planned nets keep the plan's guides through the repair steps but are
+  # routed on a fresh global route's guides.
+  if {$planned && [info exists ::env(DRT_GUIDES)] && $::env(DRT_GUIDES) eq "router"} {
+    global_route -congestion_iterations 30 -verbose
+  }
   write_guides $out/route.guide
   write_db $out/4_grt.odb
   lassign [bus_cells final] cells area
