@@ -96,10 +96,26 @@ tb_result=fail
 tb_passed=0
 tb_failed=0
 if [ $missing -eq 0 ]; then
+  # The owner's record counts the owner's stages alone, so each chip-pin
+  # bus gets its I/O register as a fixed stage from the table
   if [ "$flow" = planned ]; then
     expected=$report
   else
-    expected=$owner
+    expected=$out/owner_with_io.txt
+    python3 - "$owner" "$table" > "$expected" <<'PYTHON' || note testbench "the owner's record $owner is unreadable"
+import sys, tomllib
+table = {bus["name"]: bus for bus in tomllib.load(open(sys.argv[2], "rb"))["bus"]}
+lines = open(sys.argv[1]).read().splitlines()
+header = lines[0].split()
+print("bus stages fixed")
+for line in lines[1:]:
+    row = line.split()
+    if len(row) != len(header):
+        continue
+    bus = table[row[header.index("bus")]]
+    chip_pin = "/" not in bus["from"] or "/" not in bus["to"]
+    print(row[header.index("bus")], row[header.index("stages")], int(chip_pin))
+PYTHON
   fi
   "$root/tests/cases/swc/tb/run.sh" --arrangement "$arrangement" --netlist "$final" \
     --stages "$expected" --netlist-only --no-icarus --build "$out/tb" --jobs "$jobs" \

@@ -12,7 +12,9 @@ import tomllib
 from pathlib import Path
 
 ENDPOINT = re.compile(r"^(?:(?P<inst>[A-Za-z_]\w*)/)?(?P<port>[A-Za-z_]\w*)(?:\[(?P<msb>\d+):(?P<lsb>\d+)\])?$")
-OWNER_ROW = re.compile(r"^(\S+)\s+(\d+)\s+[\d.]+\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)$")
+# bus width length_um stages max flops inverters, as flow/top/owner.tcl
+# writes it; the bus's I/O registers come from the table
+OWNER_ROW = re.compile(r"^(\S+)\s+(\d+)\s+[\d.]+\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)$")
 
 
 class Refused(Exception):
@@ -115,9 +117,9 @@ def owner_flops(buses, record_path):
         match = OWNER_ROW.match(line.strip())
         if not match or match[1] not in buses:
             continue
-        width, stages, fixed, flop_count = int(match[2]), int(match[3]), int(match[4]), int(match[6])
+        width, stages, maximum, flop_count = int(match[2]), int(match[3]), int(match[4]), int(match[5])
         if width != buses[match[1]]["width"] or flop_count != stages * width \
-                or fixed != buses[match[1]]["io_registers"]:
+                or maximum != buses[match[1]]["max_stages"]:
             raise Refused(f"{record_path}: row of {match[1]} does not match its bus")
         counts[match[1]] = stages
     missing = sorted(set(buses) - set(counts))
