@@ -554,17 +554,30 @@ coordinates that would let it be planned.
 7. ECO rounds
 =============
 
-ECO rounds are not available in a flow in this version. ``grouper eco
-plan`` chooses one round's resizes and moves on the failing buses of a
-routed chip, and ``grouper eco judge`` keeps or rejects a round by the
-slack of its unedited endpoints (``grouper eco <command> --help`` gives
-their options). The change list of ``grouper eco plan``
+``grouper eco plan`` chooses one round's resizes and moves on the failing
+buses of a routed chip, and ``grouper eco judge`` keeps or rejects a round
+by the slack of its unedited endpoints (``grouper eco <command> --help``
+gives their options). The change list of ``grouper eco plan``
 (``eco_changes.jsonl``) holds ``resize`` and ``move`` operations, which
-``grouper::replay`` refuses, and no step of the project's flow runs either
-command. Neither was run in the trial of section 9.
+``grouper::replay`` refuses and ``flow/top/eco.tcl`` applies.
 
-A chip that fails sign-off is therefore planned again from the start,
-with the guard band that ``grouper correlate`` gave set in
+In the project's flow the rounds follow the planned chip's extraction:
+
+.. code-block:: sh
+
+   make BUILD_DIR=$TRY MINI_CORES=2 mini-eco
+
+runs at most two rounds into ``$TRY/mini/planned/eco/``. Each round is
+planned on the routed chip without fill, edited, routed on its edited
+nets, extracted, timed in every mode and corner and judged; a round that
+is not kept ends the rounds. ``eco/eco.txt`` gives one line per round,
+kept or not and why, and each round's ``figures.txt`` the failing
+endpoints and slack changes of edited and unedited endpoints. A round
+runs even when nothing fails, so that its figures show the drift of the
+round trip.
+
+A chip that still fails sign-off after its rounds is planned again from
+the start, with the guard band that ``grouper correlate`` gave set in
 ``margins.setup_guard_ps``. The per-bus offsets of the correlation are for
 reading only, because the planner has no input for them.
 
@@ -725,14 +738,17 @@ and that figure belongs to the partition's owner.
 The limits of this version that a block owner meets are listed below. The
 project's README holds the full list with the figures behind each.
 
-1. ECO rounds cannot be run in a flow (section 7).
+1. ECO rounds have been run on mini only, where no bus failed, so no
+   round has made an edit on a routed chip (section 7).
 2. ``grouper correlate`` gives a failing bus only one of two causes, wire
    delay or clock arrival. The causes hold repair and detour are defined
    but never reported, because the command receives no record of the cells
    that repair added or of the routed lengths.
-3. On the full chip the planner was on average 152 ps optimistic on setup
-   at the slow corner against sign-off, and the planned chip failed setup
-   on about half of its endpoints, as the baseline did.
+3. On the first full chip the planner was on average 152 ps optimistic on
+   setup at the slow corner against sign-off. On the full swc chip the
+   partitions' own arcs leave many end segments short whatever the plan
+   (section 9.5), and the planned chip of the second revision has not
+   been judged yet.
 4. Each bus uses one layer pair for its whole trunk. A planned net that
    the router moves off its pair is timed by sign-off on the layers it got,
    and ``grouper::routed_layers`` shows how much of it stayed.

@@ -75,70 +75,94 @@ they name; this README was written at the commit that adds it. The bus
 tables were frozen before any planning run with SHA-256 `96c38275...`
 (swc) and `11fae507...` (mini), as the generated packages record in full.
 The second revision of the plan (top clock taps, chip-port I/O registers,
-route guides, the same stock repair in both flows, ECO rounds) is built
-and runs end to end on mini; no full-size chip has been built on it yet.
+route guides, the same stock repair in both flows, ECO rounds) runs end to
+end on mini in CI. At full size its start is frozen and recorded, and the
+baseline has been routed, extracted and judged; the planned chip and the
+rerun were in detailed routing when the figures below were taken
+(runs/top-swc-rev2).
 
 What has been run and what has not is given in the table below.
 
 | Item | State |
 |---|---|
-| Planner | every specification test passes, among them the revision-2 interface and method tests written from the specification (`tests/cargo_test.sh` in the CI run of commit 9237143); a synthetic full-size plan (`crates/grouper-plan/tests/scale.rs`) took 40.8 s on 4 threads at a machine load of about 24, and 145.9 s in one test run at a load of about 25 |
-| Chip RTL | one I/O register (DFFHQx4) on every chip-pin bit in the generated top; lint, directed benches and the chip testbench pass on mini and swc with every bus at its table maximum, I/O registers included; the testbench fails on a netlist with two desc1 bits swapped and on one with a desc0 bit a stage short (CI run of 9237143) |
-| Mini end to end | CI run of commit 9237143 (clean clone, empty HOME): start with clock taps and arrivals file, plan, replay, the five stock sessions with route guides, detailed route and extraction on clock-tree block views; 28 buses: 1 planned (tx0, 22 hold cells), 11 unchanged, 16 refused (known issue 2); setup fails on 0 of 411 endpoints in each mode; no hold miss in func, 44 in coresync (known issue 7); no slew or capacitance violation; 96.0% of the planned wire in its layer range (27 of 190 nets under 90%); the stock steps added 190 cells (13.85 um2); plan 4.0 s, replay 0.1 s; start clock figures in known issue 3 |
+| Planner | every specification test passes, among them the revision-2 interface and method tests and the tests of buses planned short at their ends, each written from the specification (`tests/cargo_test.sh` in the CI run of commit 02b4931); a stage flop block is placed on the sites of its own tap's area; a synthetic full-size plan (`crates/grouper-plan/tests/scale.rs`) took 40.8 s on 4 threads at a machine load of about 24 |
+| Chip RTL | one I/O register (DFFHQx4) on every chip-pin bit in the generated top; lint, directed benches and the chip testbench pass on mini and swc with every bus at its table maximum, I/O registers included; the testbench fails on a netlist with two desc1 bits swapped and on one with a desc0 bit a stage short (CI run of 02b4931) |
+| Mini end to end | CI run of commit 02b4931 (clean clone, empty HOME): start with clock taps and arrivals file, plan, replay, the five stock sessions with route guides, detailed route and extraction on clock-tree block views; 28 buses: 11 planned, 17 unchanged, 0 refused, 42.84 um2 added by the plan; setup fails on 0 of 507 endpoints in each mode; no hold miss in func, 44 in coresync (known issue 7); no slew or capacitance violation; 94.1% of the planned wire in its layer range; the stock steps added 203 cells (14.80 um2); plan 3.1 s, replay 0.7 s |
 | Stage reach | 308 um on M4/M5 and 396 um on M6/M7 at 400 ps (runs/characterization, commit b07fac1) |
 | Islands | the legalizer keeps a top cell in an N, FN or FS instance's island only with the OVERLAP layer in a run-time copy of the technology LEF and the footprint in the abstract; the full bank's island was withdrawn after its global route overflowed (runs/islands) |
-| ECO rounds | `grouper eco plan` and `grouper eco judge` tested on the tool case; `flow/top/eco.tcl` tried on a small routed design only; not in the planned flow |
-| Full masters | hardened again on a replaced machine: parser and bank routed with the same figures as runs/blocks-swc (parser -8.8 ps setup; bank -258.4 ps setup and -113.5 ps hold on its SRAM pins); the scheduler was in detailed routing when this was written (runs/blocks-swc, section 6) |
-| Full start, rerun, baseline, planned chip on the revision-2 flow | not built |
-| Earlier full-size chips | routed, extracted and judged on the first top clock tree and flows (runs/top-swc, commits 5538a66 and 5e01365): setup failed on 44.69% and 58.20% (baseline) and 48.75% and 53.97% (planned) of endpoints in func and coresync; the planned chip added 84% more cell area than the baseline |
+| ECO rounds | `make eco` and `make mini-eco` run up to two rounds after extraction; on mini both rounds made no edit and moved no endpoint by 0.01 ps; not run at full size (known issue 6) |
+| Full masters | routed and their views written on the replaced machine (runs/blocks-swc, section 6): parser -8.8 ps setup, bank -258.4 ps setup and -113.5 ps hold, scheduler -58.9 ps setup and -25.3 ps hold |
+| Full start | frozen and recorded (runs/start-swc, commit 502ad9c): P = 861.3 ps, partition registers within 4.8 ps of P at slow and 51.9 ps at fast, top flops within 3.6 and 110.6 ps, I/O-register clock slew 11.6 ps |
+| Full plan | 56 buses: 28 planned, 28 unchanged, 0 refused, 24 of them planned short at a partition or I/O-register end; 692 stage cells, 854 repeaters, 134 hold cells, 301.37 um2; 95.1 s (runs/top-swc-rev2) |
+| Full baseline | routed with no router violation and no overflow; setup fails on 14.91% (func) and 25.54% (coresync) of the flow's 2,709 endpoints, worst -293.75 ps; hold on 29 and 317; testbench and equivalence proof pass; signoff fails slack, clocks (fast-corner port skew) and electrical (runs/top-swc-rev2) |
+| Full planned chip, rerun, judge | in detailed routing when this was written |
+| Earlier full-size chips | routed, extracted and judged on the first top clock tree and flows (runs/top-swc, commits 5538a66 and 5e01365): setup failed on 44.69% and 58.20% (baseline) and 48.75% and 53.97% (planned) of endpoints in func and coresync |
 
-CI (`make test`) ran on a clean clone of commit 9237143 with an empty HOME, at a machine load of 12 to 18 with full-size hardening beside it. Every step passed except the end-to-end bars, which failed only on coresync hold, now a listed miss; the end-to-end step took 2,573 s.
+CI (`make test`) ran on a clean clone of commit 02b4931 with an empty HOME, at a machine load of 10 to 13 with full-size routing beside it, and passed every step in 51 minutes (e2e-mini 2,025 s, faults 422 s).
 
 ## 4. Known issues
 
 Every target that is not met, every test that fails and every part not
 yet built is listed below with its reason.
 
-1. No full-size chip has been built on the second revision, so bars 1 to
-   4 are unmeasured on swc with the clock taps, I/O registers, route
-   guides and the same stock repair in both flows. The machine was
-   replaced and the three masters were hardened again first. The last
-   full-size chips (runs/top-swc, first revision) failed setup on about
-   half of their endpoints and the planned chip was not better than the
-   baseline; the causes recorded there (one mean channel arrival for every
-   stage flop, one layer range for the router, hold repair in func only
-   and without setup repair) are what the second revision changes.
-2. No stage flop block fits on mini. The planner places a block only in
-   a slot whose 30 um placement window lies in one tap's area, and the
-   mini's core clock taps stand 20 to 60 um apart, so every slot of every
-   partition-to-partition bus is rejected. Unstaged, 16 of the 28 mini
-   buses fall below the planner's 40 ps guard band plus its 20 ps skew
-   margin and are refused (1 planned, 11 unchanged), while the routed chip
-   meets setup on them with 19 to 90 ps. Either the block must be confined
-   to its tap's area or the taps spaced for the window; until then no
-   partition bus on mini is staged, and the same rule may refuse buses on
-   swc. Against sign-off the planner was -25 to +15 ps off on these
-   unstaged buses, in both directions, so the margins cannot simply be
-   cut.
-3. The start's clock distribution meets its slow-corner aims on mini but
-   not the 10 ps aim for top flops at the fast corner. In the CI run of
-   commit 9237143 the core clock aim P was 477.8 ps, partition registers
-   lay within 3.7 ps (slow) and 6.9 ps (fast) of it, top flops within
-   2.8 ps (slow) and 20.8 ps (fast), and the I/O registers' clock slew
-   was 11.5 ps at typical (aim 60). The trims balance the leaves at the
-   slow corner only. P is high because the partitions' insertion adds to
-   the trunk, and the derate then costs 47.3 ps on a segment from a
-   partition into a tx I/O register (setup slack timed with and without
-   the derate, reconvergence pessimism removal on). signoff's clocks
-   check has not been run on any chip of the second revision; the
-   start's own check builds the local trees on a copy and times them.
+1. The bars are not met at full size. The revision-2 baseline fails setup
+   on 14.91% and 25.54% of its endpoints (func, coresync) and hold on 29
+   and 317, most of it at partition ends that no top-level staging can
+   close (known issue 2) and at the fast-corner clock spread (known
+   issue 3). The planned chip, the rerun and the judge of the full chip
+   had not finished when this README was written (runs/top-swc-rev2), so
+   bars 1 to 4 are unmeasured for the planned chip, and release 1.0
+   (`make full` from a clean checkout) has not been run.
+2. The partitions' own arcs leave many swc buses short of setup at a
+   partition end whatever the top does. On the frozen full-size start the
+   segment into a bank (wr, SRAM inputs clocked early inside the bank) or
+   out of the scheduler (rdreq, enq and rddata credits, deep output logic)
+   misses by 89 to 167 ps, the planner's 40 ps guard band and 20 ps skew
+   margin included, and the tx credit returns by 3 to 56 ps after their
+   I/O register. No staging removes that, so the planner refused 48 of
+   56 buses until `margins.plan_short_ends` (set in the flows) planned
+   them with every other segment closed: 28 planned, 28 unchanged, none
+   refused, 24 of them planned short. Those end segments fail setup in
+   every flow by about their shortfall less the margins, so the setup bar
+   (1% of endpoints) cannot be met on these masters; it needs the masters'
+   interface budgets, which belong to the masters' owners (known issue 9).
+   The block placement rule of the earlier version (a slot's whole 30 um
+   window inside one tap's area) refused 16 of 28 mini buses; a block is
+   now confined to the sites of its own tap's area, which gave 12 planned,
+   16 unchanged and none refused on the same mini start.
+3. The start's clock distribution meets every slow-corner aim but not
+   the fast-corner ones. On the frozen full-size start (runs/start-swc)
+   partition registers lie within 4.8 ps of P at slow and 51.9 ps at fast
+   (aim 30), top flops within 3.6 ps and 110.6 ps (aim 10), and the I/O
+   registers' clock slew is 11.6 ps at typical (aim 60); on mini, in the
+   CI run of commit 9237143, the fast figures were 6.9 and 20.8 ps. The
+   trims are set at the slow corner, and the masters' own trees scale from
+   slow to fast by other factors than the top's RVT buffers, so the banks
+   and the scheduler (about 330 ps of insertion) land late at fast against
+   the parsers (about 100 ps) and the top flops. Trims that scale like the
+   masters' trees (SLVT cells, which the top does not read) or trims set
+   for both corners at once would close it; neither is built. P is high
+   (861.3 ps on swc) because the partitions' insertion adds to the trunk,
+   and the derate then costs 74.6 ps on a segment from a partition into a
+   tx I/O register (setup slack with and without the derate, reconvergence
+   pessimism removal on). signoff's clocks check and the start's arrivals
+   against an extracted copy (`make signoff-start`) were not run at full
+   size, because routing the check copy needs another 17 GB detailed
+   route.
 4. The global router keeps no per-net layer range and rewrites every net's
    guides, so `grouper::load_guides` replaces the planned nets' guides
-   after every global and incremental route. It reserves no tracks: in
-   runs of `tests/e2e/run.sh --baseline` on the work tree before commit
-   97f7552 the first detailed-routing pass of the mini planned chip ended
-   with about 1,100 violations against about 140 on the baseline, which
-   later passes cleared. Nets under 90% in range are short pin-to-flop nets.
+   after every global and incremental route, widened by one planning tile.
+   It reserves no tracks. On mini the detailed router's first pass ended
+   with about 1,100 violations on the plan's guides against about 140 on
+   the baseline, which later passes cleared (runs of
+   `tests/e2e/run.sh --baseline` before commit 97f7552). On swc it did not
+   get through its first pass: 213,041 violations a tenth of the way on
+   one-tile guides, and 140,971 a fifth of the way on widened ones, against
+   93 and 234 on the baseline; the cause was not found. The swc planned
+   chip is therefore detail-routed on a fresh global route's guides
+   (`DRT_GUIDES=router`), so its planned nets keep the plan's layers only
+   through the repair steps and the route-guide deliverable is not met at
+   full size. Nets under 90% in range on mini are short pin-to-flop nets.
 5. Islands are not used on any chip. The full bank's desc island was
    withdrawn because the clock tree then routed two nets across SRAM
    columns and global routing overflowed (runs/islands); the mini bank has
@@ -149,11 +173,16 @@ yet built is listed below with its reason.
    padding for every partition whose island holds a cell. No planner stage
    has landed in an island; an island request is one rectangle per bus,
    sized by a half-density rule.
-6. ECO rounds are not wired into the planned flow. The round's prediction
-   is first order (planned cells only, no slew effect on setup, no clock
-   change from a move), the round's database is rebuilt from DEF so guides
-   and layer ranges are lost, a round with no edits stops `eco.tcl`, and
-   its time and memory at full size are unknown.
+6. ECO rounds (`make eco`, `make mini-eco`) ran on mini only, where no
+   bus failed, so both rounds made no edit (and moved no endpoint's slack
+   by 0.01 ps); an edit was shown only with setup slack lowered by hand.
+   No round has run on a full chip. The round's prediction is first order
+   (planned cells only, no slew effect on setup, no clock change from a
+   move), the round's database is rebuilt from DEF so guides and layer
+   ranges are lost, the closing stock hold repair leaves the coresync rx
+   misses of known issue 7, and `make eco` re-plans the chip when the
+   planner binary's content has changed, as `make planned` does. The
+   filler fix of `grouper eco plan` has no test of its own.
 7. Hold: the planner adds at most eight hold cells a bit on a segment and
    uses buffers, since the platform's dont-use list removes the HB delay
    cells. In a run of `tests/e2e/run.sh --baseline` on the work tree
@@ -165,23 +194,35 @@ yet built is listed below with its reason.
    in coresync after extraction, where the repair after global route
    inserted no buffer (a listed miss of the end-to-end step).
 8. The planner's derate counts from the trunk end (`trunk_ps`), which is
-   pessimistic where two taps share an arm. A trunk along a tap-area
-   boundary gets no flop slot, and the slot check samples only the window
-   corners. The polarity of a QN I/O register is ignored. A credit partner
-   that is released keeps its routing congestion charges.
+   pessimistic where two taps share an arm. A stage block is confined to
+   the sites of its tap's area inside the slot window, so a slot on a
+   tap-area boundary may hold too few sites and is given up. A bus
+   planned short is timed by its end shortfall at one layer pair, and a
+   refusal's shortfall likewise, so neither is the least over pairs.
+   The polarity of a QN I/O register is ignored. A credit partner that is
+   released keeps its routing congestion charges.
 9. The full masters miss their own timing: the bank by 258.4 ps setup and
    113.5 ps hold on its SRAM address pins (hold buffers from the tree step
    routed along the SRAMs, with no repair after global route), the
    scheduler by 58.9 ps setup and 25.3 ps hold (runs/blocks-swc), the
-   parser by 8.8 ps setup. The scheduler's detailed route needs 24 to
+   parser by 8.8 ps setup. Their interface arcs leave the top too little
+   of the cycle on the bank's wr inputs and the scheduler's outputs
+   (known issue 2). Their slow views give clock-to-output arcs up to
+   703 ps (bank) and 776 ps (scheduler) against insertions of about 330 ps,
+   and input setup arcs up to 293 ps on the bank; the paths inside the
+   masters behind those arcs were not analysed. The scheduler's detailed route needs 24 to
    29 GB. Block DRC, LVS and antenna checks were never run.
-10. The judge runs KLayout DRC on sampled 10 um windows only, because the
-    deck did not finish on the whole mini die. A whole-die run tiled over
-    several threads, compared with the rerun rule by rule, is not in the
-    flow yet, and the cause of the roughly 25,000 V4.M5.AUX.2 markers that
-    every earlier full-size run showed is not known. signoff's routing
-    check was never run at full size; it reroutes the top in strips and
-    finished one of about 13 in 35 minutes.
+10. KLayout DRC runs on the whole die for mini but on a sample of 48 main
+    and 12 latch-up windows for swc, because a 20 um window of a routed
+    master took 166 processor seconds on average (about 42 processor
+    hours for the 910 windows of the swc die). The sample lies at the
+    same places for every chip of a start. Most markers of every run are
+    V4.M5.AUX.2 and V2.M3.AUX.2 on the supply grids' M2-rail-to-M5-strap
+    stacks, whose cut arrays are narrower than the 120 nm straps (the
+    cause and a via that meets both rules are in section 12.2.3 of the
+    measurement chapter); neither grid uses that via yet. signoff's
+    routing check reroutes the top in strips and finished one of about 13
+    in 35 minutes, so the full chips are judged without it.
 11. CI's end-to-end step took 2,573 s in the CI run of commit 9237143, at
     a load of 12 to 18, over the 20-minute aim, most of it in detailed
     routing. Block views are content-stamped, so a kept build
@@ -204,7 +245,14 @@ yet built is listed below with its reason.
     wrapped in one function, but an edit during a run still makes bash
     read past the function's end at the old offset and print an error after
     the run is done. The planner binary shared by several make runs
-    re-triggers planning when it is rebuilt.
+    re-triggers planning when it is rebuilt. The content stamps are coarse:
+    the start depends on all of `tcl/grouper.tcl` and the baseline on all
+    of `flow/top/stock.tcl`, so the full-size runs of runs/top-swc-rev2
+    rebuilt the start (with a byte-identical arrivals file) after a change
+    to the guide loader, and restarted the baseline's stock steps after a
+    change that only the planned flow reads, which overwrote the baseline's
+    tree-step logs and stage times before it was stopped. Those runs were
+    finished with make's `-o` on the stages already built.
 15. The full scheduler synthesizes to about 58,000 cells against an
     estimate of 19,000, so the chip comes to about 177,000 cells against
     the 131,000 of the requirements. Its twelve-deep link FIFOs (fixed by

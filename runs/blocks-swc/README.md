@@ -121,10 +121,11 @@ floorplan. The results are given in the table below.
 |---|---|---|---|---|
 | swc_parser | from RTL, 4 cores | -8.8 ps | +8.0 ps | 170 min |
 | swc_bank | with the desc island: global route failed (runs/islands); again without it, 4 cores | -258.4 ps | -113.5 ps | 102 min |
-| swc_sched | from RTL on 7 cores; stopped in detailed routing to make room in memory and resumed from its global route (`harden.sh --resume`) on 6 cores | not reached | not reached | in detailed routing when this record was written |
+| swc_sched | from RTL on 7 cores; stopped in detailed routing to make room in memory and resumed from its global route (`harden.sh --resume`) on 6 cores | -58.9 ps | -25.3 ps | 151 min (resumed run) |
 
 Parser and bank came out with the figures of section 2, cell for cell.
 The scheduler's detailed route held 24 to 27 GB on 6 threads. Its first
-pass ended with 17,603 violations, as before. Its work folder keeps every
-stage up to global routing, so `harden.sh --resume swc swc_sched` goes on
-from there.
+pass ended with 17,603 violations, as before, and the route finished with
+the figures of section 2 (60,273 cells, 10,192.8 um2, core_clk latency
+239.3 ps at slow and 175.1 ps at fast). These are the views of the frozen
+revision-2 start (runs/start-swc).
