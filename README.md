@@ -87,7 +87,7 @@ What has been run and what has not is given in the table below.
 |---|---|
 | Planner | every specification test passes, among them the revision-2 interface and method tests and the tests of buses planned short at their ends, each written from the specification (`tests/cargo_test.sh` in the CI run of commit 02b4931); a stage flop block is placed on the sites of its own tap's area; a synthetic full-size plan (`crates/grouper-plan/tests/scale.rs`) took 40.8 s on 4 threads at a machine load of about 24 |
 | Chip RTL | one I/O register (DFFHQx4) on every chip-pin bit in the generated top; lint, directed benches and the chip testbench pass on mini and swc with every bus at its table maximum, I/O registers included; the testbench fails on a netlist with two desc1 bits swapped and on one with a desc0 bit a stage short (CI run of 02b4931) |
-| Mini end to end | CI run of commit 02b4931 (clean clone, empty HOME): start with clock taps and arrivals file, plan, replay, the five stock sessions with route guides, detailed route and extraction on clock-tree block views; 28 buses: 11 planned, 17 unchanged, 0 refused, 42.84 um2 added by the plan; setup fails on 0 of 507 endpoints in each mode; no hold miss in func, 44 in coresync (known issue 7); no slew or capacitance violation; 94.1% of the planned wire in its layer range; the stock steps added 203 cells (14.80 um2); plan 3.1 s, replay 0.7 s |
+| Mini end to end | CI run of commit 02b4931 (clean clone, empty HOME) and a run of the end-to-end step on commit e2d961b: start with clock taps and arrivals file, plan, replay, the five stock sessions with route guides, detailed route and extraction on clock-tree block views; 28 buses: 11 planned, 17 unchanged, 0 refused, 42.84 um2 added by the plan; setup fails on 0 of 507 endpoints in each mode; no hold miss in func, 44 in coresync (known issue 7); no slew or capacitance violation; 94.1% (02b4931) and 94.7% (e2d961b) of the planned wire in its layer range; the stock steps added 203 cells (14.80 um2); plan 3.1 to 3.6 s |
 | Stage reach | 308 um on M4/M5 and 396 um on M6/M7 at 400 ps (runs/characterization, commit b07fac1) |
 | Islands | the legalizer keeps a top cell in an N, FN or FS instance's island only with the OVERLAP layer in a run-time copy of the technology LEF and the footprint in the abstract; the full bank's island was withdrawn after its global route overflowed (runs/islands) |
 | ECO rounds | `make eco` and `make mini-eco` run up to two rounds after extraction; on mini both rounds made no edit and moved no endpoint by 0.01 ps; not run at full size (known issue 6) |
@@ -98,7 +98,7 @@ What has been run and what has not is given in the table below.
 | Full planned chip, rerun, judge | in detailed routing when this was written |
 | Earlier full-size chips | routed, extracted and judged on the first top clock tree and flows (runs/top-swc, commits 5538a66 and 5e01365): setup failed on 44.69% and 58.20% (baseline) and 48.75% and 53.97% (planned) of endpoints in func and coresync |
 
-CI (`make test`) ran on a clean clone of commit 02b4931 with an empty HOME, at a machine load of 10 to 13 with full-size routing beside it, and passed every step in 51 minutes (e2e-mini 2,025 s, faults 422 s).
+CI (`make test`) ran on a clean clone of commit 02b4931 with an empty HOME, at a machine load of 10 to 13 with full-size routing beside it, and passed every step in 51 minutes (e2e-mini 2,025 s, faults 422 s). On a clean clone of commit e2d961b (guides widened by a tile) every step passed but the end-to-end one, whose detailed route the kernel killed when the full-size routes beside it ran the machine out of memory; that step alone then passed on the work tree of the same code in 2,151 s, with the planned wire 94.7% in range and the first routing pass at 599 violations.
 
 ## 4. Known issues
 
@@ -183,16 +183,21 @@ yet built is listed below with its reason.
    misses of known issue 7, and `make eco` re-plans the chip when the
    planner binary's content has changed, as `make planned` does. The
    filler fix of `grouper eco plan` has no test of its own.
-7. Hold: the planner adds at most eight hold cells a bit on a segment and
-   uses buffers, since the platform's dont-use list removes the HB delay
-   cells. In a run of `tests/e2e/run.sh --baseline` on the work tree
-   before commit 97f7552 the planned chip added 21.61 um2 against the
-   baseline's 19.36 (limit 19.94), because of 22 hold cells on tx0 that the
-   baseline did not need. In the CI run of 9237143 the stock steps added
-   190 cells (13.85 um2), most of them on the rx buses, whose I/O
-   registers sit about 20 ps from the aim at the fast corner, and 44 rx I/O-register inputs still miss hold by up to 4.1 ps
-   in coresync after extraction, where the repair after global route
-   inserted no buffer (a listed miss of the end-to-end step).
+7. Area and hold. The added-area bar (1.03 times the baseline's) is not
+   within reach of the plans of this version: the mini plan adds
+   42.84 um2 of stages, repeaters and hold cells, where the mini baseline
+   added 19.36 um2 in all (limit 19.94, a run of `tests/e2e/run.sh
+   --baseline` before commit 97f7552), and the full plan adds 301.37 um2
+   before any stock repair, where the full baseline's own records give
+   234.18 um2 (owner 10.73, stock steps 223.45; the judge's cell count was
+   not run). The planner stages every bus
+   whose segments miss its 40 ps guard band plus 20 ps skew margin, which
+   the owner's fixed reach leaves alone. The planner adds at most eight
+   hold cells a bit on a segment and uses buffers, since the platform's
+   dont-use list removes the HB delay cells. On mini, 44 rx I/O-register
+   inputs still miss hold by up to 4.1 ps in coresync after extraction,
+   where the repair after global route inserted no buffer (a listed miss of
+   the end-to-end step).
 8. The planner's derate counts from the trunk end (`trunk_ps`), which is
    pessimistic where two taps share an arm. A stage block is confined to
    the sites of its tap's area inside the slot window, so a slot on a

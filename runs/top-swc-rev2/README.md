@@ -92,6 +92,33 @@ FAIL  clocks       11 of 13 items passed
 FAIL  electrical   7 of 13 items passed   (9 I/O-register D pins over 320 ps slew)
 ```
 
+KLayout DRC ran on a sample of the die (`DRC_SAMPLE=48`: 35 main windows
+of 20 um at a stride of 5, and 9 latch-up windows of 100 um at a stride
+of 2), in 50 minutes on four processes (9,135 processor seconds). It
+found 47,466 markers. Those of the supply-grid via rules (section 12.2.3
+of the measurement chapter) are most of them, as the counts below show.
+With no rerun (section 5), none of them can be called new or old.
+
+```
+klayout_drc V4.M5.AUX.2      23056
+klayout_drc V2.M3.AUX.2      10419
+klayout_drc V7.M8.AUX.2      4165
+klayout_drc LIG.S.4-5        2752
+klayout_drc V1.S.4           2751
+klayout_drc V6.M7.AUX.2      2520
+klayout_drc V5.M6.AUX.2      984
+klayout_drc M1.S.2           322
+klayout_drc M4.S.2           266
+klayout_drc M4.S.5           206
+```
+
+The baseline's tree-step logs and stage times were overwritten when a
+change to `flow/top/stock.tcl` (read only by the planned flow's route
+step) restarted its stock sessions, which were stopped after the tree
+step; the tree step was run once more to restore its coresync log, and the
+stage times of global and detailed routing are lost. Its database,
+netlist and the logs of global and detailed routing are those of the run.
+
 ![baseline placement](baseline.png)
 
 The picture shows the partitions in grey, stage flops in red, hold
