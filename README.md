@@ -77,9 +77,9 @@ tables were frozen before any planning run with SHA-256 `96c38275...`
 The second revision of the plan (top clock taps, chip-port I/O registers,
 route guides, the same stock repair in both flows, ECO rounds) runs end to
 end on mini in CI. At full size its start is frozen and recorded, and the
-baseline has been routed, extracted and judged; the planned chip and the
-rerun were in detailed routing when the figures below were taken
-(runs/top-swc-rev2).
+baseline and the planned chip have been routed, extracted and checked by
+the flows' reports, the judge's logic checks and signoff; the rerun and
+the judge's own table have not (runs/top-swc-rev2).
 
 What has been run and what has not is given in the table below.
 
@@ -95,7 +95,8 @@ What has been run and what has not is given in the table below.
 | Full start | frozen and recorded (runs/start-swc, commit 502ad9c): P = 861.3 ps, partition registers within 4.8 ps of P at slow and 51.9 ps at fast, top flops within 3.6 and 110.6 ps, I/O-register clock slew 11.6 ps |
 | Full plan | 56 buses: 28 planned, 28 unchanged, 0 refused, 24 of them planned short at a partition or I/O-register end; 692 stage cells, 854 repeaters, 134 hold cells, 301.37 um2; 95.1 s (runs/top-swc-rev2) |
 | Full baseline | routed with no router violation and no overflow; setup fails on 14.91% (func) and 25.54% (coresync) of the flow's 2,709 endpoints, worst -293.75 ps; hold on 29 and 317; testbench and equivalence proof pass; signoff fails slack, clocks (fast-corner port skew) and electrical (runs/top-swc-rev2) |
-| Full planned chip, rerun, judge | in detailed routing when this was written |
+| Full planned chip | routed (on a fresh global route's guides, known issue 4), extracted and checked: setup fails on 10.49% (func) and 18.97% (coresync) of its 3,395 endpoints, worst -140.45 and -187.65 ps, against the baseline's 14.91% and 25.54%; hold on 297 and 418 (baseline 29 and 317); testbench, equivalence proof and `grouper check` pass; signoff fails slack, clocks (core-clock port skew) and electrical; 32.1% of the planned wire in range; predicted minus signed-off setup slack at slow: mean -3.3 ps, 95th percentile 72.2 ps (runs/top-swc-rev2) |
+| Full rerun, judge | not run: the rerun was stopped for memory three times, so the judge's noise floor is missing |
 | Earlier full-size chips | routed, extracted and judged on the first top clock tree and flows (runs/top-swc, commits 5538a66 and 5e01365): setup failed on 44.69% and 58.20% (baseline) and 48.75% and 53.97% (planned) of endpoints in func and coresync |
 
 CI (`make test`) ran on a clean clone of commit 02b4931 with an empty HOME, at a machine load of 10 to 13 with full-size routing beside it, and passed every step in 51 minutes (e2e-mini 2,025 s, faults 422 s). On a clean clone of commit e2d961b (guides widened by a tile) every step passed but the end-to-end one, whose detailed route the kernel killed when the full-size routes beside it ran the machine out of memory; that step alone then passed on the work tree of the same code in 2,151 s, with the planned wire 94.7% in range and the first routing pass at 599 violations.
@@ -105,14 +106,17 @@ CI (`make test`) ran on a clean clone of commit 02b4931 with an empty HOME, at a
 Every target that is not met, every test that fails and every part not
 yet built is listed below with its reason.
 
-1. The bars are not met at full size. The revision-2 baseline fails setup
-   on 14.91% and 25.54% of its endpoints (func, coresync) and hold on 29
-   and 317, most of it at partition ends that no top-level staging can
-   close (known issue 2) and at the fast-corner clock spread (known
-   issue 3). The planned chip, the rerun and the judge of the full chip
-   had not finished when this README was written (runs/top-swc-rev2), so
-   bars 1 to 4 are unmeasured for the planned chip, and release 1.0
-   (`make full` from a clean checkout) has not been run.
+1. The bars are not met at full size. The revision-2 planned chip fails
+   setup on 10.49% and 18.97% of its endpoints (func, coresync), against
+   14.91% and 25.54% for the baseline, and hold on 297 and 418 (baseline
+   29 and 317); the bar is 1% and no hold miss. Most setup misses are at
+   partition ends that no top-level staging can close (known issue 2) and
+   the hold misses follow the fast-corner clock spread (known issue 3).
+   The planned chip adds 301.37 um2 by the plan and 213.17 um2 by the
+   stock sessions, so it also misses the area bar (known issue 7). The
+   rerun and `make judge` were not run, so the DRC, overflow and router
+   bars are unmeasured against a noise floor, and release 1.0 (`make
+   full` from a clean checkout) has not been attempted.
 2. The partitions' own arcs leave many swc buses short of setup at a
    partition end whatever the top does. On the frozen full-size start the
    segment into a bank (wr, SRAM inputs clocked early inside the bank) or
@@ -161,8 +165,8 @@ yet built is listed below with its reason.
    93 and 234 on the baseline; the cause was not found. The swc planned
    chip is therefore detail-routed on a fresh global route's guides
    (`DRT_GUIDES=router`), so its planned nets keep the plan's layers only
-   through the repair steps and the route-guide deliverable is not met at
-   full size. Nets under 90% in range on mini are short pin-to-flop nets.
+   through the repair steps (32.1% of its planned wire ended in range),
+   and the route-guide deliverable is not met at full size. Nets under 90% in range on mini are short pin-to-flop nets.
 5. Islands are not used on any chip. The full bank's desc island was
    withdrawn because the clock tree then routed two nets across SRAM
    columns and global routing overflowed (runs/islands); the mini bank has

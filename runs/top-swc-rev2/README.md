@@ -123,3 +123,70 @@ netlist and the logs of global and detailed routing are those of the run.
 
 The picture shows the partitions in grey, stage flops in red, hold
 buffers in blue, port buffers in yellow and every other top cell in pink.
+
+## 4. Planned chip
+
+The plan of section 2 was replayed and taken through the same five stock
+sessions, with the plan's guides loaded after every global route. Its
+first detailed route on those guides did not get through its first pass
+(213,041 violations a tenth of the way on one-tile guides, 140,971 a fifth
+of the way on guides widened by a tile, against 93 and 234 on the
+baseline), and a third was killed by the kernel when the machine ran out
+of memory. The route that finished (commit e2d961b, `DRT_GUIDES=router`)
+runs a fresh global route just before the detailed route, so the planned
+nets kept the plan's layers through the repair steps but not in the
+routed chip: 32.1% of the planned wire lies in its range (3.9% on M6 and
+M7). The detailed route took 3,511 s on ten threads and ended with no
+violation; the stock sessions added 2,232 cells (213.17 um2) to the plan's
+1,680.
+
+The timing from the flow's own report on the extracted chip is given
+beside the baseline's in the table below (slow and fast corners, 5%
+derate).
+
+| Figure | Baseline | Planned |
+|---|---|---|
+| endpoints | 2,709 | 3,395 |
+| setup failing, func | 404 (14.91%), worst -293.75 ps | 356 (10.49%), worst -140.45 ps |
+| setup failing, coresync | 692 (25.54%), worst -293.75 ps | 644 (18.97%), worst -187.65 ps |
+| hold failing, func | 29, worst -130.9 ps | 297, worst -108.4 ps |
+| hold failing, coresync | 317, worst -145.7 ps | 418, worst -116.6 ps |
+| max-slew / max-capacitance | 9 / 0 | 2 / 0 |
+| cells added by the plan or owner | 32 stage flops (10.73 um2) | 1,680 (301.37 um2) |
+| cells added by the stock sessions | 1,906 (223.45 um2) | 2,232 (213.17 um2) |
+| global-route overflow, router violations | 0, 0 | 0, 0 |
+
+The logic checks pass on the planned netlist: the chip testbench (six
+runs), the equivalence proof of 3,158 outputs with 1,284 registers (692
+stage flops and 592 I/O registers), and `grouper check`.
+
+signoff (`timing,placement,clocks`) fails slack, clocks and electrical, as
+on the baseline. Setup misses 356 and 644 of 2,829 endpoints at the slow
+corner, worst on `u_sched/rdreq_o[13]` into `u_bank_0/rdreq_i[13]` (func)
+and `rx0_i[37]` into its I/O register (coresync). The clocks check fails
+the core-clock port skew at all three corners in func (30.9 ps at slow)
+and at typical and fast in coresync, where the baseline failed at fast
+only: the stage flops move the mean of the top registers on core_clk
+(review T4). Two stage flops of tx3_cr miss minimum pulse width by 2.5 ps.
+
+`grouper correlate` joined the prediction of every bus with the signed-off
+slack. At the slow corner the setup error (predicted less signed-off) has
+a mean of -3.3 ps and a 95th percentile of 72.2 ps over 112 samples,
+against the bars of 20 ps and the 40 ps guard band: the mean is met, the
+tail is not, and the correlation asks for a guard band of 73.1 ps. The
+planner is most optimistic on the rx credit returns (144 to 159 ps in
+func, 64 to 84 ps in coresync), unstaged chip-port buses out of a parser,
+and most pessimistic on tx0 and wr0 (59 to 67 ps).
+
+![planned placement](planned.png)
+
+## 5. Not done
+
+The rerun was started three times and stopped each time for memory in
+favour of the baseline and the planned chip, so there is no noise floor,
+and the judge (`make judge`) was not run: the DRC, router-marker and
+overflow bars and the added-area bar are unmeasured by it. The planned
+chip's sampled KLayout DRC was running when this record was written.
+signoff's clocks check and the arrivals against an extracted copy were not
+run on the start, no ECO round ran at full size, and release 1.0 (`make
+full` from a clean checkout) was not attempted.
