@@ -232,9 +232,9 @@ yet built is listed below with its reason.
     measurement chapter); neither grid uses that via yet. signoff's
     routing check reroutes the top in strips and finished one of about 13
     in 35 minutes, so the full chips are judged without it.
-11. CI's end-to-end step took 2,573 s in the CI run of commit 9237143, at
-    a load of 12 to 18, over the 20-minute aim, most of it in detailed
-    routing. Block views are content-stamped, so a kept build
+11. CI's end-to-end step took 2,025 s in the CI run of commit 02b4931, at
+    a load of 10 to 13, and the whole run 51 minutes, over the 20-minute
+    aim, most of it in detailed routing. Block views are content-stamped, so a kept build
     folder would save about 600 s, and more router threads would shorten
     the rest; neither is done. It uses masters that stop at the clock tree,
     so its figures are not sign-off figures, and it runs no KLayout DRC,
