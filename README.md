@@ -115,7 +115,9 @@ yet built is listed below with its reason.
    The planned chip adds 301.37 um2 by the plan and 213.17 um2 by the
    stock sessions, so it also misses the area bar (known issue 7). The
    rerun and `make judge` were not run, so the DRC, overflow and router
-   bars are unmeasured against a noise floor, and release 1.0 (`make
+   bars are unmeasured against a noise floor (on 44 sampled windows the
+   planned chip has no KLayout rule above the baseline's, and both routes
+   ended with no router violation and no overflow), and release 1.0 (`make
    full` from a clean checkout) has not been attempted.
 2. The partitions' own arcs leave many swc buses short of setup at a
    partition end whatever the top does. On the frozen full-size start the

@@ -178,6 +178,23 @@ planner is most optimistic on the rx credit returns (144 to 159 ps in
 func, 64 to 84 ps in coresync), unstaged chip-port buses out of a parser,
 and most pessimistic on tx0 and wr0 (59 to 67 ps).
 
+The sampled KLayout DRC of the planned chip, on the same 44 windows as
+the baseline's (23 of them unchanged and taken from the cache, 21 checked
+in 11 minutes on six processes), found 47,443 markers, and
+`flow/top/drc_compare.py` with the baseline as reference gave no rule
+above it (lines below). The bar compares with the rerun, which was not
+run, so this is a comparison with the baseline only.
+
+```
+rule                      reference        run      new
+M4.S.5                          206        198        0
+M5.S.5                           18         10        0
+V4.M5.AUX.2                   23056      23056        0
+V5.M6.AUX.2                     984        977        0
+total                         47466      47443        0
+pass no rule above the reference
+```
+
 ![planned placement](planned.png)
 
 ## 5. Not done
@@ -185,8 +202,7 @@ and most pessimistic on tx0 and wr0 (59 to 67 ps).
 The rerun was started three times and stopped each time for memory in
 favour of the baseline and the planned chip, so there is no noise floor,
 and the judge (`make judge`) was not run: the DRC, router-marker and
-overflow bars and the added-area bar are unmeasured by it. The planned
-chip's sampled KLayout DRC was running when this record was written.
+overflow bars and the added-area bar are unmeasured by it.
 signoff's clocks check and the arrivals against an extracted copy were not
 run on the start, no ECO round ran at full size, and release 1.0 (`make
 full` from a clean checkout) was not attempted.
