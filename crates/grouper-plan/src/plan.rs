@@ -12,7 +12,7 @@ use crate::route::{route, Charges, Congestion, Heading, LayerPair, Request};
 use crate::sites::SiteMap;
 use crate::stage::{
     evaluate, stage, within_limits, Capture, CellSet, DriveCache, Element, Ends, Launch, Limits,
-    Slots, Solution, Staging,
+    SegmentTiming, Slots, Solution, Staging,
 };
 use crate::timing::{drive_stage, mode_contexts, ClockAt, ClockPoint, Drive, Edges, ModeContext};
 use crate::trunk::{Piece, Profile, WireTable};
@@ -1885,26 +1885,19 @@ fn explain(planner: &Planner, grid: &Grid, bus: usize, candidate: &mut Candidate
 }
 
 /// What a bus planned short at its ends misses, in the modes whose end
-/// segments miss the guard band. The guard band and skew margin are part
-/// of the shortfall.
+/// segments miss the guard band in the report's own timing. The guard band
+/// and skew margin are part of the shortfall.
 fn short_ends(
     planner: &Planner,
     bus: usize,
     candidate: &Candidate,
-    solution: &Solution,
+    timing: &[SegmentTiming],
 ) -> Option<Refusal> {
     let [driver, receiver] = candidate.end_short;
     if driver <= 0.0 && receiver <= 0.0 {
         return None;
     }
     let setup = &planner.setups[bus];
-    let timing = evaluate(
-        &candidate.slots(),
-        &planner.cells,
-        &setup.ends(),
-        planner.problem.settings.skew_ps,
-        solution,
-    );
     let guard = planner.problem.settings.setup_guard_ps;
     let last = timing.len().saturating_sub(1);
     let mut modes: Vec<&str> = setup
@@ -2706,7 +2699,7 @@ fn report(
             } else {
                 BusStatus::Planned
             };
-            if let Some(short) = short_ends(planner, index, candidate, solution) {
+            if let Some(short) = short_ends(planner, index, candidate, &segments) {
                 entry.reason = Some(short);
             }
             entry.segments = segments
