@@ -102,9 +102,11 @@ if [ $missing -eq 0 ]; then
     expected=$report
   else
     expected=$out/owner_with_io.txt
-    python3 - "$owner" "$table" > "$expected" <<'PYTHON' || note testbench "the owner's record $owner is unreadable"
-import sys, tomllib
-table = {bus["name"]: bus for bus in tomllib.load(open(sys.argv[2], "rb"))["bus"]}
+    python3 - "$owner" "$table" "$root/tests/cases/swc/tb" > "$expected" <<'PYTHON' || note testbench "the owner's record $owner is unreadable"
+import sys
+sys.path.insert(0, sys.argv[3])
+from buses import read_table
+table = {bus["name"]: bus for bus in read_table(sys.argv[2])}
 lines = open(sys.argv[1]).read().splitlines()
 header = lines[0].split()
 print("bus stages fixed")
@@ -113,8 +115,7 @@ for line in lines[1:]:
     if len(row) != len(header):
         continue
     bus = table[row[header.index("bus")]]
-    chip_pin = "/" not in bus["from"] or "/" not in bus["to"]
-    print(row[header.index("bus")], row[header.index("stages")], int(chip_pin))
+    print(bus["name"], row[header.index("stages")], int(bus["chip_pin"]))
 PYTHON
   fi
   "$root/tests/cases/swc/tb/run.sh" --arrangement "$arrangement" --netlist "$final" \
