@@ -464,8 +464,12 @@ propagated tree and placement parasitics of that corner and mode alone.
        arrival at that pin; the view's own insertion is not added, because
        its clock-to-output and setup arcs hold it
    * - ``registers``
-     - the same instances, mapped to the pin arrival plus the view's
-       insertion (``max_clock_tree_path``), for the record
+     - the same instances, mapped to the pin arrival plus the master's
+       interface insertion at that corner (the mean clock arrival of the
+       registers on its data ports, measured in its own database by
+       ``flow/top/interface.tcl`` and given to ``grouper::clock_arrivals
+       -insertions``), or without insertion files the view's
+       ``max_clock_tree_path``; for the record
    * - ``local_tree``
      - the local tree's delay from a tap's output to its sinks, as pairs
        ``[sinks, ps]`` in rising sink count, measured by the start with the

@@ -84,7 +84,21 @@ top_$(1)_drc      := DRC_JOBS=$(2) DRC_SAMPLE=$(DRC_SAMPLE_$(1)) DRC_CACHE=$(BUI
 top_$(1)_png      := klayout -b -r $(TOP_FLOW)/placement_png.py \
                        -rd lefs="$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
                        $$(foreach master,$(TOP_MASTERS),$$(top_$(1)_start)/views/$$(master).lef)"
-top_$(1)_setup    := $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/tree.tcl $(TOP_FLOW)/swc.sdc $$(top_$(1)_views)
+top_$(1)_interface := $$(foreach master,$(TOP_MASTERS),$$(foreach corner,slow fast,\
+                       $$(top_$(1)_blocks)/$$(master)/$$(master)_$$(corner)_interface.tsv))
+top_$(1)_setup    := $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/tree.tcl $(TOP_FLOW)/swc.sdc $$(top_$(1)_views) \
+                       $$(top_$(1)_interface)
+
+# --------------------------------------------------------------------------
+# Interface insertion of each master and corner
+# --------------------------------------------------------------------------
+
+# Measured on the master's own database; each file is rewritten when the
+# views of any master are, and the stages behind it follow only if its
+# content changed.
+$$(top_$(1)_interface): $$(top_$(1)_views) $(TOP_FLOW)/interface.sh $(TOP_FLOW)/interface.tcl
+	file=$$(notdir $$@); stem=$$$${file%_interface.tsv}; \
+	  $(TOP_FLOW)/interface.sh $(1) $$(top_$(1)_blocks) $$$${stem%_*} $$$${stem##*_} $$@ > /dev/null
 
 # --------------------------------------------------------------------------
 # Synthesis
@@ -132,7 +146,7 @@ $$(top_$(1)_start)/start.odb: $$(top_$(1)_start)/inputs.sha256
 	    $$(call top_session,1,$(TOP_FLOW)/arrivals.tcl,$$(@D)/arrivals/$$$$scene.log) || exit 1; \
 	done
 	echo 'source $(PROJECT_ROOT)/tcl/grouper.tcl; grouper::join_arrivals -out $$(@D)/clock_arrivals.json \
-	  -parts {$$(foreach scene,$(TOP_SCENES),$$(@D)/arrivals/$$(scene).jsonl)}' | $$(TCLSH)
+	  -parts {$$(foreach scene,$(TOP_SCENES),$$(@D)/arrivals/$$(scene).jsonl)}' | $$(TCLSH) /dev/stdin
 	$$(top_$(1)_env) DATABASE=$$(@D)/check/check.odb OUT=$$(@D)/check/slew.txt \
 	  $$(call top_session,1,$(TOP_FLOW)/clock_slew.tcl,$$(@D)/check/slew.log)
 	{ echo; printf '%-9s %-9s %-5s %7s %15s %15s %15s %4s\n' clock mode corner aim_ps \

@@ -897,12 +897,15 @@ proc grouper::signed_off {args} {
 # first divides, its taps in creation order and its slow-corner aim in each
 # mode, and the local tree's delay at each corner. One session a mode and
 # corner, with that corner's views alone and propagated clocks, writes one
-# line of entries.
+# line of entries. A partition's registers are at its pin arrival plus the
+# insertion that -insertions files give for its master and pin (see
+# grouper::read_insertions), or without them the view's max_clock_tree_path.
 proc grouper::clock_arrivals {args} {
-    set option [grouper::options {mode "\0" corner "\0" out "\0"} $args]
+    set option [grouper::options {mode "\0" corner "\0" out "\0" insertions ""} $args]
     set block [grouper::block]
     set mode [dict get $option mode]
     set corner [dict get $option corner]
+    set insertions [grouper::read_insertions [dict get $option insertions] $corner]
     set property [odb::dbStringProperty_find $block clock_distribution]
     if {$property eq "NULL"} {
         error "grouper: the database holds no clock distribution"
@@ -931,7 +934,14 @@ proc grouper::clock_arrivals {args} {
         foreach {name pin master} [grouper::clock_pins [$block findNet $net]] {
             set arrival [grouper::pin_arrival $name/$pin]
             dict set instances $name $arrival
-            dict set registers $name [expr {$arrival + [grouper::insertion $master $pin]}]
+            if {[dict exists $insertions $master,$pin]} {
+                set insertion [dict get $insertions $master,$pin]
+            } elseif {[dict size $insertions] > 0} {
+                error "grouper: the insertion files give no $master/$pin at $corner"
+            } else {
+                set insertion [grouper::insertion $master $pin]
+            }
+            dict set registers $name [expr {$arrival + $insertion}]
         }
         if {[dict size $instances] == 0} {
             error "grouper: no partition clock pin behind $net"
@@ -1008,7 +1018,47 @@ proc grouper::clock_pins {net} {
     return $found
 }
 
-# A partition view's insertion at a clock pin (max_clock_tree_path rise)
+# Interface insertions of one corner, keyed master,pin, from files with a
+# header line and the columns master, pin, corner and insertion_ps (more
+# may follow): the mean clock arrival of the registers on a master's data
+# ports, measured in its own routed database
+proc grouper::read_insertions {files corner} {
+    set result [dict create]
+    foreach path $files {
+        set file [open $path r]
+        set lines [split [string trim [read $file]] "\n"]
+        close $file
+        set header [split [lindex $lines 0] "\t"]
+        set columns {}
+        foreach key {master pin corner insertion_ps} {
+            set at [lsearch -exact $header $key]
+            if {$at < 0} { error "grouper: $path has no column $key" }
+            lappend columns $at
+        }
+        set found 0
+        foreach line [lrange $lines 1 end] {
+            set fields [split $line "\t"]
+            if {[llength $fields] != [llength $header]} {
+                error "grouper: $path: line '$line' has [llength $fields] fields, its header [llength $header]"
+            }
+            lassign [lmap at $columns {lindex $fields $at}] master pin row_corner insertion
+            if {![string is double -strict $insertion]} {
+                error "grouper: $path: insertion '$insertion' of $master/$pin is not a number"
+            }
+            if {$row_corner ne $corner} { continue }
+            if {[dict exists $result $master,$pin]} {
+                error "grouper: $master/$pin at $corner is given twice"
+            }
+            dict set result $master,$pin $insertion
+            incr found
+        }
+        if {$found == 0} { error "grouper: $path gives no insertion at corner $corner" }
+    }
+    return $result
+}
+
+# A partition view's insertion at a clock pin (max_clock_tree_path rise),
+# taken when no insertion file is given
 proc grouper::insertion {master pin} {
     set cell [get_lib_cells -quiet */$master]
     if {[llength $cell] != 1} {

@@ -220,7 +220,8 @@ of it.
      - Registers behind it, at the slow corner
    * - ``u_cdrv_<inst>``
      - core clock pin of partition ``<inst>``
-     - pin arrival plus the ``max_clock_tree_path`` of the slow view
+     - pin arrival plus the master's interface insertion at the slow
+       corner (see below)
    * - ``u_cdrv_u_pclk_mux_<p>``
      - core input of clock mux ``<p>``
      - in mode coresync, the mean of parser ``<p>``'s port taps
@@ -233,11 +234,28 @@ of it.
      - in mode func, the mean of parser ``<p>``'s port taps
    * - ``u_pdrv_u_parser_<p>``
      - port clock pin of parser ``<p>``
-     - pin arrival plus the view's insertion
+     - pin arrival plus the master's interface insertion
    * - ``u_ptap_<p>_<k>``
      - net ``ptap_<p>_<k>``: rx and rx credit I/O registers of parser
        ``<p>``
      - as a core tap
+
+A partition's registers are those on its data ports, the registers that
+the top's paths meet. For each master, clock port and corner,
+``flow/top/interface.tcl`` loads the master's own routed database with
+its extracted parasitics (the placed database with the wire estimate for
+the unrouted masters of the end-to-end test), one corner a session as the
+views are written, and takes the mean clock arrival of every register
+that a data input reaches or that reaches a data output; clock ports and
+resets are not data ports. The result is
+``<master>_<corner>_interface.tsv`` beside the views. The view's
+``max_clock_tree_path`` gives the latest register of the whole master
+instead. On the swc bank that lies 133 ps after the mean of its 298
+interface registers (419.5 against 286.8 ps at slow), and a start
+trimmed to it clocked the bank's inputs that much early, which left every
+bus into a bank 129 to 167 ps short of setup whatever its staging
+(runs/top-swc-rev2, section 2). The two differ by under 2 ps on the parser
+and by 35.0 ps on the scheduler.
 
 Each chip-pin group of I/O registers is cut into runs of at most 60 um,
 and each run gets a tap of its clock at its centroid (``core_clk`` for

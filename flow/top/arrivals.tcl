@@ -77,7 +77,8 @@ if {[info exists ::env(PINS)]} {
 }
 
 source $::env(GROUPER_TCL)
-grouper::clock_arrivals -mode $mode -corner $corner -out $::env(OUT)
+grouper::clock_arrivals -mode $mode -corner $corner -out $::env(OUT) \
+  -insertions [lmap master $masters {block_view $master ${master}_${corner}_interface.tsv}]
 
 # ==========================================================================
 # Figures

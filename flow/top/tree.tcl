@@ -45,20 +45,28 @@ namespace eval top_tree {
 # Views and timing
 # ==========================================================================
 
-# Insertion of a block's clock pin: max_clock_tree_path rise of one view
+# Insertion of a block's clock pin: the mean clock arrival of the master's
+# interface registers at one corner (flow/top/interface.tcl), the registers
+# that the top's paths meet. The view's max_clock_tree_path is the latest
+# register of all, which in the bank is 133 ps later than that mean.
 proc top_tree::insertion {master pin {corner slow}} {
-  set file [open [block_view $master ${master}_${corner}.lib]]
-  set text [read $file]
+  set path [block_view $master ${master}_${corner}_interface.tsv]
+  set file [open $path]
+  set lines [split [string trim [read $file]] "\n"]
   close $file
-  set at [string first "pin(\"$pin\")" $text]
-  if {$at < 0} { set at [string first "pin($pin)" $text] }
-  if {$at < 0} { error "top tree: $master has no pin $pin in its $corner view" }
-  set at [string first "max_clock_tree_path" $text $at]
-  if {$at < 0 || ![regexp -start $at {cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} \
-                     $text -> value]} {
-    error "top tree: $master/$pin has no max_clock_tree_path"
+  if {[lindex $lines 0 0] ne "master" || [lindex $lines 0 3] ne "insertion_ps"} {
+    error "top tree: $path has the header '[lindex $lines 0]'"
   }
-  return $value
+  foreach line [lrange $lines 1 end] {
+    lassign [split $line "\t"] name row_pin row_corner insertion
+    if {$name eq $master && $row_pin eq $pin && $row_corner eq $corner} {
+      if {![string is double -strict $insertion]} {
+        error "top tree: $path gives $master/$pin the insertion '$insertion'"
+      }
+      return $insertion
+    }
+  }
+  error "top tree: $path gives no insertion of $master/$pin at $corner"
 }
 
 # Late rising clock arrival at a pin (ps), of one corner or of the only one

@@ -363,6 +363,29 @@ EOF
     echo "run.sh: load_guides did not refuse a rectangle on V4" >&2
     return 1
   }
+  bad_insertions "$bad"
+}
+
+# An interface insertion file of the start with a value that is no number,
+# or with no row of the corner asked for, must be refused
+bad_insertions() {
+  local bad=$1 good=$blocks/swc_bank/swc_bank_slow_interface.tsv
+  need "$good" || return 1
+  awk -F'\t' -v OFS='\t' 'NR == 2 { $4 = "n/a" } { print }' "$good" > "$bad/not_a_number.tsv"
+  refused_insertions "$bad/not_a_number.tsv" slow "is not a number" &&
+    refused_insertions "$good" fast "gives no insertion at corner fast"
+}
+
+refused_insertions() {
+  local file=$1 corner=$2 expected=$3 message
+  if message=$(echo "source $root/tcl/grouper.tcl; grouper::read_insertions [list $file] $corner" | tclsh /dev/stdin 2>&1); then
+    echo "run.sh: read_insertions accepted $file at corner $corner" >&2
+    return 1
+  fi
+  case $message in
+    *"$expected"*) echo "bad insertions: refused $file at $corner: $message" ;;
+    *) echo "run.sh: read_insertions refused $file with '$message', not '$expected'" >&2; return 1 ;;
+  esac
 }
 step bad-input bad_input
 
