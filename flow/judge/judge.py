@@ -13,6 +13,8 @@ import sys
 import tomllib
 from pathlib import Path
 
+from stages import Refused, read_owner_record
+
 MODES = ("func", "coresync")
 CORNERS = ("slow", "fast")
 SETUP_LIMIT_PCT = 1.0
@@ -388,13 +390,11 @@ def bus_stages(name, root, buses):
     stages = {}
     if name == "baseline":
         path = need(root / "owner_stages.txt")
-        lines = path.read_text().splitlines()
-        if lines[0].split()[:4] != ["bus", "width", "length_um", "stages"]:
-            raise Unreadable(f"{path}: header is '{lines[0]}'")
-        for line in lines[1:]:
-            parts = line.split()
-            if len(parts) == 7 and parts[3].isdigit():
-                stages[parts[0]] = int(parts[3])
+        try:
+            rows = read_owner_record(path)
+        except Refused as error:
+            raise Unreadable(str(error)) from None
+        stages = {bus: row["stages"] for bus, row in rows.items()}
     else:
         path = need(root / "plan" / "report.json")
         for entry in json.loads(path.read_text())["buses"]:

@@ -102,20 +102,15 @@ if [ $missing -eq 0 ]; then
     expected=$report
   else
     expected=$out/owner_with_io.txt
-    python3 - "$owner" "$table" "$root/tests/cases/swc/tb" > "$expected" <<'PYTHON' || note testbench "the owner's record $owner is unreadable"
+    python3 - "$owner" "$table" "$root/tests/cases/swc/tb" "$root/flow/judge" > "$expected" <<'PYTHON' || note testbench "the owner's record $owner is unreadable"
 import sys
-sys.path.insert(0, sys.argv[3])
+sys.path[:0] = sys.argv[3:5]
 from buses import read_table
+from stages import read_owner_record
 table = {bus["name"]: bus for bus in read_table(sys.argv[2])}
-lines = open(sys.argv[1]).read().splitlines()
-header = lines[0].split()
 print("bus stages fixed")
-for line in lines[1:]:
-    row = line.split()
-    if len(row) != len(header):
-        continue
-    bus = table[row[header.index("bus")]]
-    print(bus["name"], row[header.index("stages")], int(bus["chip_pin"]))
+for name, row in read_owner_record(sys.argv[1]).items():
+    print(name, row["stages"], int(table[name]["chip_pin"]))
 PYTHON
   fi
   "$root/tests/cases/swc/tb/run.sh" --arrangement "$arrangement" --netlist "$final" \

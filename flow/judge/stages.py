@@ -12,9 +12,9 @@ import tomllib
 from pathlib import Path
 
 ENDPOINT = re.compile(r"^(?:(?P<inst>[A-Za-z_]\w*)/)?(?P<port>[A-Za-z_]\w*)(?:\[(?P<msb>\d+):(?P<lsb>\d+)\])?$")
-# bus width length_um stages max flops inverters, as flow/top/owner.tcl
-# writes it; the bus's I/O registers come from the table
-OWNER_ROW = re.compile(r"^(\S+)\s+(\d+)\s+[\d.]+\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)$")
+# Columns of the owner's record as flow/top/owner.tcl writes it; the
+# bus's I/O registers come from the table
+OWNER_COLUMNS = ["bus", "width", "length_um", "stages", "max", "flops", "inverters"]
 
 
 class Refused(Exception):
@@ -109,19 +109,40 @@ def planned_flops(buses, changes_path, report_path):
     return counts, flops
 
 
+# Owner's record: one row a bus, then summary lines of a key and a value
+def read_owner_record(record_path):
+    lines = Path(record_path).read_text().splitlines()
+    if not lines or lines[0].split() != OWNER_COLUMNS:
+        raise Refused(f"{record_path}: header is not '{' '.join(OWNER_COLUMNS)}'")
+    rows = {}
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split()
+        if len(fields) == 2 and re.fullmatch(r"[a-z][a-z0-9_]*", fields[0]):
+            continue
+        if len(fields) != len(OWNER_COLUMNS):
+            raise Refused(f"{record_path}:{number}: cannot read '{line}'")
+        try:
+            row = {key: int(value) for key, value in zip(OWNER_COLUMNS[1:], fields[1:]) if key != "length_um"}
+            row["length_um"] = float(fields[2])
+        except ValueError:
+            raise Refused(f"{record_path}:{number}: cannot read '{line}'") from None
+        if fields[0] in rows:
+            raise Refused(f"{record_path}:{number}: second row for {fields[0]}")
+        rows[fields[0]] = row
+    return rows
+
+
 # Baseline: counts from the owner's record, names as the owner's script
 # gives them
 def owner_flops(buses, record_path):
     counts = {}
-    for line in Path(record_path).read_text().splitlines()[1:]:
-        match = OWNER_ROW.match(line.strip())
-        if not match or match[1] not in buses:
-            continue
-        width, stages, maximum, flop_count = int(match[2]), int(match[3]), int(match[4]), int(match[5])
-        if width != buses[match[1]]["width"] or flop_count != stages * width \
-                or maximum != buses[match[1]]["max_stages"]:
-            raise Refused(f"{record_path}: row of {match[1]} does not match its bus")
-        counts[match[1]] = stages
+    for bus, row in read_owner_record(record_path).items():
+        if bus not in buses:
+            raise Refused(f"{record_path}: bus {bus} is not in the table")
+        if row["width"] != buses[bus]["width"] or row["flops"] != row["stages"] * row["width"] \
+                or row["max"] != buses[bus]["max_stages"]:
+            raise Refused(f"{record_path}: row of {bus} does not match its bus")
+        counts[bus] = row["stages"]
     missing = sorted(set(buses) - set(counts))
     if missing:
         raise Refused(f"{record_path}: no row for {', '.join(missing)}")
