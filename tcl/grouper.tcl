@@ -10,6 +10,7 @@ namespace eval grouper {
     variable layer_nets   {}
     variable clock_marked {}
     variable clock_range  {}
+    variable route_options {-congestion_iterations 30}
 }
 
 # --------------------------------------------------------------------------
@@ -531,6 +532,8 @@ proc grouper::load_guides {args} {
     set margin [expr {$widen * $planning}]
     set die [$block getDieArea]
 
+    set lifted [grouper::lift_routes $families $pairs]
+
     set pieces 0
     set ranges {}
     dict for {name family} $families {
@@ -564,7 +567,6 @@ proc grouper::load_guides {args} {
     set layer_nets $ranges
     set guide_families $families
 
-    set lifted [grouper::lift_routes $families $pairs]
     puts "grouper: guides of [dict size $families] planned nets and $pieces pieces split off\
         them, $missing nets of the file missing, $lifted routes moved to their pair"
     return [dict create nets [dict size $families] pieces $pieces missing $missing lifted $lifted]
@@ -573,7 +575,10 @@ proc grouper::load_guides {args} {
 # The global router's routes of the guided nets, wires moved to the pair
 # (horizontal wires on its horizontal layer, vertical on the other) and via
 # stacks redrawn. A stack that reached a pin below or above the old wires
-# keeps that reach. Nothing changes if the router refuses the result.
+# keeps that reach. If the router refuses the result, it is routed again
+# with route_options and nothing is lifted: a refused read leaves its routes
+# half replaced, and on swc the router then refused its own routes as well
+# (GRT-0263 on a pin of a planned repeater after hold repair).
 proc grouper::lift_routes {families pairs} {
     set block [grouper::block]
     set tech [[ord::get_db] getTech]
@@ -639,9 +644,11 @@ proc grouper::lift_routes {families pairs} {
     close $new
 
     if {[catch {read_global_route_segments $new_path} message]} {
-        puts "grouper: the router refused the lifted routes ($message), kept its own"
-        read_global_route_segments $old_path
-        set lifted 0
+        file delete $old_path $new_path
+        puts "grouper: the router refused the lifted routes ($message), routed again without them"
+        variable route_options
+        global_route {*}$route_options
+        return 0
     }
     file delete $old_path $new_path
     return $lifted
