@@ -76,10 +76,11 @@ tables were frozen before any planning run with SHA-256 `96c38275...`
 (swc) and `11fae507...` (mini), as the generated packages record in full.
 The second revision of the plan (top clock taps, chip-port I/O registers,
 route guides, the same stock repair in both flows, ECO rounds) runs end to
-end on mini in CI. At full size its start is frozen and recorded, and the
-baseline and the planned chip have been routed, extracted and checked by
-the flows' reports, the judge's logic checks and signoff; the rerun and
-the judge's own table have not (runs/top-swc-rev2).
+end on mini in CI. At full size the start was built again with each
+partition trimmed to its interface registers (runs/start-swc, commit
+dc3ce1a) and frozen, and the baseline and the planned chip on it have been
+routed, extracted and checked by the flows' reports, the judge's logic
+checks and signoff (runs/top-swc-start2).
 
 What has been run and what has not is given in the table below.
 
@@ -92,69 +93,80 @@ What has been run and what has not is given in the table below.
 | Islands | the legalizer keeps a top cell in an N, FN or FS instance's island only with the OVERLAP layer in a run-time copy of the technology LEF and the footprint in the abstract; the full bank's island was withdrawn after its global route overflowed (runs/islands) |
 | ECO rounds | `make eco` and `make mini-eco` run up to two rounds after extraction; on mini both rounds made no edit and moved no endpoint by 0.01 ps; not run at full size (known issue 6) |
 | Full masters | routed and their views written on the replaced machine (runs/blocks-swc, section 6): parser -8.8 ps setup, bank -258.4 ps setup and -113.5 ps hold, scheduler -58.9 ps setup and -25.3 ps hold |
-| Full start | frozen and recorded (runs/start-swc, commit 502ad9c): P = 861.3 ps, partition registers within 4.8 ps of P at slow and 51.9 ps at fast, top flops within 3.6 and 110.6 ps, I/O-register clock slew 11.6 ps |
-| Full plan | 56 buses: 28 planned, 28 unchanged, 0 refused, 24 of them planned short at a partition or I/O-register end; 692 stage cells, 854 repeaters, 134 hold cells, 301.37 um2; 95.1 s (runs/top-swc-rev2) |
-| Full baseline | routed with no router violation and no overflow; setup fails on 14.91% (func) and 25.54% (coresync) of the flow's 2,709 endpoints, worst -293.75 ps; hold on 29 and 317; testbench and equivalence proof pass; signoff fails slack, clocks (fast-corner port skew) and electrical (runs/top-swc-rev2) |
-| Full planned chip | routed (on a fresh global route's guides, known issue 4), extracted and checked: setup fails on 10.49% (func) and 18.97% (coresync) of its 3,395 endpoints, worst -140.45 and -187.65 ps, against the baseline's 14.91% and 25.54%; hold on 297 and 418 (baseline 29 and 317); testbench, equivalence proof and `grouper check` pass; signoff fails slack, clocks (core-clock port skew) and electrical; 32.1% of the planned wire in range; predicted minus signed-off setup slack at slow: mean -3.3 ps, 95th percentile 72.2 ps (runs/top-swc-rev2) |
-| Full rerun, judge | not run: the rerun was stopped for memory three times, so the judge's noise floor is missing |
-| Earlier full-size chips | routed, extracted and judged on the first top clock tree and flows (runs/top-swc, commits 5538a66 and 5e01365): setup failed on 44.69% and 58.20% (baseline) and 48.75% and 53.97% (planned) of endpoints in func and coresync |
+| Full start | rebuilt on interface insertions, frozen and recorded (runs/start-swc, commit dc3ce1a): P = 849.3 ps, partition registers within 3.5 ps of P at slow and 20.5 ps at fast, top flops within 3.4 and 74.0 ps, I/O-register clock slew 11.6 ps |
+| Full plan | 56 buses: 46 planned, 10 unchanged, 0 refused, 35 of them planned short at a partition or I/O-register end by at most 46.6 ps (margins included); 1,474 stage cells, 1,480 repeaters, 136 hold cells, 574.22 um2; 147.8 s (runs/top-swc-start2) |
+| Full baseline | routed with no router violation and no overflow; setup fails on 11.62% (func) and 22.24% (coresync) of the flow's 2,711 endpoints, worst -235.31 ps; hold on 327 and 459; testbench and equivalence proof pass; signoff fails slack, clocks (port skew at fast in coresync) and electrical (runs/top-swc-start2) |
+| Full planned chip | routed (on a fresh global route's guides, known issue 4), extracted and checked: setup fails on 1.65% (func) and 8.45% (coresync) of its 4,235 endpoints, worst -34.43 and -181.77 ps, against the baseline's 11.62% and 22.24%; every rx input fails setup in coresync in both chips (known issue 3); hold on 813 and 1,075 (baseline 327 and 459); testbench, equivalence proof and `grouper check` pass; signoff fails slack and electrical and passes clocks; 7.2% of the planned wire in range; the correlation asks for a guard band of 73.6 ps (runs/top-swc-start2) |
+| Full rerun, judge | the start routed twice with no violation and no overflow, the same KLayout count for every rule in both copies; `make judge` ran (runs/top-swc-start2, section 6): the planned chip passes the logic, stage, placement, router, overflow and run-time bars and fails setup (1.79% and 9.16% of signoff's endpoints against 12.78% and 24.46% for the baseline), hold, max slew, new KLayout markers (262, from DFFHQNx1 stage flops) and added area (1,200.98 um2 against a limit of 342.27) |
+| Earlier full-size chips | on the first start of revision 2, trimmed to each view's latest register (runs/top-swc-rev2, commit 502ad9c): setup failed on 14.91% and 25.54% (baseline) and 10.49% and 18.97% (planned) of endpoints in func and coresync; on the first top clock tree and flows (runs/top-swc, commits 5538a66 and 5e01365): 44.69% and 58.20% (baseline) and 48.75% and 53.97% (planned) |
 
-CI (`make test`) ran on a clean clone of commit 02b4931 with an empty HOME, at a machine load of 10 to 13 with full-size routing beside it, and passed every step in 51 minutes (e2e-mini 2,025 s, faults 422 s). On a clean clone of commit e2d961b (guides widened by a tile) every step passed but the end-to-end one, whose detailed route the kernel killed when the full-size routes beside it ran the machine out of memory; that step alone then passed on the work tree of the same code in 2,151 s, with the planned wire 94.7% in range and the first routing pass at 599 violations.
+CI (`make test`) ran on a clean clone of commit 93d0584 with an empty HOME, beside two full-size routes and another branch's end-to-end run, and passed every step in 3,242 s of steps (e2e-mini 2,179 s, faults 603 s); the later commits change the judge's stage reader, the guide loader's fallback and the documents, and were run only in the parts named in their messages.
 
 ## 4. Known issues
 
 Every target that is not met, every test that fails and every part not
 yet built is listed below with its reason.
 
-1. The bars are not met at full size. The revision-2 planned chip fails
-   setup on 10.49% and 18.97% of its endpoints (func, coresync), against
-   14.91% and 25.54% for the baseline, and hold on 297 and 418 (baseline
-   29 and 317); the bar is 1% and no hold miss. Most setup misses are at
-   partition ends that no top-level staging can close (known issue 2) and
-   the hold misses follow the fast-corner clock spread (known issue 3).
-   The planned chip adds 301.37 um2 by the plan and 213.17 um2 by the
-   stock sessions, so it also misses the area bar (known issue 7). The
-   rerun and `make judge` were not run, so the DRC, overflow and router
-   bars are unmeasured against a noise floor (on 44 sampled windows the
-   planned chip has no KLayout rule above the baseline's, and both routes
-   ended with no router violation and no overflow), and release 1.0 (`make
-   full` from a clean checkout) has not been attempted.
-2. The partitions' own arcs leave many swc buses short of setup at a
-   partition end whatever the top does. On the frozen full-size start the
-   segment into a bank (wr, SRAM inputs clocked early inside the bank) or
-   out of the scheduler (rdreq, enq and rddata credits, deep output logic)
-   misses by 89 to 167 ps, the planner's 40 ps guard band and 20 ps skew
-   margin included, and the tx credit returns by 3 to 56 ps after their
-   I/O register. No staging removes that, so the planner refused 48 of
-   56 buses until `margins.plan_short_ends` (set in the flows) planned
-   them with every other segment closed: 28 planned, 28 unchanged, none
-   refused, 24 of them planned short. Those end segments fail setup in
-   every flow by about their shortfall less the margins, so the setup bar
-   (1% of endpoints) cannot be met on these masters; it needs the masters'
-   interface budgets, which belong to the masters' owners (known issue 9).
-   The block placement rule of the earlier version (a slot's whole 30 um
-   window inside one tap's area) refused 16 of 28 mini buses; a block is
-   now confined to the sites of its own tap's area, which gave 12 planned,
-   16 unchanged and none refused on the same mini start.
-3. The start's clock distribution meets every slow-corner aim but not
-   the fast-corner ones. On the frozen full-size start (runs/start-swc)
-   partition registers lie within 4.8 ps of P at slow and 51.9 ps at fast
-   (aim 30), top flops within 3.6 ps and 110.6 ps (aim 10), and the I/O
-   registers' clock slew is 11.6 ps at typical (aim 60); on mini, in the
-   CI run of commit 9237143, the fast figures were 6.9 and 20.8 ps. The
-   trims are set at the slow corner, and the masters' own trees scale from
-   slow to fast by other factors than the top's RVT buffers, so the banks
-   and the scheduler (about 330 ps of insertion) land late at fast against
-   the parsers (about 100 ps) and the top flops. Trims that scale like the
-   masters' trees (SLVT cells, which the top does not read) or trims set
-   for both corners at once would close it; neither is built. P is high
-   (861.3 ps on swc) because the partitions' insertion adds to the trunk,
-   and the derate then costs 74.6 ps on a segment from a partition into a
+1. The bars are not met at full size. On the start rebuilt on interface
+   insertions (runs/top-swc-start2) the planned chip fails setup on 1.65%
+   and 8.45% of its endpoints (func, coresync), against 11.62% and 22.24%
+   for the baseline, and hold on 813 and 1,075 (baseline 327 and 459); the
+   bars are 1% and no hold miss. In coresync every rx input fails setup in
+   both chips, and the hold misses of both follow the fast-corner clock
+   spread (known issue 3). In func the planned chip's 70 misses are the
+   scheduler's tx3 outputs into their I/O registers, which the plan left
+   unstaged (predicted +45.6 ps, signed off -34.4 ps), and the second
+   stage of desc3 and desc2_cr (down to -34.3 ps). The planned chip adds
+   574.22 um2 by the plan and 457.54 um2 by the stock sessions, so it
+   also misses the area bar (known issue 7). Against the rerun's noise
+   floor it adds 262 KLayout markers: one LIG.S.4-5 and one V1.S.4 marker
+   sit inside every DFFHQNx1 stage flop of a sampled window (124 flops),
+   which the ASAP7 deck flags in that cell as placed here; the stage flop
+   cell was not changed, and the cell was not checked alone. Release 1.0
+   (`make full` from a clean checkout) has not been attempted.
+2. The start of the first full-size chips of revision 2 trimmed each
+   partition clock pin for the view's `max_clock_tree_path`, the latest
+   register of the whole master. On the bank that lies 133 ps after the
+   mean of its 298 interface registers, so every bank input was clocked
+   that much early and every bus into a bank missed setup by 129 to
+   167 ps at any staging, margins included; that was taken for a limit of
+   the masters' interface arcs. The start now trims for the interface
+   registers' mean arrival, measured in each master's own database
+   (`flow/top/interface.tcl`, runs/start-swc section 4). On the rebuilt
+   start 35 buses are still planned short (`margins.plan_short_ends`) by
+   at most 46.6 ps, the 40 ps guard band and 20 ps skew margin included,
+   and the buses out of the banks now need a stage, which doubled the
+   plan's area. The bank's interface registers themselves spread from
+   218 to 379 ps at slow, so a single pin aim favours either its inputs
+   or its outputs; the mean is used, and no balance of the two is sought.
+3. The start's clock distribution meets every slow-corner aim but not the
+   top flops' fast-corner one. On the frozen full-size start
+   (runs/start-swc) partition registers lie within 3.5 ps of P at slow and
+   20.5 ps at fast (aim 30), top flops within 3.4 ps and 74.0 ps (aim 10),
+   and the I/O registers' clock slew is 11.6 ps at typical (aim 60); on
+   mini, in the CI run of commit 93d0584, 5.4 and 3.1 ps, and 3.7 and
+   20.7 ps. The trims are set at the slow corner, and the masters' SLVT
+   trees scale from slow to fast by other factors than the top's RVT
+   buffers, so at fast the top flops come early against the partitions.
+   That costs hold on every segment from a top flop into a partition
+   (the plan predicts -101.9 ps on wr0 at fast, and setup leaves the stock
+   hold repair no room there), and at the chip ports: the port budgets
+   count from a reference register near the mean arrival of the clock's
+   registers (`at_mean_arrival` of signoff), a top flop that comes early
+   at fast, so the hold repair put eight buffers on an rx input in
+   coresync (rx0_i[10] in the planned chip, rx0_i[21] in the baseline),
+   and every rx input then misses setup at slow, by up to 181.8 ps
+   (planned) and 178.7 ps (baseline). A distribution built from the masters' Vt, or trims set for both
+   corners at once, would close it; neither is on a full chip. P is high
+   (849.3 ps on swc) because the partitions' insertion adds to the trunk,
+   and the derate then costs 75.3 ps on a segment from a partition into a
    tx I/O register (setup slack with and without the derate, reconvergence
    pessimism removal on). signoff's clocks check and the start's arrivals
    against an extracted copy (`make signoff-start`) were not run at full
    size, because routing the check copy needs another 17 GB detailed
-   route.
+   route; signoff's clocks check passes on the planned chip and fails on
+   the baseline only on the coresync port skew at fast (37.9 ps against
+   30).
 4. The global router keeps no per-net layer range and rewrites every net's
    guides, so `grouper::load_guides` replaces the planned nets' guides
    after every global and incremental route, widened by one planning tile.
@@ -167,8 +179,16 @@ yet built is listed below with its reason.
    93 and 234 on the baseline; the cause was not found. The swc planned
    chip is therefore detail-routed on a fresh global route's guides
    (`DRT_GUIDES=router`), so its planned nets keep the plan's layers only
-   through the repair steps (32.1% of its planned wire ended in range),
-   and the route-guide deliverable is not met at full size. Nets under 90% in range on mini are short pin-to-flop nets.
+   through the repair steps, and the route-guide deliverable is not met at
+   full size: 32.1% of the planned wire ended in range on the first
+   start's chip, and 7.2% on the rebuilt start's (most of it on M3). On
+   the rebuilt start the router also refused the lifted routes once, after
+   the hold repair on global-route parasitics (GRT-0263 on a planned
+   repeater's output), and then its own routes read back; the flow
+   stopped, and the guide loader now routes again without lifting when a
+   read is refused (the planned chip was resumed from that stage with the
+   mended loader). Nets under 90% in range on mini are short pin-to-flop
+   nets.
 5. Islands are not used on any chip. The full bank's desc island was
    withdrawn because the clock tree then routed two nets across SRAM
    columns and global routing overflowed (runs/islands); the mini bank has
@@ -193,10 +213,10 @@ yet built is listed below with its reason.
    within reach of the plans of this version: the mini plan adds
    42.84 um2 of stages, repeaters and hold cells, where the mini baseline
    added 19.36 um2 in all (limit 19.94, a run of `tests/e2e/run.sh
-   --baseline` before commit 97f7552), and the full plan adds 301.37 um2
-   before any stock repair, where the full baseline's own records give
-   234.18 um2 (owner 10.73, stock steps 223.45; the judge's cell count was
-   not run). The planner stages every bus
+   --baseline` before commit 97f7552), and on the rebuilt full start the
+   plan adds 574.22 um2 and the stock sessions 457.54 um2 more (4,880
+   cells, mostly hold buffers), where the baseline adds 289.50 um2 (owner
+   10.73, stock sessions 278.77). The planner stages every bus
    whose segments miss its 40 ps guard band plus 20 ps skew margin, which
    the owner's fixed reach leaves alone. The planner adds at most eight
    hold cells a bit on a segment and uses buffers, since the platform's
@@ -216,12 +236,12 @@ yet built is listed below with its reason.
    113.5 ps hold on its SRAM address pins (hold buffers from the tree step
    routed along the SRAMs, with no repair after global route), the
    scheduler by 58.9 ps setup and 25.3 ps hold (runs/blocks-swc), the
-   parser by 8.8 ps setup. Their interface arcs leave the top too little
-   of the cycle on the bank's wr inputs and the scheduler's outputs
-   (known issue 2). Their slow views give clock-to-output arcs up to
-   703 ps (bank) and 776 ps (scheduler) against insertions of about 330 ps,
-   and input setup arcs up to 293 ps on the bank; the paths inside the
-   masters behind those arcs were not analysed. The scheduler's detailed route needs 24 to
+   parser by 8.8 ps setup. Their port paths keep to the 200 ps budgets of
+   their SDCs: in the bank, wr_i reaches its first register in 98 ps and
+   meets it with 21.9 ps to spare, while rdreq_i, enq_cr_i and wr_cr_o
+   miss by 5.2, 5.8 and 22.2 ps (a timing session on the routed bank with
+   its own SDC, not kept as a script). The interface registers' clock spread inside the bank (218 to
+   379 ps) is known issue 2. The scheduler's detailed route needs 24 to
    29 GB. Block DRC, LVS and antenna checks were never run.
 10. KLayout DRC runs on the whole die for mini but on a sample of 48 main
     and 12 latch-up windows for swc, because a 20 um window of a routed
@@ -234,9 +254,9 @@ yet built is listed below with its reason.
     measurement chapter); neither grid uses that via yet. signoff's
     routing check reroutes the top in strips and finished one of about 13
     in 35 minutes, so the full chips are judged without it.
-11. CI's end-to-end step took 2,025 s in the CI run of commit 02b4931, at
-    a load of 10 to 13, and the whole run 51 minutes, over the 20-minute
-    aim, most of it in detailed routing. Block views are content-stamped, so a kept build
+11. CI's end-to-end step took 2,179 s in the CI run of commit 93d0584,
+    beside full-size routes, and its steps 3,242 s in all, over the
+    20-minute aim, most of it in detailed routing. Block views are content-stamped, so a kept build
     folder would save about 600 s, and more router threads would shorten
     the rest; neither is done. It uses masters that stop at the clock tree,
     so its figures are not sign-off figures, and it runs no KLayout DRC,
@@ -246,7 +266,9 @@ yet built is listed below with its reason.
     Verilator now compiles the testbench without optimization, so
     full-length swc runs take three to five times longer.
 13. `grouper correlate` is given no evidence of hold repair or detours, so
-    those causes are never reported. `grouper::options` takes a trailing
+    those causes are never reported, and it does not count the I/O
+    register's input of an unstaged tx bus, so the judge's per-bus line
+    gave tx3 +61.4 ps where its failing table gives -34.4 ps. `grouper::options` takes a trailing
     option without a value as an empty string. The judge counts fewer
     timed endpoints (315 and 403 on mini) than `sta::endpoint_count` (329
     and 419), and `grouper check` exits 1 both for a failing bus and for an
