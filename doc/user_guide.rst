@@ -654,6 +654,7 @@ The settings come from the project's template:
        --liberty ${lib}_OA_RVT_SS_nldm_211120.lib.gz \
        --liberty ${lib}_SIMPLE_RVT_SS_nldm_211120.lib.gz \
        --liberty ${lib}_SEQ_RVT_SS_nldm_220123.lib \
+       --liberty ${lib}_INVBUF_SLVT_SS_nldm_220122.lib.gz \
        --report $TRY/plan/report.json
 
 Both ``cmp`` commands must be silent, and every line of the check must end

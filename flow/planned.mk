@@ -12,7 +12,8 @@ GROUPER_TCL    := $(PROJECT_ROOT)/tcl/grouper.tcl
 PLATFORM_DIR   := $(FLOW_HOME)/platforms/asap7
 PLAN_MASTERS   := swc_parser swc_bank swc_sched
 CHECK_LIBERTY  := $(foreach lib,AO_RVT_SS_nldm_211120.lib.gz INVBUF_RVT_SS_nldm_220122.lib.gz \
-                    OA_RVT_SS_nldm_211120.lib.gz SIMPLE_RVT_SS_nldm_211120.lib.gz SEQ_RVT_SS_nldm_220123.lib,\
+                    OA_RVT_SS_nldm_211120.lib.gz SIMPLE_RVT_SS_nldm_211120.lib.gz SEQ_RVT_SS_nldm_220123.lib \
+                    INVBUF_SLVT_SS_nldm_220122.lib.gz,\
                     --liberty $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(lib))
 
 OPENROAD       ?= openroad

@@ -83,6 +83,7 @@ top_$(1)_drc      := DRC_JOBS=$(2) DRC_SAMPLE=$(DRC_SAMPLE_$(1)) DRC_CACHE=$(BUI
                        $(TOP_FLOW)/drc.sh
 top_$(1)_png      := klayout -b -r $(TOP_FLOW)/placement_png.py \
                        -rd lefs="$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                       $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
                        $$(foreach master,$(TOP_MASTERS),$$(top_$(1)_start)/views/$$(master).lef)"
 top_$(1)_interface := $$(foreach master,$(TOP_MASTERS),$$(foreach corner,slow fast,\
                        $$(top_$(1)_blocks)/$$(master)/$$(master)_$$(corner)_interface.tsv))

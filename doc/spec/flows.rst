@@ -196,6 +196,17 @@ stays in the channels unless a detour is more than three times as long
 as the crossing. Its buffers are BUFx12f, with a repeater at the last
 free tile after at most 70 um of path.
 
+Every buffer of the distribution and of the local trees under the taps is
+SLVT, as in the masters' own trees, while the top's logic stays RVT (the
+SLVT cells are on the dont-use list outside the tree steps). The trims
+are set at the slow corner, and buffers of one Vt keep the ratio of their
+delays from slow to fast. With RVT buffers at the top and SLVT trees in
+the masters, the top flops of the full start came 74.0 ps early against
+the partitions' registers at fast (runs/top-swc-start2). The trim and
+driver tables of ``tree.tcl`` are the RVT figures scaled by the ratio of
+the two flavours that ``flow/top/cell_delays.tcl`` measures (13.2 against
+20.2 ps for BUFx12f in a chain at slow).
+
 ``core_clk`` runs from a head buffer beside its pin on one trunk to the
 trunk end, the free tile on a shortest path from the pin towards the
 farthest leaves that lies farthest from the pin, so that the common path
@@ -209,8 +220,8 @@ starts with a head buffer. ``port_clk`` reaches the clock muxes' port
 inputs the same way. Each mux output drives one buffer beside the mux,
 which drives the parser's port clock pin and the port taps of its rx
 group. The leaves are given in the table below. Each leaf is a driver
-(BUFx4 to BUFx16f) with a chain of trim cells (BUFx2 to BUFx12f) in front
-of it.
+(BUFx4 to BUFx16f, SLVT) with a chain of trim cells (BUFx2 to BUFx12f,
+SLVT) in front of it.
 
 .. list-table::
    :header-rows: 1
@@ -777,7 +788,9 @@ Both flows clock their top flops from the start's distribution (section
 clock net (``core_clk`` or a ``pclk_<p>``) to its nearest tap of that
 clock by the rule of section 7.1, and the stock builder runs
 (``clock_tree_synthesis -sink_clustering_enable -repair_clock_nets``)
-with ``-clk_nets`` set to the tap nets that have sinks. It builds nothing
+with ``-clk_nets`` set to the tap nets that have sinks and a buffer list
+of SLVT BUFx2 to BUFx12f, which are taken off the dont-use list for that
+command alone. It builds nothing
 above the taps. The builder can move the driver of a net that it builds
 on towards the sinks, but the distribution's cells are LOCKED, and on the
 mini start's check copy none of them moved, so every tap stays where the

@@ -147,7 +147,8 @@ prove() {
   # Cell functions from the platform's Liberty, unpacked for Yosys
   mkdir -p "$out/lib"
   cell_libs=()
-  for lib in "$platform"/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_nldm_2*.lib.gz; do
+  for lib in "$platform"/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_nldm_2*.lib.gz \
+             "$platform"/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_TT_nldm_2*.lib.gz; do
     plain=$out/lib/$(basename "$lib" .gz)
     gzip -dc "$lib" > "$plain" || return 1
     cell_libs+=("$plain")

@@ -48,7 +48,7 @@ if {[llength $tap_nets] == 0} { error "clock check: no flop on any tap" }
 # The clock net repair refuses a dont-touch load (RSZ-3006), so the clock
 # muxes lose their flag for the builder alone.
 unset_dont_touch [get_cells u_pclk_mux_*]
-clock_tree_synthesis -clk_nets $tap_nets -sink_clustering_enable -repair_clock_nets
+build_local_trees $tap_nets
 set_dont_touch [get_cells u_pclk_mux_*]
 estimate_parasitics -placement
 detailed_placement

@@ -9,11 +9,7 @@ source $::env(FLOW_DIR)/tree.tcl
 # Cells at TT. The masters have no typical view, and no top flop's clock
 # passes through one.
 source $platform/liberty_suppressions.tcl
-foreach lib {AO_RVT_TT_nldm_211120.lib.gz INVBUF_RVT_TT_nldm_220122.lib.gz
-             OA_RVT_TT_nldm_211120.lib.gz SIMPLE_RVT_TT_nldm_211120.lib.gz
-             SEQ_RVT_TT_nldm_220123.lib} {
-  read_liberty $cells_lib/asap7sc7p5t_$lib
-}
+read_cells TT
 read_db $::env(DATABASE)
 source $platform/setRC.tcl
 set ::env(MODE) func

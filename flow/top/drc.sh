@@ -47,7 +47,8 @@ measure() { /usr/bin/time -f "%e %M" -o "$1" "${@:2}"; }
 
 if [ -n "$def" ]; then
   lefs="$platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef"
-  streams="$platform/gds/asap7sc7p5t_28_R_220121a.gds"
+  lefs="$lefs $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef"
+  streams="$platform/gds/asap7sc7p5t_28_R_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds"
   for master in $masters; do
     for file in "$blocks/$master/$master.lef" "$blocks/$master/$master.gds"; do
       if [ ! -s "$file" ]; then

@@ -12,10 +12,6 @@ set threads  [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 2}]
 set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
 file mkdir $out
 
-set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R
-                DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R
-                DECAPx10_ASAP7_75t_R}
-
 # ==========================================================================
 # Procedures
 # ==========================================================================
@@ -23,8 +19,7 @@ set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R
 # Technology, cell and block abstracts, for a session that reads a DEF
 proc read_abstracts {} {
   global platform masters
-  read_lef $platform/lef/asap7_tech_1x_201209.lef
-  read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+  read_cell_lefs
   foreach master $masters {
     if {[info exists ::env(LEF_COPIES)]} {
       read_lef $::env(LEF_COPIES)/$master.lef

@@ -47,7 +47,7 @@ for {set k 0} {$k < $sinks} {incr k} {
 detailed_placement
 
 # Stock builder on that tap alone, as the flows build it
-clock_tree_synthesis -clk_nets $net_name -sink_clustering_enable -repair_clock_nets
+build_local_trees $net_name
 top_tree::timing
 
 # Mean delay from the tap's output to its sinks, their spread, and how far

@@ -7,9 +7,6 @@ source $::env(FLOW_DIR)/setup.tcl
 set out $::env(OUT)
 
 load_design $::env(DATABASE)
-set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R
-                DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R
-                DECAPx10_ASAP7_75t_R}
 set start [clock seconds]
 
 # Global route

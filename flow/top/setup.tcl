@@ -8,7 +8,48 @@ set arrangement     $::env(ARRANGEMENT)
 set blocks          $::env(BLOCKS)
 set masters         {swc_parser swc_bank swc_sched}
 set cells_lib       $platform/lib/NLDM
-set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL}
+
+# Cells
+# The top's logic is RVT. The clock distribution and the taps' local trees
+# use SLVT buffers, as the masters' own trees do, so that the top flops and
+# the partition registers move alike from the slow to the fast corner.
+set cell_libs  {AO_RVT_TAG_nldm_211120.lib.gz INVBUF_RVT_TAG_nldm_220122.lib.gz
+                OA_RVT_TAG_nldm_211120.lib.gz SIMPLE_RVT_TAG_nldm_211120.lib.gz
+                SEQ_RVT_TAG_nldm_220123.lib INVBUF_SLVT_TAG_nldm_220122.lib.gz}
+set cell_lefs  {asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef}
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R
+                DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R
+                DECAPx10_ASAP7_75t_R}
+set clock_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+                   BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+
+proc read_cells {tag {corner ""}} {
+  global cells_lib cell_libs
+  foreach lib $cell_libs {
+    set path $cells_lib/asap7sc7p5t_[string map [list TAG $tag] $lib]
+    if {$corner eq ""} {
+      read_liberty $path
+    } else {
+      read_liberty -corner $corner $path
+    }
+  }
+}
+
+proc read_cell_lefs {} {
+  global platform cell_lefs
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach lef $cell_lefs { read_lef $platform/lef/$lef }
+}
+
+# The stock clock builder under the taps, with SLVT buffers
+proc build_local_trees {nets} {
+  global clock_buffers
+  unset_dont_use $clock_buffers
+  clock_tree_synthesis -clk_nets $nets -sink_clustering_enable -repair_clock_nets \
+    -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_SL
+  set_dont_use $clock_buffers
+}
 
 proc block_view {master pattern} {
   set found [glob -nocomplain $::blocks/$master/$pattern]
@@ -19,7 +60,7 @@ proc block_view {master pattern} {
 }
 
 proc load_design {file} {
-  global platform masters cells_lib dont_use_cells
+  global platform masters dont_use_cells
 
   # Corners
   source $platform/liberty_suppressions.tcl
@@ -28,11 +69,7 @@ proc load_design {file} {
   suppress_message STA 1111
   define_corners slow fast
   foreach {corner tag} {slow SS fast FF} {
-    foreach lib {AO_RVT_TAG_nldm_211120.lib.gz INVBUF_RVT_TAG_nldm_220122.lib.gz
-                 OA_RVT_TAG_nldm_211120.lib.gz SIMPLE_RVT_TAG_nldm_211120.lib.gz
-                 SEQ_RVT_TAG_nldm_220123.lib} {
-      read_liberty -corner $corner $cells_lib/asap7sc7p5t_[string map [list TAG $tag] $lib]
-    }
+    read_cells $tag $corner
     foreach master $masters {
       read_liberty -corner $corner [block_view $master ${master}_${corner}.lib]
     }
@@ -42,8 +79,7 @@ proc load_design {file} {
   if {[file extension $file] eq ".odb"} {
     read_db $file
   } else {
-    read_lef $platform/lef/asap7_tech_1x_201209.lef
-    read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+    read_cell_lefs
     foreach master $masters {
       if {[info exists ::env(LEF_COPIES)]} {
         read_lef $::env(LEF_COPIES)/$master.lef

@@ -13,11 +13,7 @@ set corner $::env(CORNER)
 # and generated latencies mix the corners.
 source $platform/liberty_suppressions.tcl
 set tag [dict get {slow SS fast FF} $corner]
-foreach lib {AO_RVT_TAG_nldm_211120.lib.gz INVBUF_RVT_TAG_nldm_220122.lib.gz
-             OA_RVT_TAG_nldm_211120.lib.gz SIMPLE_RVT_TAG_nldm_211120.lib.gz
-             SEQ_RVT_TAG_nldm_220123.lib} {
-  read_liberty $cells_lib/asap7sc7p5t_[string map [list TAG $tag] $lib]
-}
+read_cells $tag
 foreach master $masters {
   read_liberty [block_view $master ${master}_${corner}.lib]
 }

@@ -182,9 +182,6 @@ proc bus_path {pin direction} {
 # Repair settings
 # --------------------------------------------------------------------------
 
-set fill_cells    {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R
-                   DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R
-                   DECAPx10_ASAP7_75t_R}
 # Hold repair stops at 20% of the top's instances by default, and the top
 # holds few cells of its own besides the stages: a mini baseline needed
 # 886 hold buffers and stopped at 883 (RSZ-0060).
@@ -314,7 +311,7 @@ if {$stage eq "cts"} {
   # muxes carry the flag. It is lifted for the tree alone.
   unset_dont_touch [get_cells u_pclk_mux_*]
   if {[llength $tap_nets] > 0} {
-    clock_tree_synthesis -clk_nets $tap_nets -sink_clustering_enable -repair_clock_nets
+    build_local_trees $tap_nets
   }
   set_dont_touch [get_cells u_pclk_mux_*]
   estimate_parasitics -placement

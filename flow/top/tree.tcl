@@ -4,8 +4,8 @@
 # ==========================================================================
 
 namespace eval top_tree {
-  variable buffer_cell  BUFx12f_ASAP7_75t_R
-  variable driver_cell  BUFx12f_ASAP7_75t_R
+  variable buffer_cell  BUFx12f_ASAP7_75t_SL
+  variable driver_cell  BUFx12f_ASAP7_75t_SL
   variable proxy_cell   DFFHQNx1_ASAP7_75t_R
   variable span_um      70.0
   variable tap_pitch_um 60.0
@@ -20,24 +20,27 @@ namespace eval top_tree {
   variable local_sinks  64
   # Delay left to each leaf when trims move up to a branch
   variable reserve_ps   30.0
-  # Leaf drivers and their delay over BUFx12f's at the slow corner (ps)
+  # Leaf drivers and their delay over BUFx12f's at the slow corner (ps).
+  # The SLVT figures are the RVT ones measured in the flow, scaled by the
+  # ratio of the two flavours that cell_delays.tcl gives.
   variable driver_cells {
-    BUFx12f_ASAP7_75t_R  0.0
-    BUFx6f_ASAP7_75t_R   1.4
-    BUFx16f_ASAP7_75t_R  4.1
-    BUFx10_ASAP7_75t_R   7.1
-    BUFx8_ASAP7_75t_R   10.9
-    BUFx4_ASAP7_75t_R   15.5
+    BUFx12f_ASAP7_75t_SL  0.0
+    BUFx6f_ASAP7_75t_SL   0.9
+    BUFx16f_ASAP7_75t_SL  3.3
+    BUFx10_ASAP7_75t_SL   5.0
+    BUFx8_ASAP7_75t_SL    7.7
+    BUFx4_ASAP7_75t_SL   10.4
   }
   # Mode of the last case analysis on clk_sel
   variable current_mode func
-  # Trim cells and their delay in a chain at the slow corner (ps)
+  # Trim cells and their delay in a chain at the slow corner (ps), scaled
+  # in the same way
   variable trim_cells {
-    BUFx12f_ASAP7_75t_R 26.0
-    BUFx3_ASAP7_75t_R   27.9
-    BUFx2_ASAP7_75t_R   30.4
-    BUFx8_ASAP7_75t_R   37.2
-    BUFx4_ASAP7_75t_R   39.7
+    BUFx12f_ASAP7_75t_SL 17.0
+    BUFx3_ASAP7_75t_SL   17.8
+    BUFx2_ASAP7_75t_SL   19.3
+    BUFx8_ASAP7_75t_SL   24.6
+    BUFx4_ASAP7_75t_SL   25.8
   }
 }
 
@@ -1333,7 +1336,7 @@ proc top_tree::add_local {} {
   set local_rules {}
   foreach net $tap_nets { lappend local_rules $net [[$block findNet $net] getNonDefaultRule] }
 
-  clock_tree_synthesis -clk_nets $tap_nets -sink_clustering_enable -repair_clock_nets
+  build_local_trees $tap_nets
 
   # What the builder added and moved
   set local_cells {}

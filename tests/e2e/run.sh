@@ -322,7 +322,7 @@ PYTHON
   echo "bad input: bus $bus reported with one stage more"
   local rc=0 lib liberty=()
   for lib in AO_RVT_SS_nldm_211120.lib.gz INVBUF_RVT_SS_nldm_220122.lib.gz OA_RVT_SS_nldm_211120.lib.gz \
-             SIMPLE_RVT_SS_nldm_211120.lib.gz SEQ_RVT_SS_nldm_220123.lib; do
+             SIMPLE_RVT_SS_nldm_211120.lib.gz SEQ_RVT_SS_nldm_220123.lib INVBUF_SLVT_SS_nldm_220122.lib.gz; do
     liberty+=(--liberty "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_$lib")
   done
   "$CARGO_TARGET_DIR/release/grouper" check --table "$table" --verilog "$top/planned/6_final.v" \

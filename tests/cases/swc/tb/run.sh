@@ -168,7 +168,12 @@ rtl_cells=("$cells/asap7sc7p5t_AO_RVT_TT_201020.v" "$cells/asap7sc7p5t_INVBUF_RV
 
 # Verilator does not read the kit's UDP flops, so the platform's own
 # behavioural flops stand in for them
+# The top's clock distribution uses SLVT buffers, which the platform has
+# no models of. The RVT models serve under the SLVT names.
+sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v" >"$build/models/INVBUF_SLVT.v"
+
 gate_cells=("${rtl_cells[@]}"
+            "$build/models/INVBUF_SLVT.v"
             "$cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
             "$cells/asap7sc7p5t_OA_RVT_TT_201020.v"
             "$cells/dff.v"
