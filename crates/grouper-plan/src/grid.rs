@@ -114,9 +114,11 @@ impl Grid {
             }
         }
 
-        // blocked area per tile and layer
+        // blocked area per tile and layer, and over a partition the span of
+        // the over-block layers' tracks that a blockage cuts
         let layer_count = grid.layers.len();
         let mut blocked = vec![0.0f64; grid.capacity.len()];
+        let mut cut: Vec<Vec<(i64, i64)>> = vec![Vec::new(); grid.capacity.len()];
         for blockage in &problem.blockages {
             let Some(layer) = grid.layers.iter().position(|l| l.name == blockage.layer) else {
                 continue;
@@ -135,7 +137,15 @@ impl Grid {
                     let tile_rect = grid.tile_rect(column, row);
                     let w = (rect.xh.min(tile_rect.xh) - rect.xl.max(tile_rect.xl)).max(0) as f64;
                     let h = (rect.yh.min(tile_rect.yh) - rect.yl.max(tile_rect.yl)).max(0) as f64;
-                    blocked[grid.index(column, row) * layer_count + layer] += w * h;
+                    let index = grid.index(column, row);
+                    blocked[index * layer_count + layer] += w * h;
+                    if w > 0.0 && h > 0.0 && grid.partition[index].is_some() && grid.layers[layer].over_block {
+                        let span = match grid.layers[layer].direction {
+                            Direction::Horizontal => (rect.yl.max(tile_rect.yl), rect.yh.min(tile_rect.yh)),
+                            Direction::Vertical => (rect.xl.max(tile_rect.xl), rect.xh.min(tile_rect.xh)),
+                        };
+                        cut[index * layer_count + layer].push(span);
+                    }
                 }
             }
         }
@@ -160,7 +170,14 @@ impl Grid {
                         Direction::Horizontal => rect.yh - rect.yl,
                         Direction::Vertical => rect.xh - rect.xl,
                     } as f64;
-                    let open = (1.0 - blocked[index * layer_count + l] / area).clamp(0.0, 1.0);
+                    // A track over a partition carries a bit across the whole
+                    // tile, so a blockage on any part of it takes the track.
+                    let open = if over_partition {
+                        1.0 - merged_length(&mut cut[index * layer_count + l]) as f64 / across
+                    } else {
+                        1.0 - blocked[index * layer_count + l] / area
+                    }
+                    .clamp(0.0, 1.0);
                     grid.capacity[index * layer_count + l] =
                         (across / layer.pitch as f64 * open * settings.track_share) as f32;
                 }
@@ -302,6 +319,21 @@ impl Grid {
     }
 }
 
+/// Length covered by a set of intervals.
+fn merged_length(spans: &mut [(i64, i64)]) -> i64 {
+    spans.sort_unstable();
+    let mut total = 0;
+    let mut reach = i64::MIN;
+    for &(low, high) in spans.iter() {
+        let low = low.max(reach);
+        if high > low {
+            total += high - low;
+        }
+        reach = reach.max(high);
+    }
+    total
+}
+
 #[cfg(test)]
 mod tests {
     use super::*;
@@ -364,6 +396,35 @@ mod tests {
         let tile = grid.index(20, 10);
         let expected = 10_000.0 / 64.0 * 0.6 * 0.5;
         assert!((grid.capacity(tile, layer(&grid, "M6")) as f64 - expected).abs() < 1e-3);
+    }
+
+    #[test]
+    fn blockage_over_a_partition_takes_every_track_it_cuts() {
+        let mut problem = two_partitions();
+        let tile = (8, 10);
+        let outline = {
+            let grid = grid_of(&problem);
+            grid.tile_rect(tile.0, tile.1)
+        };
+        let um = |dbu: i64| dbu as f64 / 1000.0;
+        // left quarter of the tile on M6 (horizontal) over the upper half, and
+        // two overlapping strips on M7 (vertical) over 3 um of its width
+        problem.blockages.push(Blockage {
+            layer: "M6".into(),
+            rect: rect(um(outline.xl), um(outline.yl) + 5.0, um(outline.xl) + 2.5, um(outline.yh)),
+        });
+        for (from, to) in [(1.0, 3.0), (2.0, 4.0)] {
+            problem.blockages.push(Blockage {
+                layer: "M7".into(),
+                rect: rect(um(outline.xl) + from, um(outline.yl), um(outline.xl) + to, um(outline.yh)),
+            });
+        }
+        let grid = grid_of(&problem);
+        let index = grid.index(tile.0, tile.1);
+        assert_eq!(grid.partition(index), Some(0));
+        let full = 10_000.0 / 64.0 * 0.6;
+        assert!((grid.capacity(index, layer(&grid, "M6")) as f64 - full * 0.5).abs() < 1e-3);
+        assert!((grid.capacity(index, layer(&grid, "M7")) as f64 - full * 0.7).abs() < 1e-3);
     }
 
     #[test]
