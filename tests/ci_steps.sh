@@ -47,6 +47,7 @@ step chip-bench     tests/cases/swc/tb/run.sh
 step sdc            flow/top/check_sdc.sh mini
 step islands        tests/cases/islands/run.sh build/ci/islands 2
 step drc-test       flow/top/drc_test.sh build/ci/drc-test
+step judge-test     python3 flow/judge/judge_test.py
 
 # Mini arrangement end to end
 step e2e-mini       tests/e2e/run.sh

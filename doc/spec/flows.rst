@@ -1080,8 +1080,20 @@ correlate`` gives the bus for that mode, with predicted and signed-off
 slack. Elsewhere it is read from the kind of path and from the corners at
 which it fails.
 
+Beside the bar on new KLayout DRC markers, the judge splits the new
+markers of each chip. A new marker of LIG.S.4-5 or V1.S.4 is explained up
+to the number of positive-edge flops that the chip holds at the top
+beyond the start, which the rerun routes with fill added and nothing
+else, and every other new marker is unexplained. The flops are read from
+the judge's cell lists (``cells.tsv``) and, for a sampled DRC, counted
+only where their box reaches a checked window, so the explained count is
+then an upper bound. A sampled run without its window list stops the
+judge. ``flow/judge/judge_test.py`` (CI step ``judge-test``) tests the
+split on small inputs.
+
 ``flow/judge/faults.sh`` runs the judge on copies of its inputs with one
 planted fault each (an added cell moved onto a partition, late setup,
 one hold miss, a bus that ``grouper check`` refuses, area, overflow, a new
-DRC rule and an unreadable slack file) and fails unless every fault fails
+DRC rule, which must also leave one more marker unexplained, and an
+unreadable slack file) and fails unless every fault fails
 its bar or stops the judge (``make mini-judge-faults``).

@@ -19,6 +19,9 @@ inputs=$(cd "$build" && find rerun baseline planned judge \
      -o -name check.txt -o -name placement.txt -o -name owner_stages.txt \) \
   -not -path '*/drc/*' -not -path 'judge/faults/*' -not -path 'judge/scratch*')
 
+# Lattice of a sampled DRC, for the flops on its checked windows
+inputs="$inputs $(cd "$build" && find baseline planned -path '*/drc/main/windows.txt')"
+
 copy() {
   rm -rf "$scratch/$1"
   mkdir -p "$scratch/$1"
@@ -121,6 +124,14 @@ copy drc
 awk '$1 == "klayout_drc_markers" { $2 = $2 + 1 } { print } END { print "klayout_drc PLANTED.S.1 1" }' \
   "$build/planned/figures.txt" > "$scratch/drc/planned/figures.txt"
 run drc "new KLayout DRC markers" || failed=1
+python3 - "$scratch/clean/out/judge.json" "$scratch/drc/out/judge.json" <<'PYTHON' || failed=1
+import json, sys
+before, after = (json.load(open(path))["flows"]["planned"]["klayout_new"] for path in sys.argv[1:])
+if after["unexplained"] != before["unexplained"] + 1 or after["explained"] != before["explained"]:
+    sys.exit(f"fault drc: unexplained markers {before['unexplained']} -> {after['unexplained']}, "
+             f"explained {before['explained']} -> {after['explained']}, not one more unexplained")
+print(f"fault drc: unexplained markers {before['unexplained']} -> {after['unexplained']}")
+PYTHON
 
 # Unreadable slack file
 copy unreadable

@@ -11,6 +11,7 @@ import json
 import re
 import sys
 import tomllib
+from collections import Counter
 from pathlib import Path
 
 from stages import Refused, read_owner_record
@@ -21,6 +22,13 @@ SETUP_LIMIT_PCT = 1.0
 AREA_LIMIT_PCT = 3.0
 PLAN_LIMIT_S = 900.0
 FILL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+
+# Markers that the kit's own layout of each positive-edge flop carries on
+# every instance, whatever its placement and routing. flow/top/drc_test.sh
+# measures them on isolated instances (tests/cases/kit_flops).
+FLOP_RULES = ("LIG.S.4-5", "V1.S.4")
+FLOP_MARKERS = {f"{cell}_ASAP7_75t_{threshold}": {"LIG.S.4-5": 1, "V1.S.4": 1}
+                for cell in ("DFFHQNx1", "DFFHQNx2", "DFFHQNx3", "DFFHQx4") for threshold in ("R", "L", "SL")}
 
 
 class Unreadable(Exception):
@@ -127,7 +135,11 @@ def signed_off(folder):
 def cells(folder):
     path = need(Path(folder) / "cells.tsv")
     with open(path) as file:
-        rows = list(csv.DictReader(file, delimiter="\t"))
+        reader = csv.DictReader(file, delimiter="\t")
+        rows = list(reader)
+    missing = {"name", "master", "kind", "x0", "y0", "x1", "y1", "area_um2"} - set(reader.fieldnames or [])
+    if missing:
+        raise Unreadable(f"{path}: no column {', '.join(sorted(missing))}")
     if not rows:
         raise Unreadable(f"{path}: no cell")
     for row in rows:
@@ -175,7 +187,81 @@ def routing(folder):
 
     # a sampled run is compared only with one sampled alike
     result["klayout_windows"] = (values.get("klayout_drc_windows"), values.get("klayout_drc_strides", "1 1"))
+    result["klayout_strides"] = values.get("klayout_drc_strides")
     return result
+
+
+# ==========================================================================
+# Kit flop markers
+# ==========================================================================
+
+# Lattice of the main windows of a sampled KLayout DRC, or None when the
+# whole die was checked
+def checked_lattice(folder, strides):
+    if not strides or not strides.split():
+        raise Unreadable(f"{Path(folder) / 'figures.txt'}: no figure klayout_drc_strides")
+    stride = strides.split()[0]
+    if stride == "1":
+        return None
+    path = need(Path(folder) / "drc" / "main" / "windows.txt")
+    header = {}
+    for line in path.read_text().splitlines():
+        parts = line.split()
+        if not parts or parts[0] != "#":
+            break
+        header[parts[1] if len(parts) > 1 else ""] = parts[2:]
+    try:
+        x0, y0, step, columns, lines = (int(value) for value in header["lattice"][:5])
+        dbu = float(header["lattice"][5])
+        listed = int(header["stride"][0])
+    except (KeyError, IndexError, ValueError):
+        raise Unreadable(f"{path}: no lattice or stride line") from None
+    if str(listed) != stride:
+        raise Unreadable(f"{path}: stride {listed}, figures give {stride}")
+    return {"x0": x0 * dbu, "y0": y0 * dbu, "step": step * dbu, "columns": columns, "lines": lines,
+            "stride": listed}
+
+
+# A flop counts when its box reaches a checked window. A flop across the
+# edge of a checked window may have its markers counted in the unchecked
+# one, so on a sample the count is an upper bound.
+def on_checked(row, lattice):
+    def span(low, high, origin, count):
+        first = int((low - origin) // lattice["step"])
+        last = int((high - origin) // lattice["step"])
+        return range(min(max(first, 0), count - 1), min(max(last, 0), count - 1) + 1)
+    stride = lattice["stride"]
+    offsets = (min(stride // 2, lattice["columns"] - 1), min(stride // 2, lattice["lines"] - 1))
+    columns = span(row["x0"], row["x1"], lattice["x0"], lattice["columns"])
+    lines = span(row["y0"], row["y1"], lattice["y0"], lattice["lines"])
+    return any(column % stride == offsets[0] for column in columns) and \
+        any(line % stride == offsets[1] for line in lines)
+
+
+def top_flops(cells, lattice):
+    return Counter(row["master"] for row in cells.values()
+                   if row["master"] in FLOP_MARKERS and (lattice is None or on_checked(row, lattice)))
+
+
+def new_markers(rules, floor):
+    return {rule: count - floor["klayout_rules"].get(rule, 0) for rule, count in rules.items()
+            if count > floor["klayout_rules"].get(rule, 0)}
+
+
+# New markers of a flop rule are explained up to the count that the flops
+# added over the rerun carry. Everything else is left unexplained.
+def explain_markers(new, rerun_flops, run_flops):
+    masters = set(rerun_flops) | set(run_flops)
+    added = sum(run_flops.values()) - sum(rerun_flops.values())
+    rules = {}
+    for rule in FLOP_RULES:
+        carried = sum((run_flops.get(master, 0) - rerun_flops.get(master, 0)) * FLOP_MARKERS[master].get(rule, 0)
+                      for master in masters)
+        rules[rule] = {"new": new.get(rule, 0), "carried": carried,
+                       "explained": min(new.get(rule, 0), max(carried, 0))}
+    explained = sum(entry["explained"] for entry in rules.values())
+    return {"new": sum(new.values()), "added_flops": added, "explained": explained,
+            "unexplained": sum(new.values()) - explained, "rules": rules}
 
 
 # ==========================================================================
@@ -421,6 +507,12 @@ def flow(name, build, buses, start_cells, signoff_report):
     result["added"] = added_cells(start_cells, final, core, islands)
     result["routing"] = routing(root)
     result["signoff"] = signoff_checks(signoff_report) if signoff_report else {}
+
+    # The rerun places fill on the start and nothing else, so its flops are
+    # the start's
+    lattice = checked_lattice(root, result["routing"]["klayout_strides"])
+    result["flops"] = {"rerun": top_flops(start_cells, lattice), "run": top_flops(final, lattice),
+                       "checked": "whole die" if lattice is None else f"sample, stride {lattice['stride']}"}
     return result
 
 
@@ -458,8 +550,7 @@ def flow_bars(bars, name, result, floor):
         detail=f"{result['added']['checked']} added cells checked")
 
     r = result["routing"]
-    new = {rule: count - floor["klayout_rules"].get(rule, 0) for rule, count in r["klayout_rules"].items()
-           if count > floor["klayout_rules"].get(rule, 0)}
+    new = new_markers(r["klayout_rules"], floor)
     bar(bars, "new KLayout DRC markers", name, "", sum(new.values()), 0, not new,
         detail=", ".join(f"{k}: {v}" for k, v in sorted(new.items()))
         or f"{r['klayout_drc_markers']} markers, rerun {sum(floor['klayout_rules'].values())}")
@@ -491,6 +582,8 @@ def judge(args):
     bars = []
     for name, result in flows.items():
         flow_bars(bars, name, result, floor)
+        result["klayout_new"] = explain_markers(new_markers(result["routing"]["klayout_rules"], floor),
+                                                result["flops"]["rerun"], result["flops"]["run"])
 
     # Area and run time
     planned = build / "planned"
@@ -559,6 +652,20 @@ def markdown(result):
             text(planned["value"], first["unit"]) if planned else "",
             text(first["limit"], first["unit"]),
             ("yes" if planned["pass"] else "**no**") if planned else ""))
+
+    lines += ["", "The new KLayout DRC markers of each chip are split in the table below. A marker of "
+              f"{' or '.join(FLOP_RULES)} is explained up to the count that the kit's layout gives the "
+              "positive-edge flops that the chip adds over the rerun, one of each rule a flop. The bar above "
+              "counts every new marker.", "",
+              "| Chip | New markers | Added flops | Flops counted on | " +
+              " | ".join(f"Explained {rule}" for rule in FLOP_RULES) + " | Unexplained |",
+              "|---|---|---|---|" + "---|" * len(FLOP_RULES) + "---|"]
+    for flow_name in ("baseline", "planned"):
+        split = result["flows"][flow_name]["klayout_new"]
+        lines.append(f"| {flow_name} | {split['new']} | {split['added_flops']} | "
+                     f"{result['flows'][flow_name]['flops']['checked']} | " +
+                     " | ".join(f"{split['rules'][rule]['explained']}" for rule in FLOP_RULES) +
+                     f" | {split['unexplained']} |")
 
     checks = sorted({c for f in result["flows"].values() for c in f["signoff"]})
     if checks:
@@ -644,6 +751,9 @@ def main():
     (out / "judge.json").write_text(json.dumps(result, indent=1) + "\n")
     (out / "judge.md").write_text(markdown(result))
     print(markdown(result))
+    split = result["flows"]["planned"]["klayout_new"]
+    print(f"judge: new KLayout DRC markers of the planned chip: {split['new']}, {split['explained']} explained by "
+          f"{split['added_flops']} added flops, {split['unexplained']} unexplained")
     for b in result["bars"]:
         if b["flow"] == "planned" and not b["pass"]:
             print(f"judge: FAIL {b['bar']} {b['mode']}: {b['value']} against {b['limit']} {b['detail']}".rstrip())
