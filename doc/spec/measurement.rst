@@ -395,8 +395,9 @@ For bar 3 the reference is the rerun, rule by rule the larger of its two
 copies (section 11.4).
 
 ``flow/top/drc_test.sh OUT`` checks the tiling on a 30 um layout drawn for
-it, with markers on window edges and corners, in about three minutes. It
-passes when every check of the table below holds.
+it, with markers on window edges and corners, and the markers of isolated
+kit cells (``tests/cases/kit_flops``), in about 90 s on two cores. It passes
+when every check of the table below holds.
 
 .. list-table::
    :header-rows: 1
@@ -425,6 +426,12 @@ passes when every check of the table below holds.
      - the compare exits with 2 on counts without a total
    * - missing master
      - drc.sh exits with 1 and names the master whose GDS is missing
+   * - kit cells
+     - three instances of each cell of ``markers.tsv``, N and FS, each
+       with a well tap 1 um away, carry exactly the markers that the table
+       lists for the cell, the judge's flop rows agree with the table, and
+       the check refuses a table that calls DFFHQNx1 clean and a run
+       without its marker list
 
 12.2.3 Supply grid vias
 ~~~~~~~~~~~~~~~~~~~~~~~

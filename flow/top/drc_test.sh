@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ==========================================================================
 # drc_test.sh
-# Tiled DRC against a flat run, on a small layout
+# Tiled DRC against a flat run, and kit cell markers
 # ==========================================================================
 set -uo pipefail
 
@@ -167,8 +167,31 @@ rc=$?
 [ $rc -eq 1 ] && grep -q "swc_parser.gds missing" "$out/missing.err" \
   || fail "drc.sh returned $rc without a master's GDS, not 1 with its name"
 
+# --------------------------------------------------------------------------
+# Kit flops
+# --------------------------------------------------------------------------
+
+# Isolated instances of kit cells must carry exactly the markers of the
+# case's table, and the check must refuse a table that calls DFFHQNx1 clean
+# and a run whose marker list is missing.
+kit=$flow/../../tests/cases/kit_flops
+"$kit/run.sh" "$out/kit_flops" > "$out/kit_flops.txt" 2>&1 \
+  || fail "kit cell markers differ from their table (kit_flops.txt)"
+sed 's/^\(DFFHQNx1_ASAP7_75t_R  *\).*/\1none/' "$kit/markers.tsv" > "$out/kit_clean.tsv"
+kit_check() {
+  python3 "$kit/check.py" --table "$1" --instances "$out/kit_flops/instances.tsv" \
+    --markers "$2" --counts "$out/kit_flops/drc/drc.txt" > /dev/null 2>&1
+}
+kit_check "$out/kit_clean.tsv" "$out/kit_flops/drc/markers.tsv"
+rc=$?
+[ $rc -eq 1 ] || fail "the kit cell check returned $rc on a table that calls DFFHQNx1 clean, not 1"
+kit_check "$kit/markers.tsv" "$out/kit_flops/drc/missing.tsv"
+rc=$?
+[ $rc -eq 2 ] || fail "the kit cell check returned $rc without a marker list, not 2"
+
 sed "s/^/short: /" "$out/short_new.txt"
+grep "^pass " "$out/kit_flops.txt" | sed "s/^pass */kit: /"
 if [ $failed -eq 0 ]; then
-  echo "pass tiled counts equal flat counts rule by rule, and the short is caught"
+  echo "pass tiled counts equal flat counts rule by rule, the short is caught, kit cells carry their markers"
 fi
 exit $failed
