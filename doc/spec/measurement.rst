@@ -394,6 +394,14 @@ when a count file cannot be read or its rules do not add up to its total.
 For bar 3 the reference is the rerun, rule by rule the larger of its two
 copies (section 11.4).
 
+The kit's own layout of every positive-edge flop (DFFHQNx1, DFFHQNx2,
+DFFHQNx3 and DFFHQx4 at each threshold voltage) carries one LIG.S.4-5 and
+one V1.S.4 marker, so every flop added at the top adds that pair and the
+bar cannot pass for a chip that adds flops, the baseline included. The
+bar is kept, and the judge reports beside it the new markers of the two
+rules that the added flops explain and those left unexplained (section
+11.7).
+
 ``flow/top/drc_test.sh OUT`` checks the tiling on a 30 um layout drawn for
 it, with markers on window edges and corners, and the markers of isolated
 kit cells (``tests/cases/kit_flops``), in about 90 s on two cores. It passes

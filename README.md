@@ -48,8 +48,9 @@ The test command, which CI runs through `.ci/run`, is:
     make test
 
 It runs the Rust tests, the generator check, the RTL lint and directed
-benches, the chip testbench on mini, the SDC check, the mini arrangement
-end to end, the island cases and the planted faults, and prints the time
+benches, the chip testbench on mini, the SDC check, the island cases, the
+KLayout DRC self-test, the judge's unit tests, the mini arrangement end to
+end and the planted faults, and prints the time
 of each step. The end-to-end step (`tests/e2e/run.sh`) hardens each mini
 master only to its clock tree, then builds the start with its clock
 distribution and arrivals file, plans, replays, runs the planned flow's
@@ -122,7 +123,8 @@ yet built is listed below with its reason.
    floor it adds 262 KLayout markers: one LIG.S.4-5 and one V1.S.4 marker
    sit inside every DFFHQNx1 stage flop of a sampled window (124 flops),
    which the ASAP7 deck flags in that cell as placed here; the stage flop
-   cell was not changed, and the cell was not checked alone. Release 1.0
+   cell was not changed, and the cell alone carries the same pair (known
+   issue 23). Release 1.0
    (`make full` from a clean checkout) has not been attempted.
 2. The start of the first full-size chips of revision 2 trimmed each
    partition clock pin for the view's `max_clock_tree_path`, the latest
@@ -316,6 +318,20 @@ yet built is listed below with its reason.
     `tcl/grouper.tcl`; they were left as they are.
 22. The mini records in runs/ (start, rerun, baseline, planned) and
     runs/layer-ranges predate the second revision.
+23. The bar on new KLayout DRC markers cannot be met by any flow that adds
+    flops at the top, the baseline included. Isolated instances of the
+    kit's DFFHQNx1, DFFHQNx2, DFFHQNx3 and DFFHQx4, in RVT, LVT and SLVT
+    alike, each carry exactly one LIG.S.4-5 and one V1.S.4 marker of their
+    own, in N and FS orientation, with a well tap 1 um away. SDFHx1 carries
+    one LIG.S.4-5 and one M1.S.2 marker, DHLx1 one M1.S.2, and DFFLQNx1
+    and BUFx4 none (`tests/cases/kit_flops`, step drc-test). Every stage
+    flop of the owner's script or of the plan therefore adds a marker pair
+    that placement and routing cannot remove, and the bar counts it. The
+    bar is kept as specified. Beside it the judge reports how many new
+    markers of the two rules the added flops explain, one of each a flop,
+    and how many are left unexplained. On a sampled DRC it counts only the
+    flops that reach a checked window, which makes the explained count an
+    upper bound.
 
 ## 5. Dependencies
 
