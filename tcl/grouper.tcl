@@ -533,6 +533,7 @@ proc grouper::load_guides {args} {
     set die [$block getDieArea]
 
     set lifted [grouper::lift_routes $families $pairs]
+    set blocked [grouper::obstructions]
 
     set pieces 0
     set ranges {}
@@ -542,8 +543,12 @@ proc grouper::load_guides {args} {
         foreach box [dict get $guides $name] {
             lassign $box level x0 y0 x1 y1
             if {$level < $low} { continue }
-            lappend boxes [list $level [expr {max($x0 - $margin, [$die xMin])}] [expr {max($y0 - $margin, [$die yMin])}] \
+            set wide [list [expr {max($x0 - $margin, [$die xMin])}] [expr {max($y0 - $margin, [$die yMin])}] \
                 [expr {min($x1 + $margin, [$die xMax])}] [expr {min($y1 + $margin, [$die yMax])}]]
+            if {[dict exists $blocked $level]} {
+                set wide [grouper::clip_widened [list $x0 $y0 $x1 $y1] $wide [dict get $blocked $level]]
+            }
+            lappend boxes [list $level {*}$wide]
         }
         foreach net $family {
             set own $boxes
@@ -570,6 +575,69 @@ proc grouper::load_guides {args} {
     puts "grouper: guides of [dict size $families] planned nets and $pieces pieces split off\
         them, $missing nets of the file missing, $lifted routes moved to their pair"
     return [dict create nets [dict size $families] pieces $pieces missing $missing lifted $lifted]
+}
+
+# Obstructions by routing level in die coordinates: those of the block
+# masters' abstracts and the block's own
+proc grouper::obstructions {} {
+    set block [grouper::block]
+    set found [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} { continue }
+        set box [$inst getBBox]
+        set orient [$inst getOrient]
+        foreach shape [$master getObstructions] {
+            set layer [$shape getTechLayer]
+            if {$layer eq "NULL" || [$layer getRoutingLevel] <= 0} { continue }
+            set x0 [$shape xMin]
+            set x1 [$shape xMax]
+            set y0 [$shape yMin]
+            set y1 [$shape yMax]
+            if {$orient in {MY R180}} {
+                lassign [list [expr {[$box xMax] - $x1}] [expr {[$box xMax] - $x0}]] x0 x1
+            } else {
+                lassign [list [expr {[$box xMin] + $x0}] [expr {[$box xMin] + $x1}]] x0 x1
+            }
+            if {$orient in {MX R180}} {
+                lassign [list [expr {[$box yMax] - $y1}] [expr {[$box yMax] - $y0}]] y0 y1
+            } else {
+                lassign [list [expr {[$box yMin] + $y0}] [expr {[$box yMin] + $y1}]] y0 y1
+            }
+            dict lappend found [$layer getRoutingLevel] [list $x0 $y0 $x1 $y1]
+        }
+    }
+    foreach obstruction [$block getObstructions] {
+        set shape [$obstruction getBBox]
+        set layer [$shape getTechLayer]
+        if {$layer eq "NULL" || [$layer getRoutingLevel] <= 0} { continue }
+        dict lappend found [$layer getRoutingLevel] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+    return $found
+}
+
+# A widened guide rectangle stops at every obstruction that its own
+# rectangle does not reach. On mini a desc bus guided one tile into the
+# bank's M6 and M7 obstruction was routed through it, and the detailed
+# router ended with 136 shorts on those nets.
+proc grouper::clip_widened {own wide obstructions} {
+    lassign $own x0 y0 x1 y1
+    lassign $wide left bottom right top
+    foreach obstruction $obstructions {
+        lassign $obstruction ox0 oy0 ox1 oy1
+        if {$ox0 >= $right || $ox1 <= $left || $oy0 >= $top || $oy1 <= $bottom} { continue }
+        if {$ox0 < $x1 && $ox1 > $x0 && $oy0 < $y1 && $oy1 > $y0} { continue }
+        if {$ox0 >= $x1} {
+            set right [expr {min($right, $ox0)}]
+        } elseif {$ox1 <= $x0} {
+            set left [expr {max($left, $ox1)}]
+        } elseif {$oy0 >= $y1} {
+            set top [expr {min($top, $oy0)}]
+        } else {
+            set bottom [expr {max($bottom, $oy1)}]
+        }
+    }
+    return [list $left $bottom $right $top]
 }
 
 # The global router's routes of the guided nets, wires moved to the pair

@@ -846,7 +846,12 @@ own:
 * The router's guides are replaced by the file's rectangles on the pair,
   each widened by one planning tile on every side within the die
   (``-widen``), because the file's trunk is one 10 um tile wide and a bus
-  of 132 bits does not fit that on one pair. Below the pair, every pin gets a stack three router tiles square on each
+  of 132 bits does not fit that on one pair. The widening stops at every
+  obstruction of that layer (a block abstract's or the block's own) that
+  the file's rectangle does not reach. On mini, a desc bus whose M6 guide
+  had been widened into the bank's M6 and M7 obstruction was routed
+  through it, and the detailed router ended with 136 shorts on those
+  nets; with the widening stopped there, the same database routed clean. Below the pair, every pin gets a stack three router tiles square on each
   layer between its own and the pair, in place of the file's pin tiles. A
   pin tile of the plan is 10 um wide, and with it the detailed router ran
   most short nets on the pins' own layers. A pin that no rectangle of the
