@@ -507,13 +507,7 @@ proc grouper::load_guides {args} {
     set lines [$grid getGridX]
     set tile [expr {[lindex $lines 1] - [lindex $lines 0]}]
 
-    # layer pair of each net: the two highest layers of its guide
-    set pairs [dict create]
-    dict for {name boxes} $guides {
-        set high [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 0}]]
-        dict set pairs $name [list [expr {$high - 1}] $high]
-    }
-
+    set pairs [grouper::guide_pairs $guides]
     set families [grouper::lineage [dict keys $guides]]
     set missing [expr {[dict size $guides] - [dict size $families]}]
     if {[dict size $families] == 0} {
@@ -575,6 +569,38 @@ proc grouper::load_guides {args} {
     puts "grouper: guides of [dict size $families] planned nets and $pieces pieces split off\
         them, $missing nets of the file missing, $lifted routes moved to their pair"
     return [dict create nets [dict size $families] pieces $pieces missing $missing lifted $lifted]
+}
+
+# Layer pair of each net of a guide file: the two highest layers of its
+# guide
+proc grouper::guide_pairs {guides} {
+    set pairs [dict create]
+    dict for {name boxes} $guides {
+        set high [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 0}]]
+        dict set pairs $name [list [expr {$high - 1}] $high]
+    }
+    return $pairs
+}
+
+# The planned nets' layer ranges and families as load_guides leaves them,
+# for a session that reads a routed database and loads no guides
+proc grouper::guide_layers {args} {
+    set option [grouper::options {guides "\0"} $args]
+    variable layer_nets
+    variable guide_families
+    set tech [[ord::get_db] getTech]
+    set guides [grouper::guide_file [dict get $option guides]]
+    set pairs [grouper::guide_pairs $guides]
+    set guide_families [grouper::lineage [dict keys $guides]]
+    if {[dict size $guide_families] == 0} {
+        error "grouper: no net of [dict get $option guides] is in the design"
+    }
+    set layer_nets {}
+    dict for {name family} $guide_families {
+        lassign [dict get $pairs $name] bottom top
+        lappend layer_nets [list $name [[$tech findRoutingLayer $bottom] getName] [[$tech findRoutingLayer $top] getName]]
+    }
+    return [llength $layer_nets]
 }
 
 # Obstructions by routing level in die coordinates: those of the block

@@ -715,9 +715,14 @@ table below.
    * - ``route``
      - func
      - ``global_route`` afresh, func repaired again where the coresync
-       repair made it worse; ``detailed_route`` (64 iterations); fill;
-       ``6_final.odb``
-     - the same, with the guides; routed layers of the planned nets
+       repair made it worse; ``detailed_route`` (64 iterations);
+       ``5_route.odb``
+     - the same, with the guides
+   * - ``fill``
+     - func
+     - fillers and decaps of RVT and SLVT; ``6_final.odb``
+     - routed layers of the planned nets (``grouper::guide_layers``), then
+       the same
    * - extraction
      - both
      - ``extract_parasitics`` with the platform's rules; ``6_final.spef``

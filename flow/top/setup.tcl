@@ -18,9 +18,13 @@ set cell_libs  {AO_RVT_TAG_nldm_211120.lib.gz INVBUF_RVT_TAG_nldm_220122.lib.gz
                 OA_RVT_TAG_nldm_211120.lib.gz SIMPLE_RVT_TAG_nldm_211120.lib.gz
                 SEQ_RVT_TAG_nldm_220123.lib INVBUF_SLVT_TAG_nldm_220122.lib.gz}
 set cell_lefs  {asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef}
-set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R
-                DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R
-                DECAPx10_ASAP7_75t_R}
+# The filler step needs fillers of each Vt that a row holds (DPL-0050)
+set fill_cells {}
+foreach vt {R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
 set clock_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
                    BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 

@@ -487,7 +487,7 @@ set pin_files {}
 foreach mode {func coresync} {
   exec env DATABASE=$local_dir/trimmed.odb MODE=$mode CORNER=slow PINS=$local_dir/pins_$mode.txt \
     openroad -no_init -no_splash -threads 1 -exit $::env(FLOW_DIR)/arrivals.tcl \
-    > $local_dir/pins_$mode.log 2>&1
+    > $local_dir/pins_$mode.log 2>@1
   lappend pin_files $mode $local_dir/pins_$mode.txt
 }
 top_tree::one_corner $pin_files

@@ -20,6 +20,7 @@ set stages {
   grt          func      3_cts_coresync.odb
   grt_coresync coresync  4_grt_func.odb
   route        func      4_grt_coresync.odb
+  fill         func      5_route.odb
 }
 set index [lsearch -exact $stages $stage]
 if {$index < 0 || $index % 3} {
@@ -408,9 +409,17 @@ if {$stage eq "route"} {
     -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
   write_db $out/5_route.odb
   stage_time detail_route
+}
+
+# ==========================================================================
+# Routed layers and fill (func)
+# ==========================================================================
+
+if {$stage eq "fill"} {
 
   # Routed layers of the planned nets
   if {$planned} {
+    grouper::guide_layers -guides $::env(GUIDES)
     set routed  [grouper::routed_layers -out $out/routed_layers.tsv]
     set lengths [dict get $routed lengths]
     set total 0
