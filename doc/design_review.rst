@@ -189,4 +189,4 @@ taps, chip-port I/O registers, route guides, repair steps) added T1 to T4.
        its aim in every run, one port-clock aim for every parser and rx
        group, and the planner reports the predicted mean and each I/O
        group's offset before routing.
-     - ``clock_means_6_t4_follow_the_arrivals_file``, ``report_6_clock_means_follow_the_tap_rule``; the start's clock figures (``start.txt``); signoff's clocks check on the full revision-2 baseline (runs/top-swc-rev2), which passes at slow and typical and fails the core-clock port skew at fast (30.4 and 38.3 ps against 30); the plan's predicted core-clock mean, 5.7 ps above its aim at slow
+     - ``clock_means_6_t4_follow_the_arrivals_file``, ``report_6_clock_means_follow_the_tap_rule``; the start's clock figures (``start.txt``); signoff's clocks check on the full revision-2 baseline (runs/top-swc-rev2), which passes at slow and typical and fails the core-clock port skew at fast (30.4 and 38.3 ps against 30), and on the baseline and planned chip of the SLVT start (runs/top-swc-slvt), where it passes on both; the plan's predicted core-clock mean, 5.7 ps above its aim at slow

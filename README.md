@@ -77,11 +77,11 @@ tables were frozen before any planning run with SHA-256 `96c38275...`
 (swc) and `11fae507...` (mini), as the generated packages record in full.
 The second revision of the plan (top clock taps, chip-port I/O registers,
 route guides, the same stock repair in both flows, ECO rounds) runs end to
-end on mini in CI. At full size the start was built again with each
-partition trimmed to its interface registers (runs/start-swc, commit
-dc3ce1a) and frozen, and the baseline and the planned chip on it have been
-routed, extracted and checked by the flows' reports, the judge's logic
-checks and signoff (runs/top-swc-start2).
+end on mini in CI. At full size the start was built again with its
+clock distribution in SLVT buffers (runs/top-swc-slvt, commit 7635a3a),
+and the baseline, the planned chip and one rerun copy on it have been
+routed, extracted and judged (runs/top-swc-slvt, flows of commit
+d89153e).
 
 What has been run and what has not is given in the table below.
 
@@ -89,42 +89,41 @@ What has been run and what has not is given in the table below.
 |---|---|
 | Planner | every specification test passes, among them the revision-2 interface and method tests and the tests of buses planned short at their ends, each written from the specification (`tests/cargo_test.sh` in the CI run of commit 02b4931); a stage flop block is placed on the sites of its own tap's area; a synthetic full-size plan (`crates/grouper-plan/tests/scale.rs`) took 40.8 s on 4 threads at a machine load of about 24 |
 | Chip RTL | one I/O register (DFFHQx4) on every chip-pin bit in the generated top; lint, directed benches and the chip testbench pass on mini and swc with every bus at its table maximum, I/O registers included; the testbench fails on a netlist with two desc1 bits swapped and on one with a desc0 bit a stage short (CI run of 02b4931) |
-| Mini end to end | CI run of commit 02b4931 (clean clone, empty HOME) and a run of the end-to-end step on commit e2d961b: start with clock taps and arrivals file, plan, replay, the five stock sessions with route guides, detailed route and extraction on clock-tree block views; 28 buses: 11 planned, 17 unchanged, 0 refused, 42.84 um2 added by the plan; setup fails on 0 of 507 endpoints in each mode; no hold miss in func, 44 in coresync (known issue 7); no slew or capacitance violation; 94.1% (02b4931) and 94.7% (e2d961b) of the planned wire in its layer range; the stock steps added 203 cells (14.80 um2); plan 3.1 to 3.6 s |
+| Mini end to end | CI run of commit d89153e (clean clone, empty HOME): start with the SLVT clock distribution and arrivals file, plan, replay, the stock sessions with route guides, detailed route, fill and extraction on clock-tree block views; 28 buses: 6 planned, 22 unchanged, 0 refused, 16.08 um2 added by the plan; setup fails on 0 of 433 endpoints in each mode, no hold, slew or capacitance violation (the coresync hold miss of earlier runs is gone); 94.8% of the planned wire in its layer range; the stock steps added 192 cells (14.00 um2); plan 1.9 s |
 | Stage reach | 308 um on M4/M5 and 396 um on M6/M7 at 400 ps (runs/characterization, commit b07fac1) |
 | Islands | the legalizer keeps a top cell in an N, FN or FS instance's island only with the OVERLAP layer in a run-time copy of the technology LEF and the footprint in the abstract; the full bank's island was withdrawn after its global route overflowed (runs/islands) |
 | ECO rounds | `make eco` and `make mini-eco` run up to two rounds after extraction; on mini both rounds made no edit and moved no endpoint by 0.01 ps; not run at full size (known issue 6) |
 | Full masters | routed and their views written on the replaced machine (runs/blocks-swc, section 6): parser -8.8 ps setup, bank -258.4 ps setup and -113.5 ps hold, scheduler -58.9 ps setup and -25.3 ps hold |
-| Full start | rebuilt on interface insertions, frozen and recorded (runs/start-swc, commit dc3ce1a): P = 849.3 ps, partition registers within 3.5 ps of P at slow and 20.5 ps at fast, top flops within 3.4 and 74.0 ps, I/O-register clock slew 11.6 ps |
-| Full plan | 56 buses: 46 planned, 10 unchanged, 0 refused, 35 of them planned short at a partition or I/O-register end by at most 46.6 ps (margins included); 1,474 stage cells, 1,480 repeaters, 136 hold cells, 574.22 um2; 147.8 s (runs/top-swc-start2) |
-| Full baseline | routed with no router violation and no overflow; setup fails on 11.62% (func) and 22.24% (coresync) of the flow's 2,711 endpoints, worst -235.31 ps; hold on 327 and 459; testbench and equivalence proof pass; signoff fails slack, clocks (port skew at fast in coresync) and electrical (runs/top-swc-start2) |
-| Full planned chip | routed (on a fresh global route's guides, known issue 4), extracted and checked: setup fails on 1.65% (func) and 8.45% (coresync) of its 4,235 endpoints, worst -34.43 and -181.77 ps, against the baseline's 11.62% and 22.24%; every rx input fails setup in coresync in both chips (known issue 3); hold on 813 and 1,075 (baseline 327 and 459); testbench, equivalence proof and `grouper check` pass; signoff fails slack and electrical and passes clocks; 7.2% of the planned wire in range; the correlation asks for a guard band of 73.6 ps (runs/top-swc-start2) |
-| Full rerun, judge | the start routed twice with no violation and no overflow, the same KLayout count for every rule in both copies; `make judge` ran (runs/top-swc-start2, section 6): the planned chip passes the logic, stage, placement, router, overflow and run-time bars and fails setup (1.79% and 9.16% of signoff's endpoints against 12.78% and 24.46% for the baseline), hold, max slew, new KLayout markers (262, from DFFHQNx1 stage flops) and added area (1,200.98 um2 against a limit of 342.27) |
-| Earlier full-size chips | on the first start of revision 2, trimmed to each view's latest register (runs/top-swc-rev2, commit 502ad9c): setup failed on 14.91% and 25.54% (baseline) and 10.49% and 18.97% (planned) of endpoints in func and coresync; on the first top clock tree and flows (runs/top-swc, commits 5538a66 and 5e01365): 44.69% and 58.20% (baseline) and 48.75% and 53.97% (planned) |
+| Full start | rebuilt with the SLVT distribution (runs/top-swc-slvt, commit 7635a3a): P = 638.8 ps, partition registers within 3.8 ps of P at slow and 20.1 ps at fast, top flops within 3.8 and 45.0 ps (aim 10, known issue 3), I/O-register clock slew 9.2 ps; the RVT start before it (runs/start-swc, commit dc3ce1a): P = 849.3 ps, top flops within 74.0 ps at fast |
+| Full plan | 56 buses: 46 planned, 10 unchanged, 0 refused; 1,256 stage cells, 1,478 repeaters, 1,001 hold cells, 627.77 um2; 45.9 s (runs/top-swc-slvt) |
+| Full baseline | routed with no router violation and no overflow; the judge counts setup failing on 4.79% (func) and 13.55% (coresync) of signoff's endpoints, worst -221.1 ps on desc3, which the owner's reach leaves unstaged; hold on 161 and 445; 15 max-slew violations; testbench, equivalence proof and `grouper check` pass; signoff fails slack and electrical and passes clocks (runs/top-swc-slvt) |
+| Full planned chip | routed (on a fresh global route's guides, known issue 4), extracted and judged: setup fails on 0.70% (func, bar met) and 6.56% (coresync) of signoff's endpoints, worst -41.0 and -102.1 ps; every rx input of parsers 0 to 2 fails setup in coresync in both chips (known issue 3); hold on 142 and 338; 30 max-slew violations; testbench, equivalence proof and `grouper check` pass; signoff fails slack and electrical and passes clocks; 9.1% of the planned wire in range; `grouper correlate` gives a mean setup error of -0.7 ps and asks for a guard band of 78.5 ps (runs/top-swc-slvt) |
+| Full rerun, judge | one rerun copy routed with no violation and no overflow; `make RERUN_COPIES=. judge` (runs/top-swc-slvt, section 6): the planned chip passes the func setup, logic, stage, placement, router, overflow and run-time bars and fails coresync setup, hold, max slew, new KLayout markers (266, every one explained by the 133 added flops in the sampled windows) and added area (966.91 um2 against a limit of 195.54) |
+| Earlier full-size chips | on the RVT distribution (runs/top-swc-start2, commit 43bee47): setup failed on 12.78% and 24.46% (baseline) and 1.79% and 9.16% (planned) of signoff's endpoints in func and coresync; on the first start of revision 2 (runs/top-swc-rev2, commit 502ad9c): 14.91% and 25.54% (baseline) and 10.49% and 18.97% (planned) of the flow's endpoints; on the first top clock tree and flows (runs/top-swc): 44.69% and 58.20% (baseline) and 48.75% and 53.97% (planned) |
 
-CI (`make test`) ran on a clean clone of commit 93d0584 with an empty HOME, beside two full-size routes and another branch's end-to-end run, and passed every step in 3,242 s of steps (e2e-mini 2,179 s, faults 603 s); the later commits change the judge's stage reader, the guide loader's fallback and the documents, and were run only in the parts named in their messages.
+CI (`make test`) ran on a clean clone of commit d89153e with an empty HOME, beside full-size routes, and passed all 13 steps in 1,635 s of steps (e2e-mini 1,060 s, faults 179 s); the later commits add the run records and documents.
 
 ## 4. Known issues
 
 Every target that is not met, every test that fails and every part not
 yet built is listed below with its reason.
 
-1. The bars are not met at full size. On the start rebuilt on interface
-   insertions (runs/top-swc-start2) the planned chip fails setup on 1.65%
-   and 8.45% of its endpoints (func, coresync), against 11.62% and 22.24%
-   for the baseline, and hold on 813 and 1,075 (baseline 327 and 459); the
-   bars are 1% and no hold miss. In coresync every rx input fails setup in
-   both chips, and the hold misses of both follow the fast-corner clock
-   spread (known issue 3). In func the planned chip's 70 misses are the
-   scheduler's tx3 outputs into their I/O registers, which the plan left
-   unstaged (predicted +45.6 ps, signed off -34.4 ps), and the second
-   stage of desc3 and desc2_cr (down to -34.3 ps). The planned chip adds
-   574.22 um2 by the plan and 457.54 um2 by the stock sessions, so it
-   also misses the area bar (known issue 7). Against the rerun's noise
-   floor it adds 262 KLayout markers: one LIG.S.4-5 and one V1.S.4 marker
-   sit inside every DFFHQNx1 stage flop of a sampled window (124 flops),
-   which the ASAP7 deck flags in that cell as placed here; the stage flop
-   cell was not changed, and the cell alone carries the same pair (known
-   issue 23). Release 1.0
+1. The bars are not met at full size. On the SLVT start
+   (runs/top-swc-slvt) the planned chip meets the setup bar in func
+   (0.70% of its endpoints against 4.79% for the baseline) but not in
+   coresync (6.56% against 13.55%), where every rx input of parsers 0
+   to 2 fails in both chips (known issue 3). Its func misses are tx1 and
+   tx3 outputs into their I/O registers (down to -41.0 ps; the nets from
+   the scheduler's south pins, about 160 um, stay unbuffered in both
+   chips for a reason not found), the second stage of desc3 and desc1
+   (-26.6 and -24.0 ps where +45.9 and +40.7 ps were predicted, on wire
+   routed on M3, known issue 4) and two single endpoints. Hold fails on
+   142 and 338 endpoints (baseline 161 and 445), max slew on 30 pins
+   (baseline 15, the tx nets above and the desc stage-flop inputs). The
+   planned chip adds 627.77 um2 by the plan and 242.13 um2 by the stock
+   sessions, five times the baseline's (known issue 7). Its 266 new
+   KLayout markers are the pairs that the 133 added flops in the sampled
+   windows carry by the kit's own layout (known issue 23). Release 1.0
    (`make full` from a clean checkout) has not been attempted.
 2. The start of the first full-size chips of revision 2 trimmed each
    partition clock pin for the view's `max_clock_tree_path`, the latest
@@ -142,33 +141,29 @@ yet built is listed below with its reason.
    218 to 379 ps at slow, so a single pin aim favours either its inputs
    or its outputs; the mean is used, and no balance of the two is sought.
 3. The start's clock distribution meets every slow-corner aim but not the
-   top flops' fast-corner one. On the frozen full-size start
-   (runs/start-swc) partition registers lie within 3.5 ps of P at slow and
-   20.5 ps at fast (aim 30), top flops within 3.4 ps and 74.0 ps (aim 10),
-   and the I/O registers' clock slew is 11.6 ps at typical (aim 60); on
-   mini, in the CI run of commit 93d0584, 5.4 and 3.1 ps, and 3.7 and
-   20.7 ps. The trims are set at the slow corner, and the masters' SLVT
-   trees scale from slow to fast by other factors than the top's RVT
-   buffers, so at fast the top flops come early against the partitions.
-   That costs hold on every segment from a top flop into a partition
-   (the plan predicts -101.9 ps on wr0 at fast, and setup leaves the stock
-   hold repair no room there), and at the chip ports: the port budgets
-   count from a reference register near the mean arrival of the clock's
-   registers (`at_mean_arrival` of signoff), a top flop that comes early
-   at fast, so the hold repair put eight buffers on an rx input in
-   coresync (rx0_i[10] in the planned chip, rx0_i[21] in the baseline),
-   and every rx input then misses setup at slow, by up to 181.8 ps
-   (planned) and 178.7 ps (baseline). A distribution built from the masters' Vt, or trims set for both
-   corners at once, would close it; neither is on a full chip. P is high
-   (849.3 ps on swc) because the partitions' insertion adds to the trunk,
-   and the derate then costs 75.3 ps on a segment from a partition into a
-   tx I/O register (setup slack with and without the derate, reconvergence
-   pessimism removal on). signoff's clocks check and the start's arrivals
-   against an extracted copy (`make signoff-start`) were not run at full
-   size, because routing the check copy needs another 17 GB detailed
-   route; signoff's clocks check passes on the planned chip and fails on
-   the baseline only on the coresync port skew at fast (37.9 ps against
-   30).
+   top flops' fast-corner one. Its buffers and the taps' local trees are
+   SLVT since commit 7635a3a, as are the masters' own trees. On the swc
+   start rebuilt with them (runs/top-swc-slvt, section 1) partition
+   registers lie within 3.8 ps of P at slow and 20.1 ps at fast (aim 30),
+   top flops within 3.8 ps and 45.0 ps (aim 10), and the I/O registers'
+   clock slew is 9.2 ps at typical (aim 60); with the RVT distribution
+   (runs/top-swc-start2) the top flops were 74.0 ps off at fast, and on
+   mini they went from 20.7 to 1.8 ps. The trims are set at the slow
+   corner, and the core taps reach P through 2,145 trim cells, pure cell
+   delay, while the partitions' insertion holds wire delay that shrinks
+   less at fast; that is the likely cause of what remains, and it was not
+   measured apart. Trims set for both corners at once (a mix of Vt or a
+   wire share in the trims) would close it and are not built. The early
+   top flops cost hold on segments from a top flop into a partition (the
+   plan on the SLVT start predicts down to -72.2 ps on the wr buses at
+   fast) and at the chip ports, whose budgets count from a reference
+   register near the mean arrival of the clock's registers
+   (`at_mean_arrival` of signoff). P is 638.8 ps on swc, and the derate
+   costs 60.3 ps on a segment from a partition into a tx I/O register
+   (setup slack with and without the derate, reconvergence pessimism
+   removal on). signoff's clocks check and the start's arrivals against
+   an extracted copy (`make signoff-start`) were not run at full size,
+   because routing the check copy needs another 17 GB detailed route.
 4. The global router keeps no per-net layer range and rewrites every net's
    guides, so `grouper::load_guides` replaces the planned nets' guides
    after every global and incremental route, widened by one planning tile.
@@ -190,7 +185,12 @@ yet built is listed below with its reason.
    stopped, and the guide loader now routes again without lifting when a
    read is refused (the planned chip was resumed from that stage with the
    mended loader). Nets under 90% in range on mini are short pin-to-flop
-   nets.
+   nets. A widened guide stops at every obstruction of its layer that the
+   plan's own rectangle does not reach: on the mini chip of the SLVT
+   start, a desc bus guided one tile into the bank's M6 and M7
+   obstruction was routed through it and the detailed router ended with
+   136 shorts, and the same database routed clean with the clipped
+   guides.
 5. Islands are not used on any chip. The full bank's desc island was
    withdrawn because the clock tree then routed two nets across SRAM
    columns and global routing overflowed (runs/islands); the mini bank has
@@ -207,25 +207,22 @@ yet built is listed below with its reason.
    No round has run on a full chip. The round's prediction is first order
    (planned cells only, no slew effect on setup, no clock change from a
    move), the round's database is rebuilt from DEF so guides and layer
-   ranges are lost, the closing stock hold repair leaves the coresync rx
-   misses of known issue 7, and `make eco` re-plans the chip when the
+   ranges are lost, and `make eco` re-plans the chip when the
    planner binary's content has changed, as `make planned` does. The
    filler fix of `grouper eco plan` has no test of its own.
 7. Area and hold. The added-area bar (1.03 times the baseline's) is not
-   within reach of the plans of this version: the mini plan adds
-   42.84 um2 of stages, repeaters and hold cells, where the mini baseline
-   added 19.36 um2 in all (limit 19.94, a run of `tests/e2e/run.sh
-   --baseline` before commit 97f7552), and on the rebuilt full start the
-   plan adds 574.22 um2 and the stock sessions 457.54 um2 more (4,880
-   cells, mostly hold buffers), where the baseline adds 289.50 um2 (owner
-   10.73, stock sessions 278.77). The planner stages every bus
-   whose segments miss its 40 ps guard band plus 20 ps skew margin, which
-   the owner's fixed reach leaves alone. The planner adds at most eight
-   hold cells a bit on a segment and uses buffers, since the platform's
-   dont-use list removes the HB delay cells. On mini, 44 rx I/O-register
-   inputs still miss hold by up to 4.1 ps in coresync after extraction,
-   where the repair after global route inserted no buffer (a listed miss of
-   the end-to-end step).
+   within reach of the plans of this version. On the SLVT start the plan
+   adds 627.77 um2 (1,256 stage cells, 1,478 repeaters, 1,001 hold cells)
+   and the stock sessions 242.13 um2 more, where the baseline adds
+   189.84 um2 in all (runs/top-swc-slvt); on mini the plan of the CI run
+   of commit d89153e adds 16.08 um2 and its stock steps 14.00 um2, and
+   the mini baseline, last run before commit 97f7552, added 19.36 um2.
+   The planner stages every bus whose segments miss its 40 ps guard band
+   plus 20 ps skew margin, which the owner's fixed reach leaves alone, and
+   it puts hold cells on every bit of a bus whose stages sit on top flops
+   that come early at fast (the wr buses, known issue 3). It adds at most
+   eight hold cells a bit on a segment and uses buffers, since the
+   platform's dont-use list removes the HB delay cells.
 8. The planner's derate counts from the trunk end (`trunk_ps`), which is
    pessimistic where two taps share an arm. A stage block is confined to
    the sites of its tap's area inside the slot window, so a slot on a
@@ -287,7 +284,13 @@ yet built is listed below with its reason.
     to the guide loader, and restarted the baseline's stock steps after a
     change that only the planned flow reads, which overwrote the baseline's
     tree-step logs and stage times before it was stopped. Those runs were
-    finished with make's `-o` on the stages already built.
+    finished with make's `-o` on the stages already built. `-o` must name
+    a target as make spells it, with the absolute path that `BUILD_DIR`
+    gives; the relative paths given in runs/top-swc-slvt matched nothing,
+    so the start was built again three times (the same content each time,
+    once by two make runs at once) and the baseline's stock sessions ran
+    twice. Nothing keeps two make runs of one arrangement from building
+    the same stage at once.
 15. The full scheduler synthesizes to about 58,000 cells against an
     estimate of 19,000, so the chip comes to about 177,000 cells against
     the 131,000 of the requirements. Its twelve-deep link FIFOs (fixed by

@@ -44,3 +44,150 @@ partitions' insertion holds the masters' own wires, whose delay does not
 shrink at fast as cells do. The port clocks' top flops are within 9.1 ps.
 
 ![start placement](start.png)
+
+## 2. Plan
+
+`grouper plan` ran once on the start, with the planner of commit 0c963d7
+(over-block tracks cut by a blockage counted as taken), in 45.9 s. Its
+summary line and some report lines are given below.
+
+```
+56 buses: 46 planned, 10 unchanged, 0 refused; 1256 stage cells, 1478 repeaters, 1001 hold cells, 627.77 um2 added
+bus              class    width status    stages   manh_um  route_um  detour layers     setup_ps   hold_ps  cells  hold  area_um2
+wr0              wr         132 planned      1/3     102.6     104.0    1.3% M4-M5          32.4     -72.0    396   132     63.51
+desc1            desc        14 planned      2/3     239.2     322.4   34.8% M6-M7          40.7       9.2     56     0     10.61
+rddata3          rddata     131 planned      0/3     120.8     128.3    6.2% M6-M7          25.5      23.5    131     0     34.38
+tx3              tx          72 unchanged  0+1/3     152.9     166.3    8.8% M6-M7          59.0      30.2      0     0      0.00
+```
+
+Against the plan on the RVT start (1,474 stage cells, 136 hold cells,
+574.22 um2), the lower P leaves fewer segments short, but the wr buses
+still need hold cells on every bit, because the top flops that their
+stages sit on come early at fast (section 1).
+
+## 3. Baseline
+
+The owner's script (reach 300 um) staged desc0, desc2 and their credit
+returns once, and the stock sessions added 1,545 cells (151.60 um2;
+2,575 cells and 278.77 um2 on the RVT start). Its first route session
+stopped at the filler step (DPL-0050, no SLVT filler in the list) after
+the detailed route. The make run meant to finish it was given its `-o`
+files as relative paths, which match none of make's absolute targets, so
+it built the start again (the same `start.def` and arrivals file, SHA-256
+89173aff... and 8afacc91..., as at first), ran the owner's script again
+and every stock session with the filler fix and the `fill` session of
+commit d89153e. The figures here come from that second, complete run.
+Its detailed route took 1,965 s on seven threads and ended with no
+violation and no global-route overflow. The chip testbench (six runs), the
+equivalence proof of 2,498 outputs with 624 registers and `grouper
+check` pass.
+
+![baseline placement](baseline.png)
+
+The pictures show the partitions in grey, stage flops in red, hold
+buffers in blue, port buffers in yellow and every other top cell in pink.
+
+## 4. Rerun
+
+One copy of the start was routed as it stands (`make RERUN_COPIES=.
+rerun`), in 1,936 s of detailed route, with no violation and no
+overflow. Its make run had the same relative `-o` files and also built
+the start again, at the same time as the baseline's, into the same
+folder; both wrote the same content, and the rerun read the start after
+its own build of it, but the two writers were not kept apart. The second copy was not routed in this session, so the noise
+floor is one route. Its sampled KLayout DRC (44 windows) holds the
+markers below.
+
+```
+klayout_drc_markers          47477
+klayout_drc LIG.S.4-5        2752
+klayout_drc V1.S.4           2751
+klayout_drc V2.M3.AUX.2      10419
+klayout_drc V4.M5.AUX.2      23056
+```
+
+## 5. Planned chip
+
+The plan was replayed and taken through the stock sessions. The first
+route session was killed by the kernel's out-of-memory handler during
+its detailed route (20 GB, beside the baseline's route, the rerun and a
+CI run). The route and fill sessions were then run again from the same
+`4_grt_coresync.odb`; the detailed route took 1,619 s (27 min) on eight
+threads and ended with no violation and no overflow. The make run that
+was to finish the chip, with the same relative `-o` mistake as in
+section 3, built the start again (identical `start.def` and arrivals
+file), replayed the plan and ran the stock sessions up to the global
+route once more before it was stopped; their repair figures matched the
+first run line for line, and the routed chip, its `stock.log` and
+`layers.txt` are those of the first run. `stage_times.txt` was
+overwritten by that run and holds no route or fill time.
+
+The stock sessions added 3,172 cells (242.13 um2) to the plan's
+627.77 um2. 9.1% of the planned wire lies in its layer range, 71% of it
+on M3 (known issue 4 of the README: the detailed route follows a fresh
+global route's guides at full size). The chip testbench (six runs), the
+equivalence proof of 3,722 outputs with 1,848 registers (1,256 stage
+flops and 592 I/O registers) and `grouper check` pass.
+
+![planned placement](planned.png)
+
+## 6. Judge
+
+`make RERUN_COPIES=. judge` ran on the built stages (make's `-o` with
+absolute paths) and wrote the table below (lines of `judge.md`).
+
+```
+| Bar | Mode | Baseline | Planned | Limit | Planned passes |
+| setup failing endpoints | func | 4.79% | 0.70% | 1.00% | yes |
+| hold violations | func | 161 | 142 | 0 | **no** |
+| max-slew violations | func | 15 | 30 | 0 | **no** |
+| setup failing endpoints | coresync | 13.55% | 6.56% | 1.00% | **no** |
+| hold violations | coresync | 445 | 338 | 0 | **no** |
+| max-slew violations | coresync | 15 | 30 | 0 | **no** |
+| stages equal and within maximum |  | pass | pass | pass | yes |
+| chip testbench on the final netlist |  | pass | pass | pass | yes |
+| equivalence with the reported stages |  | pass | pass | pass | yes |
+| placement legal |  | yes | yes | yes | yes |
+| added cells outside channels and islands |  | 0 | 0 | 0 | yes |
+| new KLayout DRC markers |  | 0 | 266 | 0 | **no** |
+| router DRC markers |  | 0 | 0 | 0 | yes |
+| global-route overflow |  | 0 | 0 | 0 | yes |
+| added top-level cell area |  | 189.84 um2 | 966.91 um2 | 195.54 um2 | **no** |
+| planning run time |  |  | 48.7 s | 900.0 s | yes |
+```
+
+The planned chip meets the setup bar in func for the first time: 26 of
+3,689 endpoints fail, on tx1 and tx3 outputs into their I/O registers
+(down to -41.0 ps, unstaged buses whose long nets from the scheduler's
+south pins stay unbuffered), on the second stage of desc3 and desc1
+(-26.6 and -24.0 ps, predicted +45.9 and +40.7 ps; their stage-flop
+inputs also carry the 30 slew violations, up to 472 ps on
+`gbp_desc3_s2_6/D`, on wire the router put on M3) and one endpoint each
+of rdreq3_cr and rddata3 (clock arrival). In coresync every rx input of
+parsers 0, 1 and 2 fails as well (rx0 down to -102.1 ps; the baseline
+-80.6 ps), from the port budgets counted from the mean clock arrival of
+the top's registers (README known issue 3). Against the RVT start the
+baseline's failing share fell from 12.78% and 24.46% to 4.79% and
+13.55%, and the planned chip's from 1.79% and 9.16% to 0.70% and 6.56%.
+
+The 266 new KLayout markers of the planned chip are all LIG.S.4-5 and
+V1.S.4, one pair for each of the 133 added flops in the sampled windows,
+so none is unexplained (README known issue 23). The planned chip adds
+five times the baseline's area: 627.77 um2 by the plan, with 1,001
+hold cells, most of them on the wr, rddata and tx0 buses, and 242.13 um2 by the stock
+sessions. signoff passes clocks, constrained, corners, exceptions,
+parasitics, placement and sdc on both chips and fails slack and
+electrical on both.
+
+`grouper correlate` gives a mean setup error (predicted less signed off)
+of -0.7 ps over the 56 buses at slow in func, and asks for a guard band
+of 78.5 ps over 112 setup samples against the 40 ps in use; the 95th
+percentile of the error is 149.6 ps, set by the rx credit buses, whose
+plan predicts 410 ps of slack where 255 to 262 ps were signed off.
+
+## 7. Not done
+
+The second rerun copy, an ECO round and signoff's clocks check on the
+start were not run. The cause of the unbuffered tx nets (161 um from
+`u_sched/tx_o[259]` to `u_io_tx3_o_43/D` on the baseline, with no repair
+buffer) was not found.
