@@ -253,8 +253,8 @@ yet built is listed below with its reason.
     measurement chapter); neither grid uses that via yet. signoff's
     routing check reroutes the top in strips and finished one of about 13
     in 35 minutes, so the full chips are judged without it.
-11. CI's end-to-end step took 2,179 s in the CI run of commit 93d0584,
-    beside full-size routes, and its steps 3,242 s in all, over the
+11. CI's end-to-end step took 1,060 s in the CI run of commit d89153e,
+    beside full-size routes, and its steps 1,635 s in all, over the
     20-minute aim, most of it in detailed routing. Block views are content-stamped, so a kept build
     folder would save about 600 s, and more router threads would shorten
     the rest; neither is done. It uses masters that stop at the clock tree,
