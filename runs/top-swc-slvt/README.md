@@ -8,10 +8,10 @@ without error) with the top clock distribution and the taps' local trees
 in SLVT buffers (commit 7635a3a). Its inputs are those of that commit;
 the bus table's SHA-256 begins 96c382756fb0, as before. The start's record
 was written while the plan of section 2 ran, not before it: the plan was
-started at once to keep the full-size runs within the session. The start
-has not changed since, and the later commits that change
-`tcl/grouper.tcl` (the guide loader) were kept from rebuilding it with
-make's `-o`.
+started at once to keep the full-size runs within the session. Later make runs built the start again three times after commits that
+changed its inputs (sections 3 and 5); each gave the same `start.def` and
+arrivals file (SHA-256 89173aff... and 8afacc91...), so every chip of
+this record is on the same start.
 
 The start's clock figures (`start.txt`) are given in the table below
 against the start of runs/top-swc-start2, whose distribution was RVT.
