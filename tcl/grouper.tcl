@@ -530,7 +530,6 @@ proc grouper::load_guides {args} {
     set blocked [grouper::obstructions]
 
     set pieces 0
-    set ranges {}
     dict for {name family} $families {
         set low [lindex [dict get $pairs $name] 0]
         set boxes {}
@@ -560,10 +559,8 @@ proc grouper::load_guides {args} {
             }
         }
         incr pieces [expr {[llength $family] - 1}]
-        lassign [dict get $pairs $name] bottom top
-        lappend ranges [list $name [[$tech findRoutingLayer $bottom] getName] [[$tech findRoutingLayer $top] getName]]
     }
-    set layer_nets $ranges
+    set layer_nets [grouper::layer_ranges $families $pairs]
     set guide_families $families
 
     puts "grouper: guides of [dict size $families] planned nets and $pieces pieces split off\
@@ -588,19 +585,25 @@ proc grouper::guide_layers {args} {
     set option [grouper::options {guides "\0"} $args]
     variable layer_nets
     variable guide_families
-    set tech [[ord::get_db] getTech]
     set guides [grouper::guide_file [dict get $option guides]]
     set pairs [grouper::guide_pairs $guides]
     set guide_families [grouper::lineage [dict keys $guides]]
     if {[dict size $guide_families] == 0} {
         error "grouper: no net of [dict get $option guides] is in the design"
     }
-    set layer_nets {}
-    dict for {name family} $guide_families {
-        lassign [dict get $pairs $name] bottom top
-        lappend layer_nets [list $name [[$tech findRoutingLayer $bottom] getName] [[$tech findRoutingLayer $top] getName]]
-    }
+    set layer_nets [grouper::layer_ranges $guide_families $pairs]
     return [llength $layer_nets]
+}
+
+# Name and layer range of each planned net that is in the design
+proc grouper::layer_ranges {families pairs} {
+    set tech [[ord::get_db] getTech]
+    set ranges {}
+    dict for {name family} $families {
+        lassign [dict get $pairs $name] bottom top
+        lappend ranges [list $name [[$tech findRoutingLayer $bottom] getName] [[$tech findRoutingLayer $top] getName]]
+    }
+    return $ranges
 }
 
 # Obstructions by routing level in die coordinates: those of the block

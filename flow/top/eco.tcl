@@ -16,19 +16,6 @@ file mkdir $out
 # Procedures
 # ==========================================================================
 
-# Technology, cell and block abstracts, for a session that reads a DEF
-proc read_abstracts {} {
-  global platform masters
-  read_cell_lefs
-  foreach master $masters {
-    if {[info exists ::env(LEF_COPIES)]} {
-      read_lef $::env(LEF_COPIES)/$master.lef
-    } else {
-      read_lef [block_view $master *.lef]
-    }
-  }
-}
-
 # A step of this script, or another flow script, in a session of its own.
 # The settings go to that session alone through env, so that none of them
 # stays behind for the next one.

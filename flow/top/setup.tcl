@@ -40,10 +40,19 @@ proc read_cells {tag {corner ""}} {
   }
 }
 
-proc read_cell_lefs {} {
-  global platform cell_lefs
+# Technology, cell and block abstracts, for a session that reads a netlist
+# or a DEF
+proc read_abstracts {} {
+  global platform cell_lefs masters
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach lef $cell_lefs { read_lef $platform/lef/$lef }
+  foreach master $masters {
+    if {[info exists ::env(LEF_COPIES)]} {
+      read_lef $::env(LEF_COPIES)/$master.lef
+    } else {
+      read_lef [block_view $master *.lef]
+    }
+  }
 }
 
 # The stock clock builder under the taps, with SLVT buffers
@@ -83,14 +92,7 @@ proc load_design {file} {
   if {[file extension $file] eq ".odb"} {
     read_db $file
   } else {
-    read_cell_lefs
-    foreach master $masters {
-      if {[info exists ::env(LEF_COPIES)]} {
-        read_lef $::env(LEF_COPIES)/$master.lef
-      } else {
-        read_lef [block_view $master *.lef]
-      }
-    }
+    read_abstracts
     read_verilog $file
     link_design swc
   }
