@@ -503,7 +503,11 @@ clock, mode and corner, a tap named twice in one entry, sink counts of
 ``grouper::signed_off`` writes tab-separated lines with the header
 ``mode corner check endpoint startpoint slack_ps``, one for each top-level
 endpoint, where ``check`` is ``setup`` or ``hold``. ``grouper correlate``
-maps each endpoint to its bus through the stage names and the bus table.
+maps each endpoint to its bus through the stage names and the bus table. A
+bus to a chip pin ends at the data pin of its I/O register, which it finds
+as the startpoint of the pin's own endpoint. The path from that register to
+the pin is timed by the port budget, which no plan predicts, so it is
+counted on no bus.
 
 7.3 Route guides
 ----------------

@@ -13,7 +13,7 @@ use grouper_plan::correlate::{correlate, Check, Correlation, Predicted, SignedOf
 use grouper_plan::names::{parse, Added};
 use serde::Deserialize;
 use serde_json::json;
-use std::collections::BTreeMap;
+use std::collections::{BTreeMap, BTreeSet};
 use std::fmt::Write as _;
 use std::path::{Path, PathBuf};
 
@@ -113,14 +113,9 @@ pub fn run(report_path: &Path, signed_off_path: &Path, out: &Path) -> Result<()>
         }
     }
 
-    // endpoints to buses: a stage flop by its name, a receiver by the table
-    let receivers = receiver_endpoints(&table);
-    let bus_names: Vec<&str> = table.buses.iter().map(|b| b.name.as_str()).collect();
     let file = signed_off_path.display().to_string();
-    let mut signed_off = Vec::new();
-    let mut unmapped = Vec::new();
-    for row in &rows {
-        let corner = corner_of(&row.corner).ok_or_else(|| {
+    let corner_of_row = |row: &exchange::SignedOffSlack| {
+        corner_of(&row.corner).ok_or_else(|| {
             Error::at(
                 &file,
                 row.line,
@@ -130,38 +125,9 @@ pub fn run(report_path: &Path, signed_off_path: &Path, out: &Path) -> Result<()>
                     settings_path.display()
                 ),
             )
-        })?;
-        let check = match row.check {
-            exchange::Check::Setup => Check::Setup,
-            exchange::Check::Hold => Check::Hold,
-        };
-        let instance = row
-            .endpoint
-            .rsplit_once('/')
-            .map(|(instance, _)| instance)
-            .unwrap_or(&row.endpoint);
-        let mapped = match parse(instance, bus_names.iter().copied()) {
-            Some(added) => match added.object {
-                Added::Stage { stage } => Some((added.bus, Some(stage.saturating_sub(1)))),
-                _ => Some((added.bus, None)),
-            },
-            None => receivers
-                .get(&row.endpoint)
-                .map(|bus| (bus.clone(), stages.get(bus.as_str()).copied())),
-        };
-        match mapped {
-            Some((bus, segment)) => signed_off.push(SignedOff {
-                bus,
-                segment,
-                mode: row.mode.clone(),
-                corner,
-                check,
-                endpoint: row.endpoint.clone(),
-                slack_ps: row.slack_ps,
-            }),
-            None => unmapped.push(row.endpoint.clone()),
-        }
-    }
+        })
+    };
+    let (signed_off, unmapped) = map_endpoints(&rows, &table, &stages, corner_of_row)?;
 
     let correlation = correlate(&predicted, &signed_off, &[]);
     let mut not_on_a_bus = unmapped;
@@ -178,6 +144,96 @@ pub fn run(report_path: &Path, signed_off_path: &Path, out: &Path) -> Result<()>
         ),
     ];
     write_all(out, &files)
+}
+
+// Endpoints to buses: a stage flop by its name, a receiver by the table.
+// A chip-pin receiver sits behind its I/O register, the bus's fixed last
+// stage, so that bus ends at the register's data pin. The register-to-pin
+// path is timed by the port budget, which no plan predicts, so it is left
+// on no bus.
+fn map_endpoints(
+    rows: &[exchange::SignedOffSlack],
+    table: &BusTable,
+    stages: &BTreeMap<&str, u32>,
+    corner_of: impl Fn(&exchange::SignedOffSlack) -> Result<plan::Corner>,
+) -> Result<(Vec<SignedOff>, Vec<String>)> {
+    let receivers = receiver_endpoints(table);
+    let bus_names: Vec<&str> = table.buses.iter().map(|b| b.name.as_str()).collect();
+    let instance_of = |pin: &str| {
+        pin.rsplit_once('/')
+            .map(|(instance, _)| instance.to_string())
+    };
+    let partitions: BTreeSet<&str> = table
+        .buses
+        .iter()
+        .flat_map(|b| [b.from.instance.as_deref(), b.to.instance.as_deref()])
+        .flatten()
+        .collect();
+    let to_chip_pin: BTreeSet<&str> = table
+        .buses
+        .iter()
+        .filter(|b| b.to.instance.is_none())
+        .map(|b| b.name.as_str())
+        .collect();
+
+    // I/O registers, as the startpoints of chip-pin receivers
+    let mut io_registers: BTreeMap<String, String> = BTreeMap::new();
+    for row in rows {
+        let Some(bus) = receivers.get(&row.endpoint) else {
+            continue;
+        };
+        if !to_chip_pin.contains(bus.as_str()) {
+            continue;
+        }
+        let Some(register) = instance_of(&row.startpoint) else {
+            continue;
+        };
+        let staged = parse(&register, bus_names.iter().copied()).is_some();
+        if !staged && !partitions.contains(register.as_str()) {
+            io_registers.insert(register, bus.clone());
+        }
+    }
+
+    let last_segment = |bus: &str| stages.get(bus).copied();
+    let mut signed_off = Vec::new();
+    let mut unmapped = Vec::new();
+    for row in rows {
+        let corner = corner_of(row)?;
+        let check = match row.check {
+            exchange::Check::Setup => Check::Setup,
+            exchange::Check::Hold => Check::Hold,
+        };
+        let instance = instance_of(&row.endpoint).unwrap_or_else(|| row.endpoint.clone());
+        let behind_register = instance_of(&row.startpoint)
+            .map(|start| io_registers.contains_key(&start))
+            .unwrap_or(false);
+        let mapped = match parse(&instance, bus_names.iter().copied()) {
+            Some(added) => match added.object {
+                Added::Stage { stage } => Some((added.bus, Some(stage.saturating_sub(1)))),
+                _ => Some((added.bus, None)),
+            },
+            None => match io_registers.get(&instance) {
+                Some(bus) => Some((bus.clone(), last_segment(bus))),
+                None if behind_register => None,
+                None => receivers
+                    .get(&row.endpoint)
+                    .map(|bus| (bus.clone(), last_segment(bus))),
+            },
+        };
+        match mapped {
+            Some((bus, segment)) => signed_off.push(SignedOff {
+                bus,
+                segment,
+                mode: row.mode.clone(),
+                corner,
+                check,
+                endpoint: row.endpoint.clone(),
+                slack_ps: row.slack_ps,
+            }),
+            None => unmapped.push(row.endpoint.clone()),
+        }
+    }
+    Ok((signed_off, unmapped))
 }
 
 fn correlation_json(
@@ -259,4 +315,114 @@ fn correlation_text(correlation: &Correlation, not_on_a_bus: usize) -> String {
         not_on_a_bus
     );
     text
+}
+
+// ==========================================================================
+// Tests
+// ==========================================================================
+
+#[cfg(test)]
+mod tests {
+    use super::*;
+    use grouper_db::bus_table::{Bus, Endpoint};
+
+    fn bus(
+        name: &str,
+        from: Option<&str>,
+        from_port: &str,
+        to: Option<&str>,
+        to_port: &str,
+    ) -> Bus {
+        let end = |instance: Option<&str>, port: &str| Endpoint {
+            instance: instance.map(str::to_string),
+            port: port.to_string(),
+            range: Some((1, 0)),
+        };
+        Bus {
+            name: name.to_string(),
+            class: name.to_string(),
+            from: end(from, from_port),
+            to: end(to, to_port),
+            width: 2,
+            clock: BTreeMap::new(),
+            max_stages: 3,
+            credit: None,
+            round_trip_max: None,
+            line: 1,
+        }
+    }
+
+    fn row(endpoint: &str, startpoint: &str, slack_ps: f64) -> exchange::SignedOffSlack {
+        exchange::SignedOffSlack {
+            mode: "func".to_string(),
+            corner: "slow".to_string(),
+            check: exchange::Check::Setup,
+            endpoint: endpoint.to_string(),
+            startpoint: startpoint.to_string(),
+            slack_ps,
+            line: 2,
+        }
+    }
+
+    // A chip-pin bus ends at its I/O register, a partition bus at the pin
+    #[test]
+    fn chip_pin_bus_ends_at_its_io_register() {
+        let table = BusTable {
+            file: "buses.toml".to_string(),
+            name: "swc".to_string(),
+            version: "1".to_string(),
+            loop_latency: 12,
+            sha256: String::new(),
+            buses: vec![
+                bus("tx0", Some("u_sched"), "tx_o", None, "tx0_o"),
+                bus("wr0", Some("u_parser_0"), "wr_o", Some("u_bank_0"), "wr_i"),
+            ],
+        };
+        let stages = BTreeMap::from([("tx0", 1), ("wr0", 0)]);
+        let rows = vec![
+            row("tx0_o[0]", "u_io_tx0_o_0/Q", 250.0),
+            row("tx0_o[1]", "u_io_tx0_o_1/Q", 240.0),
+            row("u_io_tx0_o_0/D", "gbp_tx0_s1_0/QN", 12.0),
+            row("u_io_tx0_o_1/D", "gbp_tx0_s1_1/QN", 15.0),
+            row("gbp_tx0_s1_0/D", "u_sched/tx_o[0]", 30.0),
+            row("u_bank_0/wr_i[1]", "u_parser_0/wr_o[1]", 44.0),
+        ];
+        let (mapped, unmapped) =
+            map_endpoints(&rows, &table, &stages, |_| Ok(plan::Corner::Slow)).unwrap();
+
+        let segment_of = |endpoint: &str| {
+            mapped
+                .iter()
+                .find(|s| s.endpoint == endpoint)
+                .map(|s| (s.bus.as_str(), s.segment))
+        };
+        assert_eq!(segment_of("u_io_tx0_o_0/D"), Some(("tx0", Some(1))));
+        assert_eq!(segment_of("u_io_tx0_o_1/D"), Some(("tx0", Some(1))));
+        assert_eq!(segment_of("gbp_tx0_s1_0/D"), Some(("tx0", Some(0))));
+        assert_eq!(segment_of("u_bank_0/wr_i[1]"), Some(("wr0", Some(0))));
+        assert_eq!(
+            unmapped,
+            vec!["tx0_o[0]".to_string(), "tx0_o[1]".to_string()]
+        );
+    }
+
+    // Without an I/O register the chip pin itself is the receiver
+    #[test]
+    fn chip_pin_without_register_is_the_receiver() {
+        let table = BusTable {
+            file: "buses.toml".to_string(),
+            name: "mini".to_string(),
+            version: "1".to_string(),
+            loop_latency: 12,
+            sha256: String::new(),
+            buses: vec![bus("tx0", Some("u_sched"), "tx_o", None, "tx0_o")],
+        };
+        let stages = BTreeMap::from([("tx0", 1)]);
+        let rows = vec![row("tx0_o[0]", "gbp_tx0_s1_0/QN", -3.0)];
+        let (mapped, unmapped) =
+            map_endpoints(&rows, &table, &stages, |_| Ok(plan::Corner::Slow)).unwrap();
+        assert_eq!(mapped.len(), 1);
+        assert_eq!(mapped[0].segment, Some(1));
+        assert!(unmapped.is_empty());
+    }
 }
