@@ -54,6 +54,9 @@ pub struct RoutedCell {
     pub master: String,
     /// Lower-left corner.
     pub location: Point,
+    /// DEF orientation, kept by a move within the row.
+    #[serde(default)]
+    pub orient: String,
     /// Net on the clock pin of a stage flop.
     #[serde(default)]
     pub clock_net: Option<String>,
@@ -1269,7 +1272,7 @@ pub fn plan_round(input: &RoundInput) -> Result<Round, PlanError> {
                 bit,
                 master: cell.master.clone(),
                 location: cell.location,
-                orient: String::new(),
+                orient: cell.orient.clone(),
                 width: cell_width(problem, group, &cell.master),
                 taps,
             });
@@ -1742,6 +1745,7 @@ mod tests {
                         name: c.name.clone(),
                         master: c.master.clone(),
                         location: c.location,
+                        orient: "N".to_string(),
                         clock_net: None,
                     })
                     .collect(),
@@ -1873,6 +1877,14 @@ mod tests {
                 cells.contains(inst.as_str()),
                 "{inst} is not a planned cell"
             );
+        }
+        for edit in &result.edits {
+            if let Edit::Move { inst, orient, .. } = edit {
+                assert!(
+                    matches!(orient.as_str(), "N" | "FS" | "FN" | "S"),
+                    "{inst} moves with orientation '{orient}'"
+                );
+            }
         }
         let rd = result.buses.iter().find(|b| b.name == "rd").unwrap();
         assert_eq!(rd.stages, plan.buses[0].stages);

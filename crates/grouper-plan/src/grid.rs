@@ -139,10 +139,18 @@ impl Grid {
                     let h = (rect.yh.min(tile_rect.yh) - rect.yl.max(tile_rect.yl)).max(0) as f64;
                     let index = grid.index(column, row);
                     blocked[index * layer_count + layer] += w * h;
-                    if w > 0.0 && h > 0.0 && grid.partition[index].is_some() && grid.layers[layer].over_block {
+                    if w > 0.0
+                        && h > 0.0
+                        && grid.partition[index].is_some()
+                        && grid.layers[layer].over_block
+                    {
                         let span = match grid.layers[layer].direction {
-                            Direction::Horizontal => (rect.yl.max(tile_rect.yl), rect.yh.min(tile_rect.yh)),
-                            Direction::Vertical => (rect.xl.max(tile_rect.xl), rect.xh.min(tile_rect.xh)),
+                            Direction::Horizontal => {
+                                (rect.yl.max(tile_rect.yl), rect.yh.min(tile_rect.yh))
+                            }
+                            Direction::Vertical => {
+                                (rect.xl.max(tile_rect.xl), rect.xh.min(tile_rect.xh))
+                            }
                         };
                         cut[index * layer_count + layer].push(span);
                     }
@@ -411,12 +419,22 @@ mod tests {
         // two overlapping strips on M7 (vertical) over 3 um of its width
         problem.blockages.push(Blockage {
             layer: "M6".into(),
-            rect: rect(um(outline.xl), um(outline.yl) + 5.0, um(outline.xl) + 2.5, um(outline.yh)),
+            rect: rect(
+                um(outline.xl),
+                um(outline.yl) + 5.0,
+                um(outline.xl) + 2.5,
+                um(outline.yh),
+            ),
         });
         for (from, to) in [(1.0, 3.0), (2.0, 4.0)] {
             problem.blockages.push(Blockage {
                 layer: "M7".into(),
-                rect: rect(um(outline.xl) + from, um(outline.yl), um(outline.xl) + to, um(outline.yh)),
+                rect: rect(
+                    um(outline.xl) + from,
+                    um(outline.yl),
+                    um(outline.xl) + to,
+                    um(outline.yh),
+                ),
             });
         }
         let grid = grid_of(&problem);

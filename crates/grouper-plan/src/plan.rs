@@ -1093,8 +1093,7 @@ impl<'a> Planner<'a> {
     /// cells, never by another stage.
     fn restage(&self, candidate: &mut Candidate, bus: usize, stage_limit: u32) {
         candidate.end_short = [0.0; 2];
-        if self.stage_within(candidate, bus, stage_limit)
-            || !self.problem.settings.plan_short_ends
+        if self.stage_within(candidate, bus, stage_limit) || !self.problem.settings.plan_short_ends
         {
             return;
         }
@@ -1145,12 +1144,24 @@ impl<'a> Planner<'a> {
             ..self.limits(candidate.pair, limit, enforce_hold, 0.0)
         };
         for limit in 0..=stage_limit {
-            candidate.staging = stage(&candidate.slots(), &self.cells, &ends, &limits(limit, false), width);
+            candidate.staging = stage(
+                &candidate.slots(),
+                &self.cells,
+                &ends,
+                &limits(limit, false),
+                width,
+            );
             if candidate.staging.fewest().is_none() {
                 continue;
             }
             if limit > 0 {
-                let held = stage(&candidate.slots(), &self.cells, &ends, &limits(limit, true), width);
+                let held = stage(
+                    &candidate.slots(),
+                    &self.cells,
+                    &ends,
+                    &limits(limit, true),
+                    width,
+                );
                 if held.fewest().is_some() {
                     candidate.staging = held;
                 }
@@ -1922,10 +1933,16 @@ fn short_ends(
     let round = |ps: f64| (ps * 10.0).ceil() / 10.0;
     let mut parts = Vec::new();
     if driver > 0.0 {
-        parts.push(format!("the segment from the driver by {:.1} ps", round(driver)));
+        parts.push(format!(
+            "the segment from the driver by {:.1} ps",
+            round(driver)
+        ));
     }
     if receiver > 0.0 {
-        parts.push(format!("the segment into the receiver by {:.1} ps", round(receiver)));
+        parts.push(format!(
+            "the segment into the receiver by {:.1} ps",
+            round(receiver)
+        ));
     }
     Some(Refusal {
         limit: format!("setup {} slow", modes.join(" and ")),

@@ -273,8 +273,14 @@ fn dense_taps_confine_each_block_to_one_tap_area() {
             .unwrap()
     };
     for (stage, origins) in stage_origins(&plan).iter().enumerate() {
-        let areas: std::collections::BTreeSet<usize> = origins.iter().map(|&p| nearest(p)).collect();
-        assert_eq!(areas.len(), 1, "stage {} spans the areas of taps {areas:?}", stage + 1);
+        let areas: std::collections::BTreeSet<usize> =
+            origins.iter().map(|&p| nearest(p)).collect();
+        assert_eq!(
+            areas.len(),
+            1,
+            "stage {} spans the areas of taps {areas:?}",
+            stage + 1
+        );
         assert_eq!(bus.taps[stage].taps.len(), 1, "{:?}", bus.taps[stage]);
     }
 }

@@ -275,6 +275,10 @@ fn plan_round(paths: &RoundPaths) -> Result<()> {
                     x: location.x,
                     y: location.y,
                 },
+                orient: component
+                    .orient
+                    .map(|o| o.name().to_string())
+                    .unwrap_or_default(),
                 clock_net: clock_nets.get(name).cloned(),
             });
         }
