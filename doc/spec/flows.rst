@@ -644,7 +644,8 @@ it, is written with the start for the planner.
 
 The rerun routes the start twice, with no edits, by the same global and
 detailed route as the baseline (M2 to M7 for signals and M4 to M7 for
-clocks, a layer adjustment of 0.25), fills it and streams it to GDS with
+clocks, layer adjustments of 0.85 on M2 and M3 and 0.25 above), fills it
+and streams it to GDS with
 the partitions' GDS. Each copy is routed by a make rule of its own, so
 ``make -j2`` routes both at once, and its figures follow in a second rule,
 so that a change to the DRC scripts does not route it again. Each copy

@@ -19,8 +19,7 @@ set block [ord::get_db_block]
 # signoff reads only the extracted wires here, so one pass of the detailed
 # router on the rerun's layers serves, whatever it leaves to repair.
 if {[info exists ::env(ROUTE)]} {
-  set_global_routing_layer_adjustment M2-M7 0.25
-  set_routing_layers -signal M2-M7 -clock M4-M7
+  routing_layers
   pin_access
   global_route -congestion_iterations 30 -verbose
   detailed_route -droute_end_iter 1 -verbose 1

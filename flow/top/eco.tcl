@@ -40,11 +40,6 @@ proc time_scenes {database spef folder} {
   return $files
 }
 
-proc set_routing {} {
-  set_global_routing_layer_adjustment M2-M7 0.25
-  set_routing_layers -signal M2-M7 -clock M4-M7
-}
-
 proc read_text {path} {
   set file [open $path]
   set text [read $file]
@@ -236,7 +231,7 @@ if {$step eq "figures"} {
 if {$step eq "route"} {
   read_abstracts
   read_def $out/hold.def
-  set_routing
+  routing_layers
   global_route -congestion_iterations 30 -verbose
   detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 64 -verbose 1
   write_def $out/routed.def
@@ -290,7 +285,7 @@ if {$step eq "hold"} {
   remove_fillers
   set before [dict create]
   foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
-  set_routing
+  routing_layers
   global_route -start_incremental
   repair_timing -hold -hold_margin 5.0 -repair_tns 100 -max_buffer_percent 100 -verbose
 

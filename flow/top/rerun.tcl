@@ -10,8 +10,7 @@ load_design $::env(DATABASE)
 set start [clock seconds]
 
 # Global route
-set_global_routing_layer_adjustment M2-M7 0.25
-set_routing_layers -signal M2-M7 -clock M4-M7
+routing_layers
 pin_access
 global_route -congestion_iterations 30 -congestion_report_iter_step 5 \
   -congestion_report_file $out/congestion.rpt -verbose

@@ -55,6 +55,17 @@ proc read_abstracts {} {
   }
 }
 
+# Global-route layers of the top
+# The top uses about 2% of the routing resources, so with every layer
+# derated alike the global router, which saves vias, put 69% of the planned
+# buses' wire on M3, at nearly twice the resistance of M5. M2 and M3 are
+# derated hard and kept for pin access and short nets.
+proc routing_layers {} {
+  set_global_routing_layer_adjustment M2-M3 0.85
+  set_global_routing_layer_adjustment M4-M7 0.25
+  set_routing_layers -signal M2-M7 -clock M4-M7
+}
+
 # The stock clock builder under the taps, with SLVT buffers
 proc build_local_trees {nets} {
   global clock_buffers

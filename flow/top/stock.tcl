@@ -227,8 +227,7 @@ proc read_constraints {} {
 
 proc route_globally {} {
   global out stage planned
-  set_global_routing_layer_adjustment M2-M7 0.25
-  set_routing_layers -signal M2-M7 -clock M4-M7
+  routing_layers
   pin_access
   global_route -congestion_iterations 30 -congestion_report_iter_step 5 \
     -congestion_report_file $out/congestion_$stage.rpt -verbose
