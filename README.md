@@ -164,6 +164,12 @@ yet built is listed below with its reason.
    removal on). signoff's clocks check and the start's arrivals against
    an extracted copy (`make signoff-start`) were not run at full size,
    because routing the check copy needs another 17 GB detailed route.
+   The same swing fails every rx input of parsers 0 to 2 in coresync, in
+   both chips (runs/top-swc-slvt, section 10). There the port taps, fed
+   through long tree wires to the parsers' clock muxes, are clocked 25 ps
+   before the budget's reference register at slow and 30 ps after it at
+   fast, so hold at fast needs about 85 ps with the derate, and the eight
+   RVT buffers that give it cost 243 ps of setup at slow.
 4. The global router keeps no per-net layer range and rewrites every net's
    guides, so `grouper::load_guides` replaces the planned nets' guides
    after every global and incremental route, widened by one planning tile.
@@ -201,15 +207,24 @@ yet built is listed below with its reason.
    padding for every partition whose island holds a cell. No planner stage
    has landed in an island; an island request is one rectangle per bus,
    sized by a half-density rule.
-6. ECO rounds (`make eco`, `make mini-eco`) ran on mini only, where no
-   bus failed, so both rounds made no edit (and moved no endpoint's slack
-   by 0.01 ps); an edit was shown only with setup slack lowered by hand.
-   No round has run on a full chip. The round's prediction is first order
-   (planned cells only, no slew effect on setup, no clock change from a
-   move), the round's database is rebuilt from DEF so guides and layer
-   ranges are lost, and `make eco` re-plans the chip when the
-   planner binary's content has changed, as `make planned` does. The
-   filler fix of `grouper eco plan` has no test of its own.
+6. ECO rounds. On mini (`make mini-eco`) no bus failed, so both rounds
+   made no edit. One round ran on the swc planned chip of the SLVT start
+   (runs/top-swc-slvt, section 8): it moved 116 cells, cut the edited
+   endpoints' negative setup slack from -662.5 to -203.9 ps and func setup
+   failures from 26 to 13, and was not kept, because 15 unedited rx and
+   tx-credit inputs newly failed hold at coresync fast. Those endpoints
+   did not change. signoff's `at_mean_arrival` takes as every port
+   budget's reference the register nearest the mean clock arrival, and the
+   moves shifted the mean, so the reference moved to another register
+   (`gbp_rddata0_s1_72` to `gbp_tx0_s1_68`). The keep rule of the
+   specification therefore rejects any round that moves clocked cells
+   while port paths sit near zero hold slack; it is kept as specified. The
+   round's prediction is first order (planned cells only, no slew effect
+   on setup, no clock change from a move), the round's database is
+   rebuilt from DEF so guides and layer ranges are lost, and `make eco`
+   re-plans the chip when the planner binary's content has changed, as
+   `make planned` does. The filler fix of `grouper eco plan` has no test
+   of its own.
 7. Area and hold. The added-area bar (1.03 times the baseline's) is not
    within reach of the plans of this version. On the SLVT start the plan
    adds 627.77 um2 (1,256 stage cells, 1,478 repeaters, 1,001 hold cells)
@@ -265,9 +280,11 @@ yet built is listed below with its reason.
     Verilator now compiles the testbench without optimization, so
     full-length swc runs take three to five times longer.
 13. `grouper correlate` is given no evidence of hold repair or detours, so
-    those causes are never reported, and it does not count the I/O
-    register's input of an unstaged tx bus, so the judge's per-bus line
-    gave tx3 +61.4 ps where its failing table gives -34.4 ps. `grouper::options` takes a trailing
+    those causes are never reported. Until commit f35a4da it compared a
+    chip-pin bus with the path from its I/O register to the pin and left
+    the register's own input on no bus, so the guard band it asked for on
+    the SLVT planned chip read 78.5 ps where it is 72.5 ps, and the judge's
+    per-bus lines of earlier records carry that fault. `grouper::options` takes a trailing
     option without a value as an empty string. The judge counts fewer
     timed endpoints (315 and 403 on mini) than `sta::endpoint_count` (329
     and 419), and `grouper check` exits 1 both for a failing bus and for an

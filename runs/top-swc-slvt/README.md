@@ -185,9 +185,139 @@ of 78.5 ps over 112 setup samples against the 40 ps in use; the 95th
 percentile of the error is 149.6 ps, set by the rx credit buses, whose
 plan predicts 410 ps of slack where 255 to 262 ps were signed off.
 
-## 7. Not done
+## 7. Second rerun
 
-The second rerun copy, an ECO round and signoff's clocks check on the
-start were not run. The cause of the unbuffered tx nets (161 um from
-`u_sched/tx_o[259]` to `u_io_tx3_o_43/D` on the baseline, with no repair
-buffer) was not found.
+The second copy of the start was routed after the judge
+(`make RERUN_COPIES=second rerun`, absolute `-o` files), in 1,618 s of
+detailed route against the first copy's 1,936 s. Its routed DEF is
+byte-identical to the first copy's (SHA-256 1074d8e7f2ed... for both), so
+it had no router violation and no overflow either, and the KLayout DRC
+cache took its 44 windows from the first copy's results (47,477 markers,
+the same per rule). The noise floor of this start is therefore zero for
+every count.
+
+## 8. ECO round
+
+`make eco` ran one round on the planned chip after the judge. Its first
+attempt stopped in `eco.tcl` on a move with an empty orientation: a
+repeater resized and moved within its own row kept no orientation in the
+round's model. Commit aa428c1 carries the DEF orientation through, with a
+test, and the second attempt ran to its verdict. The round's figures
+(`round1/figures.txt`) are given in the table below.
+
+```
+edited_cells     116
+edited_nets      236
+moved_cells      116
+
+scene            check  failing_before  failing_after
+func_slow        setup              26             13
+func_slow        hold                1              1
+func_fast        hold              141            141
+coresync_slow    setup             242            229
+coresync_slow    hold                3              3
+coresync_fast    hold              337            352
+
+endpoints        check    rows worst_before  worst_after   tns_before    tns_after   max_change
+edited           setup     500       -40.96       -23.06      -662.50      -203.90      +107.04
+edited           hold      500        18.60        20.06         0.00         0.00       -88.51
+unedited         setup   14256      -102.13      -102.13     -9949.06     -9950.44       +33.99
+unedited         hold    14204       -26.40       -27.58     -4924.60     -5237.59       -24.38
+```
+
+The round moved 14 desc1 and 28 desc3 cells and the 72 tx1 repeaters,
+and resized and moved the two rdreq3_cr repeaters (0.233 um2). The
+edited endpoints' negative setup slack fell from -662.5 to -203.9 ps, and
+func setup failures from 26 to 13. It was not kept, because 15 unedited
+endpoints newly fail hold at coresync fast (14 rx0 inputs and one tx3
+credit input) and the unedited endpoints' negative hold slack grew by
+313 ps. The cause is the port budget, not
+the layout. signoff's `at_mean_arrival` takes as the reference of every
+chip-port budget the register nearest the mean clock arrival of the
+clock's registers, and the round's moves changed that mean. A timing
+session at coresync fast shows the reference move from
+`gbp_rddata0_s1_72/CLK` (routed chip, `u_io_rx0_i_25/D` hold +0.2 ps) to
+`gbp_tx0_s1_68/CLK` (after the round, -1.0 ps). Round 2 was not run,
+because round 1 was not kept. The round took 218 s of routing for the
+edited nets.
+
+## 9. Correlation
+
+`grouper correlate` had matched each chip-pin bus to the wrong
+endpoints. An rx credit bus was compared with the path from its I/O
+register to the pin, which no plan predicts (150 ps of apparent
+optimism), and the failing I/O-register inputs of the tx buses were
+counted on no bus. Commit f35a4da ends such a bus at its I/O register's
+data pin. Run again on this chip's signed-off slack, it gives a mean
+setup error of -6.1 ps (was -0.7) and asks for a guard band of 72.5 ps
+(was 78.5) over 112 samples. The largest errors lie on nets that the
+router put on M2 and M3, as listed below.
+
+```
+tx1         pred    42.5 so   -41.0 err   83.4 clock_arrival
+tx3         pred    59.0 so   -17.5 err   76.5 clock_arrival
+desc3       pred    45.9 so   -26.6 err   72.5 wire_delay
+desc1       pred    40.7 so   -24.0 err   64.7 wire_delay
+rdreq3_cr   pred    55.4 so    -8.1 err   63.5 clock_arrival
+```
+
+The tx1 miss is a planned BUFx6f repeater that drives 30.6 fF over about
+150 um, with 104 ps of wire delay and 318 ps of slew at the I/O
+register, and the desc3 miss an INVx4 driving 37.1 fF with 146 ps of
+wire delay. Both nets lie on M3 (`routed_layers.tsv`).
+
+## 10. Causes measured
+
+Every rx input of parsers 0 to 2 fails setup in coresync because of the
+hold buffers that the stock repair put on it, not because of its wire.
+At coresync fast the budget's reference register (`gbp_rddata0_s1_72`,
+a core tap) is clocked at 418 ps and the rx I/O registers at 448 ps,
+so with the derate on both sides hold needs about 85 ps at fast. Eight
+RVT BUFx2 give it, and cost 243 ps at slow, where the same I/O
+registers are clocked 25 ps before the reference (extracted sink
+arrivals 602.6 against 627 ps). The port taps reach the parsers' clock
+muxes through long tree wires, whose delay scales little from slow to
+fast, while the core taps reach P through SLVT trim chains of pure cell
+delay (18 cells on `u_ctap_60`), which scale by about 0.55. Trims that
+hold both corners (section 1) would remove both halves of the swing.
+
+The extracted clock arrivals lie below the start's estimate. At slow the
+1,256 stage flops average 617.8 ps against the plan's 645.1 ps mean of
+the core clock's top registers, and the tx I/O registers 600 to 616 ps.
+
+A global route alone on the planned chip's `3_cts_coresync.odb`
+(1.5 min and 2.6 GB a run) shows where the router puts the planned
+buses' wire for three sets of layer adjustments. The share of their
+guide length per layer is given below, with no overflow in any run.
+
+| Adjustment | M2 | M3 | M4 | M5 | M6 | M7 |
+|---|---|---|---|---|---|---|
+| 0.25 on M2 to M7 (this chip) | 13% | 69% | 9% | 7% | 0% | 0% |
+| 0.70 on M2 and M3, 0.25 above | 9% | 41% | 14% | 34% | 1% | 1% |
+| 0.85 on M2 and M3, 0.25 above | 5% | 24% | 18% | 48% | 1% | 3% |
+
+The top uses 1.5% to 2.2% of its routing resources in each, so the
+router's choice of M3 is its via saving, not congestion. Commit e8aa482
+makes the last row the top's routing for every flow (runs/top-swc-routing).
+
+The plan's guides were tried once more for the detailed route
+(`DRT_GUIDES=plan`, the route session of this chip's
+`4_grt_coresync.odb`, with the guide clipping of commit ff80edd). The
+router's first pass reported 14,453 violations at 10%, 164,061 at 50%
+and 340,586 at 60%, and was stopped there after 20 minutes (19.6 GB).
+The guide clipping does not cure the full-size failure, whose cause is
+still not found.
+
+A plan with `skew_ps = 0` (an exploration on the same start, not routed)
+plans 38 buses with 949 stage cells, 1,364 repeaters, no hold cell and
+435.42 um2, against 46, 1,256, 1,478, 1,001 and 627.77 um2 with the
+20 ps of the settings. The wr buses keep their stage either way: the
+segment into the bank misses the 40 ps guard band by 7.6 ps at any
+staging, while the baseline's unstaged wr buses sign off with 38.8 to
+45.7 ps.
+
+## 11. Not done
+
+signoff's clocks check on the start was not run. The cause of the
+unbuffered tx nets of the baseline (161 um from `u_sched/tx_o[259]` to
+`u_io_tx3_o_43/D`, with no repair buffer) was not found.
