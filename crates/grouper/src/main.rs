@@ -283,13 +283,22 @@ fn main() -> ExitCode {
                     ExitCode::SUCCESS
                 };
             }
+            // clap lists missing arguments on the lines under its first
             let text = error.to_string();
-            let first = text
-                .lines()
+            let mut lines = text.lines();
+            let mut message = lines
                 .next()
                 .unwrap_or("bad arguments")
-                .trim_start_matches("error: ");
-            eprintln!("grouper: {}", first);
+                .trim_start_matches("error: ")
+                .to_string();
+            if message.ends_with(':') {
+                let named: Vec<&str> = lines
+                    .take_while(|line| line.starts_with(' '))
+                    .map(str::trim)
+                    .collect();
+                message = format!("{} {}", message, named.join(", "));
+            }
+            eprintln!("grouper: {}", message);
             return ExitCode::from(1);
         }
     };

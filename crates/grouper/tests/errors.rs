@@ -6,6 +6,7 @@
 mod common;
 
 use common::*;
+use std::ffi::OsStr;
 
 // ==========================================================================
 // Files that do not parse
@@ -681,4 +682,25 @@ fn bus_without_any_setup_arc_names_the_pin() {
         run.dump()
     );
     assert_untouched(&work.out, &before, &run);
+}
+
+// ==========================================================================
+// Command line
+// ==========================================================================
+
+#[test]
+fn missing_option_is_named_on_one_line() {
+    let work = Work::new("missing-out");
+    let settings = work.settings();
+    let run = grouper([OsStr::new("plan"), settings.as_os_str()]);
+    assert_eq!(run.code, Some(1), "{}", run.dump());
+    assert_eq!(run.lines().len(), 1, "{}", run.dump());
+    assert!(run.stderr.contains("--out"), "{}", run.dump());
+
+    let run = grouper(["apply", "--changes", "changes.jsonl"]);
+    assert_eq!(run.code, Some(1), "{}", run.dump());
+    assert_eq!(run.lines().len(), 1, "{}", run.dump());
+    for option in ["--verilog", "--def", "--out"] {
+        assert!(run.stderr.contains(option), "{}", run.dump());
+    }
 }
