@@ -95,6 +95,13 @@ The planner is built from the checkout with the versions in
 
    cargo build --release --locked -p grouper
 
+A toolchain installed by rustup is found through ``RUSTUP_HOME``, which
+defaults to ``~/.rustup``. In a shell whose ``HOME`` is not the one that
+rustup was installed under, ``RUSTUP_HOME`` must name that folder, or
+cargo stops with ``rustup could not choose a version of cargo to run``.
+The crates are fetched from the registry into ``CARGO_HOME`` on the first
+build.
+
 The binary is ``target/release/grouper``, or
 ``$CARGO_TARGET_DIR/release/grouper`` when that variable is set
 (``make tool`` builds it into ``build/cargo``). ``grouper::plan`` calls the
