@@ -223,6 +223,17 @@ and estimates placement parasitics. ``grouper::join_arrivals`` then joins
 the parts. It needs no database, and plain ``tclsh`` with tcllib can
 run it.
 
+A partition's registers are taken to be clocked at its clock pin's arrival
+plus an insertion. The option ``-insertions`` names TSV files with a header
+line and the columns ``master``, ``pin``, ``corner`` and ``insertion_ps``,
+which give the mean clock arrival of the registers on each master's data
+ports, measured in the master's own database. The project's start writes
+them with ``flow/top/interface.sh``, one file a master and corner. Without
+the option, the view's ``max_clock_tree_path`` is taken, which is the
+latest register of the whole master. On the swc bank that lies 133 ps after
+the interface registers, so a bus into the bank is then planned with that
+much setup slack that it does not have.
+
 ``grouper::clock_arrivals`` reads the top clock distribution from a string
 property ``clock_distribution`` on the block. The project's top clock tree
 writes it (``top_tree::record`` in ``flow/top/tree.tcl``). A start built by
@@ -357,9 +368,10 @@ the same, with the endpoints that matched no prediction or no bus.
 --------------
 
 ``tcl/grouper.tcl`` adds the procedures given in the table below. Options
-are given as ``-name value`` pairs, all options listed are required, and an
-unknown option is an error. ``grouper::release_planned`` alone takes a
-plain argument. Each procedure raises a Tcl error on failure.
+are given as ``-name value`` pairs, every option listed is required unless
+it is marked optional, and an unknown option is an error.
+``grouper::release_planned`` alone takes a plain argument. Each procedure
+raises a Tcl error on failure.
 
 .. list-table::
    :header-rows: 1
@@ -368,7 +380,8 @@ plain argument. Each procedure raises a Tcl error on failure.
      - Options
      - Function
    * - ``grouper::clock_arrivals``
-     - ``-mode``, ``-corner``, ``-out``
+     - ``-mode``, ``-corner``, ``-out``, ``-insertions`` (optional, a Tcl
+       list of files)
      - write one part of the clock arrival file from the open database
    * - ``grouper::join_arrivals``
      - ``-parts`` (a Tcl list of files), ``-out``
@@ -396,10 +409,14 @@ plain argument. Each procedure raises a Tcl error on failure.
      - clear the flags of the list that ``grouper::hold_planned``
        returned, given as its argument
    * - ``grouper::load_guides``
-     - ``-guides``
+     - ``-guides``, ``-widen`` (optional, planning tiles, 1 by default)
      - after a global or incremental route, give the planned nets and their
-       pieces the guides of the file and move their global routes onto
-       their layer pair
+       pieces the guides of the file, each widened by ``-widen`` tiles on
+       either side, and move their global routes onto their layer pair
+   * - ``grouper::guide_layers``
+     - ``-guides``
+     - in a session that loads no guides, recover the planned nets' layer
+       ranges and pieces as ``grouper::load_guides`` leaves them
    * - ``grouper::routed_layers``
      - ``-out``
      - after detailed routing, write each planned net's wire inside and
@@ -433,7 +450,8 @@ project's own flow does the same in ``flow/top/planned.tcl`` and
      - ``grouper::load_guides`` after each ``global_route`` and each
        incremental route, before parasitics are estimated
    * - detailed routing
-     - ``grouper::routed_layers`` after ``detailed_route``
+     - ``grouper::routed_layers`` after ``detailed_route``, or in a later
+       session after ``grouper::guide_layers``
    * - sign-off, one per mode and corner
      - ``grouper::signed_off``, with that corner's views alone, the SPEF
        read and propagated clocks
