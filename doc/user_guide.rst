@@ -332,10 +332,11 @@ stages against the bus table. Its options are given in the table below.
      - top module, when the netlist holds more than one root
 
 It prints one line a bus with its bits, stages (I/O registers included),
-maximum, round trip, reported stages, cells on the bus and ``pass`` or
-``FAIL``, and then one line for each failure (a bit with another stage
-count, an inverting segment, a missing port buffer, a round trip over its
-maximum).
+maximum, whether the stages are within it, the pair's round trip over its
+maximum (on the forward bus only, such as ``2/6``), reported stages, cells
+on the bus and ``pass`` or ``FAIL``, and then one line for each failure (a
+bit with another stage count, an inverting segment, a missing port buffer,
+a round trip over its maximum).
 
 4.4 Correlate
 -------------
@@ -611,8 +612,10 @@ reading only, because the planner has no input for them.
 
 A repeater island is a rectangle inside a master that the master leaves
 free for top-level cells. It is declared once per master, in master
-coordinates, in ``flow/blocks/<master>.islands.tcl``. A master whose
-islands change must be hardened again, and the start then gives each
+coordinates, in ``flow/blocks/<master>.islands.tcl``, as a list of
+``{name x0 y0 x1 y1}`` in um for each arrangement (``set islands(swc)
+{{desc 45.252 1.080 75.276 6.480}}``). A master whose islands change must
+be hardened again, and the start then gives each
 instance of that master the island at its mirrored place, as a region
 ``island_<instance>_<island>`` that the planner reads as placeable tiles
 (specification 11.2.2). The partition LEF needs an OVERLAP footprint, and
@@ -621,7 +624,8 @@ legalizer sees the whole master as blocked. ``check_placement`` reports a
 padding failure (DPL-0011) for each partition whose island holds a cell,
 because its padding check walks the partition's whole bounding box. A flow
 with island cells therefore needs a placement check that accepts exactly
-those failures, such as the island checks of ``flow/top/islands.tcl``. The mini arrangement has no island.
+those failures, such as the island checks of ``flow/top/islands.tcl``.
+Neither arrangement declares an island at present.
 
 9. Trial on the mini arrangement
 ================================
