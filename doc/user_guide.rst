@@ -638,7 +638,10 @@ checkout on two threads. The masters are hardened only to their clock tree
 (``flow/blocks/placed.sh``), which gives views that serve the top but no
 sign-off figures and no GDS. ``placed.sh`` refuses the checkout's own
 ``build/mini/blocks``, where the routed views of ``make mini-blocks``
-belong, so every result goes into a folder of its own:
+belong, so every result goes into a folder of its own. The commands are
+run from the top of the checkout. ``TRY`` must be an absolute path,
+because the settings of section 9.2 name files through it and a relative
+path in them is taken from the settings file's own folder:
 
 .. code-block:: sh
 
@@ -653,10 +656,11 @@ belong, so every result goes into a folder of its own:
    flow/blocks/placed.sh mini swc_sched $TRY/mini/blocks 2
    make BUILD_DIR=$TRY MINI_CORES=2 mini-start
 
-Each ``placed.sh`` ends with a line ``unrouted views: done``. The start
-folder ``$TRY/mini/start`` then holds ``start.odb``, ``start.def``,
-``start.v``, the flat SDC of both modes and ``clock_arrivals.json``, and
-``start.txt`` gives the clock figures of the start.
+Each ``placed.sh`` ends with a line such as ``mini swc_parser unrouted
+views: done in 202 s``. The start folder ``$TRY/mini/start`` then holds
+``start.odb``, ``start.def``, ``start.v``, the flat SDC of both modes and
+``clock_arrivals.json``, and ``start.txt`` gives the clock figures of the
+start.
 
 9.2 Plan and checks
 -------------------
@@ -687,7 +691,9 @@ The settings come from the project's template:
        --report $TRY/plan/report.json
 
 Both ``cmp`` commands must be silent, and every line of the check must end
-in ``pass``.
+in ``pass``. The plan's ``report.txt`` ends with the summary line
+``28 buses: 6 planned, 22 unchanged, 0 refused; 22 stage cells, 35
+repeaters, 55 hold cells, 16.08 um2 added``.
 
 9.3 Planned flow
 ----------------
@@ -703,41 +709,53 @@ every master and stops on the views of section 9.1:
 
    make BUILD_DIR=$TRY MINI_CORES=2 $TRY/mini/planned/correlate/done
 
-The results are ``$TRY/mini/planned/correlate/correlation.txt``, the
-timing figures of each mode (``func_figures.txt``,
-``coresync_figures.txt``, written by ``flow/top/report.tcl``) and the
-layer record ``layers.txt``.
+The results are ``$TRY/mini/planned/correlate/correlation.txt`` and the
+layer record ``layers.txt``. The timing figures of each mode
+(``func_figures.txt``, ``coresync_figures.txt`` and their reports) are not
+made by this target, because ``mini-planned`` writes them on its way to the
+DRC. They are written by one session of ``flow/top/report.tcl`` a mode:
+
+.. code-block:: sh
+
+   for mode in func coresync; do
+     FLOW_DIR=$PWD/flow/top ARRANGEMENT=mini BLOCKS=$TRY/mini/blocks \
+     DATABASE=$TRY/mini/planned/6_final.odb SPEF=$TRY/mini/planned/6_final.spef \
+     MODE=$mode OUT=$TRY/mini/planned \
+       openroad -no_init -no_splash -threads 2 -exit flow/top/report.tcl \
+       > $TRY/mini/planned/report_$mode.log
+   done
+
+The detailed route takes most of the planned flow's time and memory. On
+the mini chip it had reached 8.3 GB on two threads by its second
+iteration, and 13.6 GB on four, so ``MINI_CORES`` must suit the free
+memory.
 
 9.4 Run times
 -------------
 
-The trial was run as given above on a machine shared with other jobs, at a
-load of 28 to 38 on 15 cores. Its times are given in the table below.
+The times of the steps above are given in the table below. They were taken
+on a machine shared with other jobs, at a load of 3 to 10 on 15 cores,
+except for the planned flow, whose figure was taken at a load of 28 to 38.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Time
-   * - ``cargo build``
-     - 2.3 min
+   * - ``cargo build``, crates fetched
+     - 26 s
    * - parser and bank views, side by side
-     - 9.5 min
+     - 3.4 min
    * - scheduler views
-     - 11.7 min
+     - 4.6 min
    * - ``mini-start``
-     - 1.8 min
+     - 4.7 min
    * - ``grouper plan``
-     - 3 to 4 s
+     - 1.6 s
    * - planned flow to the correlation
      - 43 min, 40 of them in detailed routing
-
-The plan of that trial ended with the summary line
-``28 buses: 6 planned, 18 unchanged, 4 refused``. An earlier version that
-required a slot's whole window inside one tap's area refused 16 of the
-mini buses. The planner of this version places a stage block on the sites
-of its tap's area alone, and on the same mini start it gave ``28 buses:
-12 planned, 16 unchanged, 0 refused``.
+   * - ``report.tcl``, both modes
+     - 10 s
 
 9.5 Buses short at a partition
 ------------------------------
@@ -794,3 +812,6 @@ project's README holds the full list with the figures behind each.
 8. Repeater islands have not been exercised on a full-size floorplan.
 9. OpenROAD reads a flow script as it runs, so a script edited during a
    run changes that run.
+10. The detailed route of the mini planned flow needs far more memory than
+    the size of the chip suggests (section 9.3), and a machine shared with
+    full-size routes may not have it free.
