@@ -95,6 +95,13 @@ The planner is built from the checkout with the versions in
 
    cargo build --release --locked -p grouper
 
+A toolchain installed by rustup is found through ``RUSTUP_HOME``, which
+defaults to ``~/.rustup``. In a shell whose ``HOME`` is not the one that
+rustup was installed under, ``RUSTUP_HOME`` must name that folder, or
+cargo stops with ``rustup could not choose a version of cargo to run``.
+The crates are fetched from the registry into ``CARGO_HOME`` on the first
+build.
+
 The binary is ``target/release/grouper``, or
 ``$CARGO_TARGET_DIR/release/grouper`` when that variable is set
 (``make tool`` builds it into ``build/cargo``). ``grouper::plan`` calls the
@@ -216,6 +223,17 @@ and estimates placement parasitics. ``grouper::join_arrivals`` then joins
 the parts. It needs no database, and plain ``tclsh`` with tcllib can
 run it.
 
+A partition's registers are taken to be clocked at its clock pin's arrival
+plus an insertion. The option ``-insertions`` names TSV files with a header
+line and the columns ``master``, ``pin``, ``corner`` and ``insertion_ps``,
+which give the mean clock arrival of the registers on each master's data
+ports, measured in the master's own database. The project's start writes
+them with ``flow/top/interface.sh``, one file a master and corner. Without
+the option, the view's ``max_clock_tree_path`` is taken, which is the
+latest register of the whole master. On the swc bank that lies 133 ps after
+the interface registers, so a bus into the bank is then planned with that
+much setup slack that it does not have.
+
 ``grouper::clock_arrivals`` reads the top clock distribution from a string
 property ``clock_distribution`` on the block. The project's top clock tree
 writes it (``top_tree::record`` in ``flow/top/tree.tcl``). A start built by
@@ -314,10 +332,11 @@ stages against the bus table. Its options are given in the table below.
      - top module, when the netlist holds more than one root
 
 It prints one line a bus with its bits, stages (I/O registers included),
-maximum, round trip, reported stages, cells on the bus and ``pass`` or
-``FAIL``, and then one line for each failure (a bit with another stage
-count, an inverting segment, a missing port buffer, a round trip over its
-maximum).
+maximum, whether the stages are within it, the pair's round trip over its
+maximum (on the forward bus only, such as ``2/6``), reported stages, cells
+on the bus and ``pass`` or ``FAIL``, and then one line for each failure (a
+bit with another stage count, an inverting segment, a missing port buffer,
+a round trip over its maximum).
 
 4.4 Correlate
 -------------
@@ -350,9 +369,10 @@ the same, with the endpoints that matched no prediction or no bus.
 --------------
 
 ``tcl/grouper.tcl`` adds the procedures given in the table below. Options
-are given as ``-name value`` pairs, all options listed are required, and an
-unknown option is an error. ``grouper::release_planned`` alone takes a
-plain argument. Each procedure raises a Tcl error on failure.
+are given as ``-name value`` pairs, every option listed is required unless
+it is marked optional, and an unknown option is an error.
+``grouper::release_planned`` alone takes a plain argument. Each procedure
+raises a Tcl error on failure.
 
 .. list-table::
    :header-rows: 1
@@ -361,7 +381,8 @@ plain argument. Each procedure raises a Tcl error on failure.
      - Options
      - Function
    * - ``grouper::clock_arrivals``
-     - ``-mode``, ``-corner``, ``-out``
+     - ``-mode``, ``-corner``, ``-out``, ``-insertions`` (optional, a Tcl
+       list of files)
      - write one part of the clock arrival file from the open database
    * - ``grouper::join_arrivals``
      - ``-parts`` (a Tcl list of files), ``-out``
@@ -389,10 +410,14 @@ plain argument. Each procedure raises a Tcl error on failure.
      - clear the flags of the list that ``grouper::hold_planned``
        returned, given as its argument
    * - ``grouper::load_guides``
-     - ``-guides``
+     - ``-guides``, ``-widen`` (optional, planning tiles, 1 by default)
      - after a global or incremental route, give the planned nets and their
-       pieces the guides of the file and move their global routes onto
-       their layer pair
+       pieces the guides of the file, each widened by ``-widen`` tiles on
+       either side, and move their global routes onto their layer pair
+   * - ``grouper::guide_layers``
+     - ``-guides``
+     - in a session that loads no guides, recover the planned nets' layer
+       ranges and pieces as ``grouper::load_guides`` leaves them
    * - ``grouper::routed_layers``
      - ``-out``
      - after detailed routing, write each planned net's wire inside and
@@ -426,7 +451,8 @@ project's own flow does the same in ``flow/top/planned.tcl`` and
      - ``grouper::load_guides`` after each ``global_route`` and each
        incremental route, before parasitics are estimated
    * - detailed routing
-     - ``grouper::routed_layers`` after ``detailed_route``
+     - ``grouper::routed_layers`` after ``detailed_route``, or in a later
+       session after ``grouper::guide_layers``
    * - sign-off, one per mode and corner
      - ``grouper::signed_off``, with that corner's views alone, the SPEF
        read and propagated clocks
@@ -586,8 +612,10 @@ reading only, because the planner has no input for them.
 
 A repeater island is a rectangle inside a master that the master leaves
 free for top-level cells. It is declared once per master, in master
-coordinates, in ``flow/blocks/<master>.islands.tcl``. A master whose
-islands change must be hardened again, and the start then gives each
+coordinates, in ``flow/blocks/<master>.islands.tcl``, as a list of
+``{name x0 y0 x1 y1}`` in um for each arrangement (``set islands(swc)
+{{desc 45.252 1.080 75.276 6.480}}``). A master whose islands change must
+be hardened again, and the start then gives each
 instance of that master the island at its mirrored place, as a region
 ``island_<instance>_<island>`` that the planner reads as placeable tiles
 (specification 11.2.2). The partition LEF needs an OVERLAP footprint, and
@@ -596,7 +624,8 @@ legalizer sees the whole master as blocked. ``check_placement`` reports a
 padding failure (DPL-0011) for each partition whose island holds a cell,
 because its padding check walks the partition's whole bounding box. A flow
 with island cells therefore needs a placement check that accepts exactly
-those failures, such as the island checks of ``flow/top/islands.tcl``. The mini arrangement has no island.
+those failures, such as the island checks of ``flow/top/islands.tcl``.
+Neither arrangement declares an island at present.
 
 9. Trial on the mini arrangement
 ================================
@@ -609,7 +638,10 @@ checkout on two threads. The masters are hardened only to their clock tree
 (``flow/blocks/placed.sh``), which gives views that serve the top but no
 sign-off figures and no GDS. ``placed.sh`` refuses the checkout's own
 ``build/mini/blocks``, where the routed views of ``make mini-blocks``
-belong, so every result goes into a folder of its own:
+belong, so every result goes into a folder of its own. The commands are
+run from the top of the checkout. ``TRY`` must be an absolute path,
+because the settings of section 9.2 name files through it and a relative
+path in them is taken from the settings file's own folder:
 
 .. code-block:: sh
 
@@ -624,10 +656,11 @@ belong, so every result goes into a folder of its own:
    flow/blocks/placed.sh mini swc_sched $TRY/mini/blocks 2
    make BUILD_DIR=$TRY MINI_CORES=2 mini-start
 
-Each ``placed.sh`` ends with a line ``unrouted views: done``. The start
-folder ``$TRY/mini/start`` then holds ``start.odb``, ``start.def``,
-``start.v``, the flat SDC of both modes and ``clock_arrivals.json``, and
-``start.txt`` gives the clock figures of the start.
+Each ``placed.sh`` ends with a line such as ``mini swc_parser unrouted
+views: done in 202 s``. The start folder ``$TRY/mini/start`` then holds
+``start.odb``, ``start.def``, ``start.v``, the flat SDC of both modes and
+``clock_arrivals.json``, and ``start.txt`` gives the clock figures of the
+start.
 
 9.2 Plan and checks
 -------------------
@@ -658,7 +691,9 @@ The settings come from the project's template:
        --report $TRY/plan/report.json
 
 Both ``cmp`` commands must be silent, and every line of the check must end
-in ``pass``.
+in ``pass``. The plan's ``report.txt`` ends with the summary line
+``28 buses: 6 planned, 22 unchanged, 0 refused; 22 stage cells, 35
+repeaters, 55 hold cells, 16.08 um2 added``.
 
 9.3 Planned flow
 ----------------
@@ -674,41 +709,53 @@ every master and stops on the views of section 9.1:
 
    make BUILD_DIR=$TRY MINI_CORES=2 $TRY/mini/planned/correlate/done
 
-The results are ``$TRY/mini/planned/correlate/correlation.txt``, the
-timing figures of each mode (``func_figures.txt``,
-``coresync_figures.txt``, written by ``flow/top/report.tcl``) and the
-layer record ``layers.txt``.
+The results are ``$TRY/mini/planned/correlate/correlation.txt`` and the
+layer record ``layers.txt``. The timing figures of each mode
+(``func_figures.txt``, ``coresync_figures.txt`` and their reports) are not
+made by this target, because ``mini-planned`` writes them on its way to the
+DRC. They are written by one session of ``flow/top/report.tcl`` a mode:
+
+.. code-block:: sh
+
+   for mode in func coresync; do
+     FLOW_DIR=$PWD/flow/top ARRANGEMENT=mini BLOCKS=$TRY/mini/blocks \
+     DATABASE=$TRY/mini/planned/6_final.odb SPEF=$TRY/mini/planned/6_final.spef \
+     MODE=$mode OUT=$TRY/mini/planned \
+       openroad -no_init -no_splash -threads 2 -exit flow/top/report.tcl \
+       > $TRY/mini/planned/report_$mode.log
+   done
+
+The detailed route takes most of the planned flow's time and memory. On
+the mini chip it had reached 8.3 GB on two threads by its second
+iteration, and 13.6 GB on four, so ``MINI_CORES`` must suit the free
+memory.
 
 9.4 Run times
 -------------
 
-The trial was run as given above on a machine shared with other jobs, at a
-load of 28 to 38 on 15 cores. Its times are given in the table below.
+The times of the steps above are given in the table below. They were taken
+on a machine shared with other jobs, at a load of 3 to 10 on 15 cores,
+except for the planned flow, whose figure was taken at a load of 28 to 38.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Time
-   * - ``cargo build``
-     - 2.3 min
+   * - ``cargo build``, crates fetched
+     - 26 s
    * - parser and bank views, side by side
-     - 9.5 min
+     - 3.4 min
    * - scheduler views
-     - 11.7 min
+     - 4.6 min
    * - ``mini-start``
-     - 1.8 min
+     - 4.7 min
    * - ``grouper plan``
-     - 3 to 4 s
+     - 1.6 s
    * - planned flow to the correlation
      - 43 min, 40 of them in detailed routing
-
-The plan of that trial ended with the summary line
-``28 buses: 6 planned, 18 unchanged, 4 refused``. An earlier version that
-required a slot's whole window inside one tap's area refused 16 of the
-mini buses. The planner of this version places a stage block on the sites
-of its tap's area alone, and on the same mini start it gave ``28 buses:
-12 planned, 16 unchanged, 0 refused``.
+   * - ``report.tcl``, both modes
+     - 10 s
 
 9.5 Buses short at a partition
 ------------------------------
@@ -765,3 +812,6 @@ project's README holds the full list with the figures behind each.
 8. Repeater islands have not been exercised on a full-size floorplan.
 9. OpenROAD reads a flow script as it runs, so a script edited during a
    run changes that run.
+10. The detailed route of the mini planned flow needs far more memory than
+    the size of the chip suggests (section 9.3), and a machine shared with
+    full-size routes may not have it free.
