@@ -90,6 +90,7 @@ What has been run and what has not is given in the table below.
 | Planner | every specification test passes, among them the revision-2 interface and method tests and the tests of buses planned short at their ends, each written from the specification (`tests/cargo_test.sh` in the CI run of commit 02b4931); a stage flop block is placed on the sites of its own tap's area; a synthetic full-size plan (`crates/grouper-plan/tests/scale.rs`) took 40.8 s on 4 threads at a machine load of about 24 |
 | Chip RTL | one I/O register (DFFHQx4) on every chip-pin bit in the generated top; lint, directed benches and the chip testbench pass on mini and swc with every bus at its table maximum, I/O registers included; the testbench fails on a netlist with two desc1 bits swapped and on one with a desc0 bit a stage short (CI run of 02b4931) |
 | Mini end to end | CI run of commit d89153e (clean clone, empty HOME): start with the SLVT clock distribution and arrivals file, plan, replay, the stock sessions with route guides, detailed route, fill and extraction on clock-tree block views; 28 buses: 6 planned, 22 unchanged, 0 refused, 16.08 um2 added by the plan; setup fails on 0 of 433 endpoints in each mode, no hold, slew or capacitance violation (the coresync hold miss of earlier runs is gone); 94.8% of the planned wire in its layer range; the stock steps added 192 cells (14.00 um2); plan 1.9 s |
+| User guide | followed as a new user would on mini, from a clean worktree with an empty HOME, through installation, block views, start, settings, plan, apply, check, the Tcl layer and correlate; five faults of the guide and one of the tool (a missing-option error that did not name the option) were fixed (merge commit cb490ce). The guide's planned flow was stopped in its detailed route at 8.3 GB on two threads, over the trial's memory allowance, so correlate and the timing figures were tried on the routed mini chip of a CI run; the ECO round of the guide was not tried |
 | Stage reach | 308 um on M4/M5 and 396 um on M6/M7 at 400 ps (runs/characterization, commit b07fac1) |
 | Islands | the legalizer keeps a top cell in an N, FN or FS instance's island only with the OVERLAP layer in a run-time copy of the technology LEF and the footprint in the abstract; the full bank's island was withdrawn after its global route overflowed (runs/islands) |
 | ECO rounds | `make eco` and `make mini-eco` run up to two rounds after extraction; on mini both rounds made no edit and moved no endpoint by 0.01 ps; not run at full size (known issue 6) |
@@ -268,7 +269,13 @@ yet built is listed below with its reason.
     measurement chapter); neither grid uses that via yet. signoff's
     routing check reroutes the top in strips and finished one of about 13
     in 35 minutes, so the full chips are judged without it.
-11. CI's end-to-end step took 1,060 s in the CI run of commit d89153e,
+11. The mini planned flow's detailed route needs 8 to 14 GB (8.3 GB on two
+    threads by its second iteration, 13.6 GB on four), far more than the
+    chip's size suggests; the cause was not looked for. `make
+    mini-planned`'s correlation target does not write the timing figures
+    (`func_figures.txt`, `coresync_figures.txt`), which the user guide has
+    the reader make with `flow/top/report.tcl`.
+    CI's end-to-end step took 1,060 s in the CI run of commit d89153e,
     beside full-size routes, and its steps 1,635 s in all, over the
     20-minute aim, most of it in detailed routing. Block views are content-stamped, so a kept build
     folder would save about 600 s, and more router threads would shorten
