@@ -81,7 +81,10 @@ end on mini in CI. At full size the start was built again with its
 clock distribution in SLVT buffers (runs/top-swc-slvt, commit 7635a3a),
 and the baseline, the planned chip and one rerun copy on it have been
 routed, extracted and judged (runs/top-swc-slvt, flows of commit
-d89153e).
+d89153e), then routed and judged again with the top routing of commit
+e8aa482, which keeps long wires off M2 and M3 (runs/top-swc-routing,
+binaries and flows of commit e8aa482 with the fixes of f35a4da and
+aa428c1).
 
 What has been run and what has not is given in the table below.
 
@@ -93,13 +96,13 @@ What has been run and what has not is given in the table below.
 | User guide | followed as a new user would on mini, from a clean worktree with an empty HOME, through installation, block views, start, settings, plan, apply, check, the Tcl layer and correlate; five faults of the guide and one of the tool (a missing-option error that did not name the option) were fixed (merge commit cb490ce). The guide's planned flow was stopped in its detailed route at 8.3 GB on two threads, over the trial's memory allowance, so correlate and the timing figures were tried on the routed mini chip of a CI run; the ECO round of the guide was not tried |
 | Stage reach | 308 um on M4/M5 and 396 um on M6/M7 at 400 ps (runs/characterization, commit b07fac1) |
 | Islands | the legalizer keeps a top cell in an N, FN or FS instance's island only with the OVERLAP layer in a run-time copy of the technology LEF and the footprint in the abstract; the full bank's island was withdrawn after its global route overflowed (runs/islands) |
-| ECO rounds | `make eco` and `make mini-eco` run up to two rounds after extraction; on mini both rounds made no edit and moved no endpoint by 0.01 ps; not run at full size (known issue 6) |
+| ECO rounds | `make eco` and `make mini-eco` run up to two rounds after extraction; on mini both rounds made no edit; one round on the SLVT planned chip (runs/top-swc-slvt, section 8) cut the edited endpoints' negative setup slack from -662.5 to -203.9 ps and was not kept, because signoff's port-budget reference register moved (known issue 6) |
 | Full masters | routed and their views written on the replaced machine (runs/blocks-swc, section 6): parser -8.8 ps setup, bank -258.4 ps setup and -113.5 ps hold, scheduler -58.9 ps setup and -25.3 ps hold |
 | Full start | rebuilt with the SLVT distribution (runs/top-swc-slvt, commit 7635a3a): P = 638.8 ps, partition registers within 3.8 ps of P at slow and 20.1 ps at fast, top flops within 3.8 and 45.0 ps (aim 10, known issue 3), I/O-register clock slew 9.2 ps; the RVT start before it (runs/start-swc, commit dc3ce1a): P = 849.3 ps, top flops within 74.0 ps at fast |
 | Full plan | 56 buses: 46 planned, 10 unchanged, 0 refused; 1,256 stage cells, 1,478 repeaters, 1,001 hold cells, 627.77 um2; 45.9 s (runs/top-swc-slvt) |
-| Full baseline | routed with no router violation and no overflow; the judge counts setup failing on 4.79% (func) and 13.55% (coresync) of signoff's endpoints, worst -221.1 ps on desc3, which the owner's reach leaves unstaged; hold on 161 and 445; 15 max-slew violations; testbench, equivalence proof and `grouper check` pass; signoff fails slack and electrical and passes clocks (runs/top-swc-slvt) |
-| Full planned chip | routed (on a fresh global route's guides, known issue 4), extracted and judged: setup fails on 0.70% (func, bar met) and 6.56% (coresync) of signoff's endpoints, worst -41.0 and -102.1 ps; every rx input of parsers 0 to 2 fails setup in coresync in both chips (known issue 3); hold on 142 and 338; 30 max-slew violations; testbench, equivalence proof and `grouper check` pass; signoff fails slack and electrical and passes clocks; 9.1% of the planned wire in range; `grouper correlate` gives a mean setup error of -0.7 ps and asks for a guard band of 78.5 ps (runs/top-swc-slvt) |
-| Full rerun, judge | one rerun copy routed with no violation and no overflow; `make RERUN_COPIES=. judge` (runs/top-swc-slvt, section 6): the planned chip passes the func setup, logic, stage, placement, router, overflow and run-time bars and fails coresync setup, hold, max slew, new KLayout markers (266, every one explained by the 133 added flops in the sampled windows) and added area (966.91 um2 against a limit of 195.54) |
+| Full baseline | with the top routing of commit e8aa482 (runs/top-swc-routing): routed with no router violation and no overflow; the judge counts setup failing on 4.71% (func) and 13.47% (coresync) of signoff's endpoints, worst -228.3 ps on desc3, which the owner's reach leaves unstaged; hold on 252 and 436; 6 max-slew violations; testbench, equivalence proof and `grouper check` pass; signoff fails slack and electrical and passes clocks |
+| Full planned chip | with the top routing of commit e8aa482 (runs/top-swc-routing): routed on a fresh global route's guides (known issue 4), extracted and judged; setup fails on 1 of 3,689 endpoints in func (0.03%, bar met) and on 5.88% in coresync, all rx inputs of parsers 0 to 2 but one (known issue 3); hold on 244 and 370; 11 max-slew violations; testbench, equivalence proof and `grouper check` pass; signoff fails slack and electrical and passes clocks; 33.9% of the planned wire in range; `grouper correlate` gives a mean setup error of -10.4 ps and a guard band of 37.0 ps, both correlation bars met. On the earlier routing (runs/top-swc-slvt): 0.70% and 6.56%, 9.1% in range, guard band 72.5 ps |
+| Full rerun, judge | one rerun copy routed with no violation and no overflow on each routing; on the SLVT start's first routing a second copy gave a byte-identical route (runs/top-swc-slvt, section 7), so the noise floor is zero; `make RERUN_COPIES=. judge` (runs/top-swc-routing, section 3): the planned chip passes the func setup, correlation, logic, stage, placement, router, overflow and run-time bars and fails coresync setup, hold, max slew, new KLayout markers (431, of which 266 are the added flops' own and 165 lie on M4 to M6) and added area (968.32 um2 against a limit of 185.11) |
 | Earlier full-size chips | on the RVT distribution (runs/top-swc-start2, commit 43bee47): setup failed on 12.78% and 24.46% (baseline) and 1.79% and 9.16% (planned) of signoff's endpoints in func and coresync; on the first start of revision 2 (runs/top-swc-rev2, commit 502ad9c): 14.91% and 25.54% (baseline) and 10.49% and 18.97% (planned) of the flow's endpoints; on the first top clock tree and flows (runs/top-swc): 44.69% and 58.20% (baseline) and 48.75% and 53.97% (planned) |
 
 CI (`make test`) ran on a clean clone of commit d89153e with an empty HOME, beside full-size routes, and passed all 13 steps in 1,635 s of steps (e2e-mini 1,060 s, faults 179 s); the later commits add the run records and documents.
@@ -109,23 +112,29 @@ CI (`make test`) ran on a clean clone of commit d89153e with an empty HOME, besi
 Every target that is not met, every test that fails and every part not
 yet built is listed below with its reason.
 
-1. The bars are not met at full size. On the SLVT start
-   (runs/top-swc-slvt) the planned chip meets the setup bar in func
-   (0.70% of its endpoints against 4.79% for the baseline) but not in
-   coresync (6.56% against 13.55%), where every rx input of parsers 0
-   to 2 fails in both chips (known issue 3). Its func misses are tx1 and
-   tx3 outputs into their I/O registers (down to -41.0 ps; the nets from
-   the scheduler's south pins, about 160 um, stay unbuffered in both
-   chips for a reason not found), the second stage of desc3 and desc1
-   (-26.6 and -24.0 ps where +45.9 and +40.7 ps were predicted, on wire
-   routed on M3, known issue 4) and two single endpoints. Hold fails on
-   142 and 338 endpoints (baseline 161 and 445), max slew on 30 pins
-   (baseline 15, the tx nets above and the desc stage-flop inputs). The
-   planned chip adds 627.77 um2 by the plan and 242.13 um2 by the stock
-   sessions, five times the baseline's (known issue 7). Its 266 new
-   KLayout markers are the pairs that the 133 added flops in the sampled
-   windows carry by the kit's own layout (known issue 23). Release 1.0
-   (`make full` from a clean checkout) has not been attempted.
+1. The bars are not met at full size. With the top routing of commit
+   e8aa482 (runs/top-swc-routing) the planned chip meets the setup bar in
+   func (1 endpoint of 3,689, -4.2 ps, against 4.71% for the baseline) and
+   both correlation bars (mean error -10.4 ps, guard band 37.0 ps against
+   the 40 ps used), but not the setup bar in coresync (5.88% against
+   13.47%), where the rx inputs of parsers 0 to 2 fail in both chips
+   (known issue 3). Hold fails on 244 and 370 endpoints (baseline 252 and
+   436), on the banks' wr inputs, the rx inputs and the tx credit inputs,
+   and max slew on 11 pins (baseline 6): second-stage desc1 and desc3 flop
+   inputs and tx I/O-register inputs. The tx nets from the scheduler's
+   south pins stay unbuffered in both chips because at placement
+   parasitics they are within the slew limit (285 ps against 320) with
+   over 100 ps of setup slack, so no stock repair acts on them. The
+   planned chip adds 627.77 um2 by the plan and 243.54 um2 by the stock
+   sessions, over five times the baseline's (known issue 7). Of its 431
+   new KLayout markers, 266 are the pairs that the 133 added flops in the
+   sampled windows carry by the kit's own layout (known issue 23) and 165
+   (M4.S.5, V5.M6.AUX.2, M5.S.5, M4.S.3) lie on the upper layers to which
+   the new routing moved the planned wire; their cause was not looked
+   into. On the earlier routing (runs/top-swc-slvt) setup failed on 0.70%
+   and 6.56%, with 26 func misses on M3 wire, and every new marker was a
+   flop's. Release 1.0 (`make full` from a clean checkout) has not been
+   attempted.
 2. The start of the first full-size chips of revision 2 trimmed each
    partition clock pin for the view's `max_clock_tree_path`, the latest
    register of the whole master. On the bank that lies 133 ps after the
@@ -180,12 +189,24 @@ yet built is listed below with its reason.
    `tests/e2e/run.sh --baseline` before commit 97f7552). On swc it did not
    get through its first pass: 213,041 violations a tenth of the way on
    one-tile guides, and 140,971 a fifth of the way on widened ones, against
-   93 and 234 on the baseline; the cause was not found. The swc planned
-   chip is therefore detail-routed on a fresh global route's guides
-   (`DRT_GUIDES=router`), so its planned nets keep the plan's layers only
-   through the repair steps, and the route-guide deliverable is not met at
-   full size: 32.1% of the planned wire ended in range on the first
-   start's chip, and 7.2% on the rebuilt start's (most of it on M3). On
+   93 and 234 on the baseline. On the SLVT start it was tried twice more,
+   with clipped guides (340,586 violations at 60% of the first pass) and
+   with guides widened by three tiles (488,948 at the end of the first
+   pass), runs/top-swc-slvt section 10 and runs/top-swc-routing section
+   4. The likely cause is the plan's congestion model: it skips the pin
+   tiles at each end of a path and lets a wide bus spread over three
+   tiles on either side of its trunk, while the guides it writes are one
+   tile wide. The unwidened guides put up to 438 nets through one 10 um
+   tile on M6 and M7, which have 156 tracks each way there, and the
+   planner reports no overflow. Guides that follow the tiles the model
+   charged are not built. The swc planned chip is therefore detail-routed
+   on a fresh global route's guides (`DRT_GUIDES=router`), so its planned
+   nets keep the plan's layers only through the repair steps, and the
+   route-guide deliverable is not met at full size: 32.1% of the planned
+   wire ended in range on the first start's chip, 7.2% and 9.1% on the
+   later starts' chips (most of it on M3), and 33.9% once the top's
+   routing derated M2 and M3 (commit e8aa482, runs/top-swc-routing),
+   with 52% of the planned wire on M5. On
    the rebuilt start the router also refused the lifted routes once, after
    the hold repair on global-route parasitics (GRT-0263 on a planned
    repeater's output), and then its own routes read back; the flow
@@ -238,7 +259,12 @@ yet built is listed below with its reason.
    it puts hold cells on every bit of a bus whose stages sit on top flops
    that come early at fast (the wr buses, known issue 3). It adds at most
    eight hold cells a bit on a segment and uses buffers, since the
-   platform's dont-use list removes the HB delay cells.
+   platform's dont-use list removes the HB delay cells. The four wr buses
+   alone take 254 um2: the baseline leaves them unstaged and signs them
+   off with 38.8 to 45.7 ps of setup slack, while the plan needs its
+   40 ps guard band and 20 ps skew margin. An exploration plan without
+   the skew margin (not routed, runs/top-swc-slvt section 10) added
+   435.42 um2 and no hold cell, and still staged the wr buses.
 8. The planner's derate counts from the trunk end (`trunk_ps`), which is
    pessimistic where two taps share an arm. A stage block is confined to
    the sites of its tap's area inside the slot window, so a slot on a
@@ -358,7 +384,9 @@ yet built is listed below with its reason.
     markers of the two rules the added flops explain, one of each a flop,
     and how many are left unexplained. On a sampled DRC it counts only the
     flops that reach a checked window, which makes the explained count an
-    upper bound.
+    upper bound. With the top routing of commit e8aa482 the planned chip
+    also carries 165 markers that no flop explains (runs/top-swc-routing,
+    section 3).
 
 ## 5. Dependencies
 

@@ -1,0 +1,149 @@
+# top-swc-routing
+
+## 1. Change and start
+
+The top's global router derated every layer from M2 to M7 by 0.25, and
+on the planned chip of runs/top-swc-slvt it put 71% of the planned
+buses' routed wire on M3, which has nearly twice the resistance of M5.
+The top uses about 2% of its routing resources, so that choice was the
+router's via saving, not congestion (runs/top-swc-slvt, section 10).
+Commit e8aa482 derates M2 and M3 by 0.85 and keeps 0.25 above, in one
+proc (`routing_layers` in `flow/top/setup.tcl`) that the stock sessions
+of both flows, the rerun, the ECO round and the start's check copy call.
+
+The start was built again by make, since `setup.tcl` is one of its
+inputs, and gave the same `start.def` and arrivals file as before
+(SHA-256 89173aff... and 8afacc91...), so every chip below stands on the
+SLVT start of runs/top-swc-slvt. The planner's binary had changed
+(commits f35a4da and aa428c1, which touch only correlation and the ECO
+round), so the plan was made again, with the same summary line and the
+same 627.77 um2.
+
+## 2. Runs
+
+`make -j2 baseline planned` built both chips in one make run from
+00:44 to 01:36, and `make RERUN_COPIES=. rerun` routed one copy of the
+start after them. The second copy was not routed again, because the two
+copies of runs/top-swc-slvt gave byte-identical routes. The judge was run
+with make's `-o` on the built stages (absolute paths). Its first run
+left the cell counts, areas and placement check of both chips from the
+earlier chips, because `-o` on `6_final.odb` also keeps their dependants
+from being rebuilt; those files were removed and the judge run again, and
+its figures below are from that second run.
+
+The route times and results are given in the table below.
+
+| Run | Detailed route | Router violations | Overflow | Stock cells added |
+|---|---|---|---|---|
+| baseline | 1,663 s | 0 | 0 | 1,462 (141.48 um2) |
+| planned chip | 1,853 s | 0 | 0 | 3,184 (243.54 um2) |
+| rerun | 1,553 s | 0 | 0 | |
+
+The planned buses' routed wire now lies 33.9% in its layer range (9.1%
+before), with 52% of it on M5 and 24% on M3, as `layers.txt` shows.
+
+```
+planned_wire_in_range_pct  33.9
+planned_wire_M3_um         54227.9
+planned_wire_M4_um         38864.3
+planned_wire_M5_um         117507.0
+planned_wire_M6_um         2341.2
+planned_wire_M7_um         6517.8
+```
+
+![baseline placement](baseline.png)
+
+![planned placement](planned.png)
+
+## 3. Judge
+
+The judge's table (`judge.md`) is given below.
+
+```
+| Bar | Mode | Baseline | Planned | Limit | Planned passes |
+| setup failing endpoints | func | 4.71% | 0.03% | 1.00% | yes |
+| hold violations | func | 252 | 244 | 0 | **no** |
+| max-slew violations | func | 6 | 11 | 0 | **no** |
+| max-capacitance violations | func | 0 | 0 | 0 | yes |
+| setup failing endpoints | coresync | 13.47% | 5.88% | 1.00% | **no** |
+| hold violations | coresync | 436 | 370 | 0 | **no** |
+| max-slew violations | coresync | 6 | 11 | 0 | **no** |
+| max-capacitance violations | coresync | 0 | 0 | 0 | yes |
+| stages equal and within maximum |  | pass | pass | pass | yes |
+| chip testbench on the final netlist |  | pass | pass | pass | yes |
+| equivalence with the reported stages |  | pass | pass | pass | yes |
+| stage flops against the reported stages |  | pass | pass | pass | yes |
+| placement legal |  | yes | yes | yes | yes |
+| added cells outside channels and islands |  | 0 | 0 | 0 | yes |
+| new KLayout DRC markers |  | 6 | 431 | 0 | **no** |
+| router DRC markers |  | 0 | 0 | 0 | yes |
+| global-route overflow |  | 0 | 0 | 0 | yes |
+| added top-level cell area |  | 179.72 um2 | 968.32 um2 | 185.11 um2 | **no** |
+| planning run time |  |  | 34.2 s | 900.0 s | yes |
+```
+
+In func one endpoint of 3,689 fails setup on the planned chip
+(`gbp_desc1_s2_*`, -4.2 ps, predicted +40.7 ps), against 26 before.
+In coresync the planned chip fails only on the rx inputs of parsers 0
+to 2 (216 endpoints, down to -113.8 ps) and that desc1 endpoint. The rx
+misses are the hold buffers that the port taps' corner swing needs
+(runs/top-swc-slvt, section 10), and the baseline has them too. signoff
+passes clocks, constrained, corners, exceptions, parasitics, placement
+and sdc on both chips and fails slack and electrical on both.
+
+`grouper correlate` gives a mean setup error (predicted less signed
+off) of -10.4 ps over 112 samples and asks for a guard band of 37.0 ps,
+within the 40 ps the plan used, so both correlation bars are met for the
+first time. Its largest errors are listed below.
+
+```
+tx3              func       slow  setup          59.0           0.5      58.5
+desc1            func       slow  setup          40.7          -4.2      44.9
+desc3            func       slow  setup          45.9           8.9      37.0
+enq0             func       slow  setup          41.9           8.8      33.1
+tx1              func       slow  setup          42.5          10.4      32.1
+```
+
+The 11 max-slew violations are second-stage desc1 and desc3 flop inputs
+(up to 372 ps against 320) and three tx I/O-register inputs; the
+baseline's 6 are all tx I/O-register inputs. The tx nets from the
+scheduler's south pins are left unbuffered because, at placement
+parasitics, `tx3_from[43]` of the baseline has a slew of 285 ps (limit
+320) and +109.5 ps of setup slack with an ideal clock, so neither
+repair_design nor repair_timing acts on it (a timing session on the
+baseline's `2_repair.odb`). Hold still fails on the wr inputs of the
+banks, the rx inputs and the tx credit inputs, as before.
+
+Of the planned chip's 431 new KLayout markers (44 sampled windows), 266
+are the pairs of the 133 added flops and 165 are not explained: 90
+M4.S.5, 60 V5.M6.AUX.2, 14 M5.S.5 and 1 M4.S.3, all on the upper
+layers to which the new derating moved the planned wire. The router's
+own rules do not flag them. On the chip of runs/top-swc-slvt, routed
+mostly on M3, every new marker was explained. The baseline has 6 new
+markers.
+
+The added area is unchanged by the routing: the plan's 627.77 um2 with
+1,001 hold cells and 1,256 stage flops, as in runs/top-swc-slvt.
+
+## 4. The plan's guides at full size
+
+The detailed route on the plan's own guides (`DRT_GUIDES=plan`) was
+tried on this planned chip's `4_grt_coresync.odb` with every guide
+widened by three planning tiles (a run-time copy of `tcl/grouper.tcl`
+with `-widen 3`, matching the three tiles over which the planner's
+congestion model spreads a wide bus). Its first pass ended with 488,948
+violations (baseline chips: about 300 to 700 at that point), against
+340,586 at 60% of the first pass with one tile (runs/top-swc-slvt,
+section 10). The plan's unwidened guides put up to 438 nets through one
+10 um tile on M6 and M7 (156 tracks each way) at the scheduler's west
+edge, and 62 tiles carry more nets than 75% of their M6 and M7 tracks,
+while the planner counts no overflow. Its model skips the end tiles of
+every path, where the pins lie, and spreads bits over neighbouring tiles
+that the guides do not give. This is the likely cause of the full-size
+failure; it is not yet mended.
+
+## 5. Not done
+
+No ECO round ran on these chips. The second rerun copy was not routed
+(see section 2). The guide experiment of section 4 was stopped after
+its first pass for want of time and memory.
