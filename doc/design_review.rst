@@ -169,7 +169,7 @@ taps, chip-port I/O registers, route guides, repair steps) added T1 to T4.
        alone, while hold and design repair act on them. After global route
        the stock repair may act on every net, and a net split off a planned
        net inherits its guide.
-     - the planned flow's step list beside the baseline's (specification section 11.5); ``stock_added.tsv`` and the guides' in-range report of the mini end-to-end run in CI
+     - the planned flow's step list beside the baseline's (specification section 11.5); ``stock_added.tsv`` and the guides' in-range report of the mini end-to-end run in CI; at full size the in-range report of the planned chips of runs/top-swc-slvt (9.1%) and runs/top-swc-routing (33.9%), both routed on the router's own guides
    * - T3
      - An ECO move of a 140-bit flop block across a tap-area boundary moves
        about 70 fF of clock load between local trees, and the round then
@@ -178,7 +178,7 @@ taps, chip-port I/O registers, route guides, repair steps) added T1 to T4.
      - A moved flop keeps its tap and moves only within its tap's area, and
        a round is kept unless an unedited endpoint newly fails or the
        unedited total negative slack grows.
-     - ``a_moved_flop_keeps_its_tap`` (unit test of the ECO module) and ``a_moved_stage_flop_keeps_the_tap_it_hangs_on``
+     - ``a_moved_flop_keeps_its_tap`` (unit test of the ECO module) and ``a_moved_stage_flop_keeps_the_tap_it_hangs_on``; one round on the full planned chip (runs/top-swc-slvt, section 8), rejected by the keep rule because signoff's port-budget reference register moved with the mean arrival
    * - T4
      - With stage flops 20 ps late and I/O registers 20 ps early, the mean
        of the top registers on core_clk moves by 13 ps and the I/O
@@ -189,4 +189,4 @@ taps, chip-port I/O registers, route guides, repair steps) added T1 to T4.
        its aim in every run, one port-clock aim for every parser and rx
        group, and the planner reports the predicted mean and each I/O
        group's offset before routing.
-     - ``clock_means_6_t4_follow_the_arrivals_file``, ``report_6_clock_means_follow_the_tap_rule``; the start's clock figures (``start.txt``); signoff's clocks check on the full revision-2 baseline (runs/top-swc-rev2), which passes at slow and typical and fails the core-clock port skew at fast (30.4 and 38.3 ps against 30), and on the baseline and planned chip of the SLVT start (runs/top-swc-slvt), where it passes on both; the plan's predicted core-clock mean, 5.7 ps above its aim at slow
+     - ``clock_means_6_t4_follow_the_arrivals_file``, ``report_6_clock_means_follow_the_tap_rule``; the start's clock figures (``start.txt``); signoff's clocks check on the full revision-2 baseline (runs/top-swc-rev2), which passes at slow and typical and fails the core-clock port skew at fast (30.4 and 38.3 ps against 30), and on the baseline and planned chip of the SLVT start (runs/top-swc-slvt), where it passes on both; the plan's predicted core-clock mean, 5.7 ps above its aim at slow; on the SLVT planned chip the 1,256 stage flops were clocked at 617.8 ps on average at slow after extraction, against the plan's predicted mean of 645.1 ps for the core clock's top registers (runs/top-swc-slvt, section 10)
