@@ -192,8 +192,10 @@ yet built is listed below with its reason.
    93 and 234 on the baseline. On the SLVT start it was tried twice more,
    with clipped guides (340,586 violations at 60% of the first pass) and
    with guides widened by three tiles (488,948 at the end of the first
-   pass), runs/top-swc-slvt section 10 and runs/top-swc-routing section
-   4. The likely cause is the plan's congestion model: it skips the pin
+   pass and 13,072 at the end of the second, all but 11 on planned nets
+   of six buses), runs/top-swc-slvt section 10 and runs/top-swc-routing
+   section 4. The earlier attempts had all been stopped inside the first
+   pass. The likely cause is the plan's congestion model: it skips the pin
    tiles at each end of a path and lets a wide bus spread over three
    tiles on either side of its trunk, while the guides it writes are one
    tile wide. The unwidened guides put up to 438 nets through one 10 um

@@ -131,16 +131,38 @@ The detailed route on the plan's own guides (`DRT_GUIDES=plan`) was
 tried on this planned chip's `4_grt_coresync.odb` with every guide
 widened by three planning tiles (a run-time copy of `tcl/grouper.tcl`
 with `-widen 3`, matching the three tiles over which the planner's
-congestion model spreads a wide bus). Its first pass ended with 488,948
-violations (baseline chips: about 300 to 700 at that point), against
-340,586 at 60% of the first pass with one tile (runs/top-swc-slvt,
-section 10). The plan's unwidened guides put up to 438 nets through one
-10 um tile on M6 and M7 (156 tracks each way) at the scheduler's west
-edge, and 62 tiles carry more nets than 75% of their M6 and M7 tracks,
-while the planner counts no overflow. Its model skips the end tiles of
-every path, where the pins lie, and spreads bits over neighbouring tiles
-that the guides do not give. This is the likely cause of the full-size
-failure; it is not yet mended.
+congestion model spreads a wide bus). The route session wrote its
+`4_grt.odb` with the guides loaded, and a session of two router passes on
+it (`-droute_end_iter 1`, 56 min on six threads, 18.3 GB) gave the counts
+below.
+
+| Pass | Violations |
+|---|---|
+| first | 488,948 |
+| second | 13,072 |
+
+Every earlier full-size attempt had been stopped inside the first pass,
+so the second pass's drop was not known before. Of the 13,072 left,
+13,061 touch a planned net, and most lie on a few buses, as the counts of
+violations by net family below show.
+
+```
+gbp_rddata3_g0n1   6694
+gbp_desc3_g1n1     5493
+gbp_desc1_g1n1     5276
+wr1_from           3437
+wr3_from           1571
+rddata3_from        421
+```
+
+By type they are end-of-line keep-out (5,756), shorts (3,888), cut
+spacing (1,855), metal spacing (692), end-of-line spacing (556) and cut
+shorts (325), most of them on M5, M3 and M4. The plan's unwidened guides
+put up to 438 nets through one 10 um tile on M6 and M7 (156 tracks each
+way) at the scheduler's west edge, and 62 tiles carry more nets than 75%
+of their M6 and M7 tracks, while the planner counts no overflow: its
+model skips the end tiles of every path, where the pins lie, and spreads
+bits over neighbouring tiles that the unwidened guides do not give.
 
 ## 5. Not done
 
