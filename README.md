@@ -92,7 +92,7 @@ What has been run and what has not is given in the table below.
 |---|---|
 | Planner | every specification test passes, among them the revision-2 interface and method tests and the tests of buses planned short at their ends, each written from the specification (`tests/cargo_test.sh` in the CI run of commit 02b4931); a stage flop block is placed on the sites of its own tap's area; a synthetic full-size plan (`crates/grouper-plan/tests/scale.rs`) took 40.8 s on 4 threads at a machine load of about 24 |
 | Chip RTL | one I/O register (DFFHQx4) on every chip-pin bit in the generated top; lint, directed benches and the chip testbench pass on mini and swc with every bus at its table maximum, I/O registers included; the testbench fails on a netlist with two desc1 bits swapped and on one with a desc0 bit a stage short (CI run of 02b4931) |
-| Mini end to end | CI run of commit d89153e (clean clone, empty HOME): start with the SLVT clock distribution and arrivals file, plan, replay, the stock sessions with route guides, detailed route, fill and extraction on clock-tree block views; 28 buses: 6 planned, 22 unchanged, 0 refused, 16.08 um2 added by the plan; setup fails on 0 of 433 endpoints in each mode, no hold, slew or capacitance violation (the coresync hold miss of earlier runs is gone); 94.8% of the planned wire in its layer range; the stock steps added 192 cells (14.00 um2); plan 1.9 s |
+| Mini end to end | CI run of commit 62ef817 (clean clone, empty HOME), with the top routing of commit e8aa482: start with the SLVT clock distribution and arrivals file, plan, replay, the stock sessions with route guides, detailed route, fill and extraction on clock-tree block views; 28 buses: 6 planned, 22 unchanged, 0 refused, 16.08 um2 added by the plan; setup fails on 0 of 433 endpoints in each mode, no hold, slew or capacitance violation (the coresync hold miss of earlier runs is gone); 94.7% of the planned wire in its layer range; the stock steps added 192 cells (14.00 um2); plan 1.9 s |
 | User guide | followed as a new user would on mini, from a clean worktree with an empty HOME, through installation, block views, start, settings, plan, apply, check, the Tcl layer and correlate; five faults of the guide and one of the tool (a missing-option error that did not name the option) were fixed (merge commit cb490ce). The guide's planned flow was stopped in its detailed route at 8.3 GB on two threads, over the trial's memory allowance, so correlate and the timing figures were tried on the routed mini chip of a CI run; the ECO round of the guide was not tried |
 | Stage reach | 308 um on M4/M5 and 396 um on M6/M7 at 400 ps (runs/characterization, commit b07fac1) |
 | Islands | the legalizer keeps a top cell in an N, FN or FS instance's island only with the OVERLAP layer in a run-time copy of the technology LEF and the footprint in the abstract; the full bank's island was withdrawn after its global route overflowed (runs/islands) |
@@ -105,7 +105,7 @@ What has been run and what has not is given in the table below.
 | Full rerun, judge | one rerun copy routed with no violation and no overflow on each routing; on the SLVT start's first routing a second copy gave a byte-identical route (runs/top-swc-slvt, section 7), so the noise floor is zero; `make RERUN_COPIES=. judge` (runs/top-swc-routing, section 3): the planned chip passes the func setup, correlation, logic, stage, placement, router, overflow and run-time bars and fails coresync setup, hold, max slew, new KLayout markers (431, of which 266 are the added flops' own and 165 lie on M4 to M6) and added area (968.32 um2 against a limit of 185.11) |
 | Earlier full-size chips | on the RVT distribution (runs/top-swc-start2, commit 43bee47): setup failed on 12.78% and 24.46% (baseline) and 1.79% and 9.16% (planned) of signoff's endpoints in func and coresync; on the first start of revision 2 (runs/top-swc-rev2, commit 502ad9c): 14.91% and 25.54% (baseline) and 10.49% and 18.97% (planned) of the flow's endpoints; on the first top clock tree and flows (runs/top-swc): 44.69% and 58.20% (baseline) and 48.75% and 53.97% (planned) |
 
-CI (`make test`) ran on a clean clone of commit d89153e with an empty HOME, beside full-size routes, and passed all 13 steps in 1,635 s of steps (e2e-mini 1,060 s, faults 179 s); the later commits add the run records and documents.
+CI (`make test`) ran on a clean clone of commit 62ef817 with an empty HOME, beside a full-size route, and passed all 13 steps in 1,509 s of steps (e2e-mini 1,066 s, faults 185 s); the later commits add the run records and documents.
 
 ## 4. Known issues
 
@@ -303,8 +303,8 @@ yet built is listed below with its reason.
     mini-planned`'s correlation target does not write the timing figures
     (`func_figures.txt`, `coresync_figures.txt`), which the user guide has
     the reader make with `flow/top/report.tcl`.
-    CI's end-to-end step took 1,060 s in the CI run of commit d89153e,
-    beside full-size routes, and its steps 1,635 s in all, over the
+    CI's end-to-end step took 1,066 s in the CI run of commit 62ef817,
+    beside a full-size route, and its steps 1,509 s in all, over the
     20-minute aim, most of it in detailed routing. Block views are content-stamped, so a kept build
     folder would save about 600 s, and more router threads would shorten
     the rest; neither is done. It uses masters that stop at the clock tree,
