@@ -96,7 +96,7 @@ What has been run and what has not is given in the table below.
 | User guide | followed as a new user would on mini, from a clean worktree with an empty HOME, through installation, block views, start, settings, plan, apply, check, the Tcl layer and correlate; five faults of the guide and one of the tool (a missing-option error that did not name the option) were fixed (merge commit cb490ce). The guide's planned flow was stopped in its detailed route at 8.3 GB on two threads, over the trial's memory allowance, so correlate and the timing figures were tried on the routed mini chip of a CI run; the ECO round of the guide was not tried |
 | Stage reach | 308 um on M4/M5 and 396 um on M6/M7 at 400 ps (runs/characterization, commit b07fac1) |
 | Islands | the legalizer keeps a top cell in an N, FN or FS instance's island only with the OVERLAP layer in a run-time copy of the technology LEF and the footprint in the abstract; the full bank's island was withdrawn after its global route overflowed (runs/islands) |
-| ECO rounds | `make eco` and `make mini-eco` run up to two rounds after extraction; on mini both rounds made no edit; one round on the SLVT planned chip (runs/top-swc-slvt, section 8) cut the edited endpoints' negative setup slack from -662.5 to -203.9 ps and was not kept, because signoff's port-budget reference register moved (known issue 6) |
+| ECO rounds | `make eco` and `make mini-eco` run up to two rounds after extraction; on mini both rounds made no edit; one round on the SLVT planned chip (runs/top-swc-slvt, section 8) cut the edited endpoints' negative setup slack from -662.5 to -203.9 ps and was not kept, because signoff's port-budget reference register moved (known issue 6); on the chip of runs/top-swc-routing two rounds were kept and took func setup failures from 1 to 0 by the flow's timing, and the closing hold repair left 10 router violations |
 | Full masters | routed and their views written on the replaced machine (runs/blocks-swc, section 6): parser -8.8 ps setup, bank -258.4 ps setup and -113.5 ps hold, scheduler -58.9 ps setup and -25.3 ps hold |
 | Full start | rebuilt with the SLVT distribution (runs/top-swc-slvt, commit 7635a3a): P = 638.8 ps, partition registers within 3.8 ps of P at slow and 20.1 ps at fast, top flops within 3.8 and 45.0 ps (aim 10, known issue 3), I/O-register clock slew 9.2 ps; the RVT start before it (runs/start-swc, commit dc3ce1a): P = 849.3 ps, top flops within 74.0 ps at fast |
 | Full plan | 56 buses: 46 planned, 10 unchanged, 0 refused; 1,256 stage cells, 1,478 repeaters, 1,001 hold cells, 627.77 um2; 45.9 s (runs/top-swc-slvt) |
@@ -192,9 +192,10 @@ yet built is listed below with its reason.
    93 and 234 on the baseline. On the SLVT start it was tried twice more,
    with clipped guides (340,586 violations at 60% of the first pass) and
    with guides widened by three tiles (488,948 at the end of the first
-   pass and 13,072 at the end of the second, all but 11 on planned nets
-   of six buses), runs/top-swc-slvt section 10 and runs/top-swc-routing
-   section 4. The earlier attempts had all been stopped inside the first
+   pass, 13,072 at the end of the second, all but 11 on planned nets of
+   six buses, and 4,200 after the eighth, where it was stopped),
+   runs/top-swc-slvt section 10 and runs/top-swc-routing sections 4 and
+   6. The earlier attempts had all been stopped inside the first
    pass. The likely cause is the plan's congestion model: it skips the pin
    tiles at each end of a path and lets a wide bus spread over three
    tiles on either side of its trunk, while the guides it writes are one
@@ -242,7 +243,13 @@ yet built is listed below with its reason.
    moves shifted the mean, so the reference moved to another register
    (`gbp_rddata0_s1_72` to `gbp_tx0_s1_68`). The keep rule of the
    specification therefore rejects any round that moves clocked cells
-   while port paths sit near zero hold slack; it is kept as specified. The
+   while port paths sit near zero hold slack; it is kept as specified.
+   On the chip of runs/top-swc-routing (section 5) both rounds moved only
+   the 14 second-stage desc1 flops and were kept, and func setup went
+   from one failing endpoint (-4.18 ps) to none by the flow's timing; the
+   stock hold repair that closes the last round (523 buffers) left 10
+   router violations after 64 passes, and its coresync session was
+   stopped, so no ECO chip has been judged. The
    round's prediction is first order (planned cells only, no slew effect
    on setup, no clock change from a move), the round's database is
    rebuilt from DEF so guides and layer ranges are lost, and `make eco`

@@ -164,8 +164,49 @@ of their M6 and M7 tracks, while the planner counts no overflow: its
 model skips the end tiles of every path, where the pins lie, and spreads
 bits over neighbouring tiles that the unwidened guides do not give.
 
-## 5. Not done
+## 5. ECO rounds
 
-No ECO round ran on these chips. The second rerun copy was not routed
-(see section 2). The guide experiment of section 4 was stopped after
-its first pass for want of time and memory.
+`make eco` ran both rounds on this planned chip (absolute `-o` files).
+Each round moved the 14 second-stage desc1 flops, within their taps'
+areas, and routed only their 28 nets (56 s of routing in round 2). Both
+were kept: no unedited endpoint newly failed, and the unedited endpoints'
+negative slack moved by less than 0.5 ps. The figures of the two rounds
+are given below (`round1/figures.txt`, `round2/figures.txt`).
+
+| Round | func setup failing | coresync setup failing | Edited worst setup | Unedited largest change |
+|---|---|---|---|---|
+| before | 1 | 217 | -4.18 ps | |
+| 1 | 1 | 217 | -1.10 ps | 10.7 ps setup, 8.4 ps hold |
+| 2 | 0 | 216 | +0.82 ps | 1.7 ps setup, 1.3 ps hold |
+
+After round 2 no endpoint of func fails setup by the flow's own timing,
+and coresync fails only on the rx inputs. The stock hold repair that
+ends the last round then ran on the kept database (523 hold buffers in
+func, 38.13 um2); its detailed route ended after 64 passes with 10
+violations (5 metal spacing, 3 end-of-line keep-out, 1 end-of-line
+spacing, 1 cut spacing), so the ECO's closing hold step does not yet
+route clean at full size. Its coresync session was stopped at 30% of a
+pass to end the session, so `make eco` did not finish and no ECO chip
+was extracted or judged. The rounds' figures are the flow's timing
+(`signed_off.tcl`), not the judge's.
+
+## 6. The plan's guides, routed on
+
+A full detailed route on the three-tile guides of section 4 was started
+from the same `4_grt.odb` (64 passes allowed) and stopped after eight
+passes to end the session, about 90 minutes in. Its violation count
+after each pass is given below.
+
+| Pass | 1 | 2 | 3 | 4 | 5 | 6 | 7 | 8 |
+|---|---|---|---|---|---|---|---|---|
+| Violations | 488,948 | 13,072 | 7,160 | 5,044 | 4,783 | 4,530 | 4,327 | 4,200 |
+
+From the fourth pass on the count falls by 3 to 5% a pass; at that rate
+the router would not end clean within its 64 passes on these guides.
+
+## 7. Not done
+
+The judge did not run on a chip after the ECO rounds, and the ECO's
+coresync hold session was stopped (section 5). The second rerun copy was
+not routed (see section 2). The full route on the plan's guides was
+stopped after eight passes (section 6).
