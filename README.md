@@ -83,8 +83,9 @@ and the baseline, the planned chip and one rerun copy on it have been
 routed, extracted and judged (runs/top-swc-slvt, flows of commit
 d89153e), then routed and judged again with the top routing of commit
 e8aa482, which keeps long wires off M2 and M3 (runs/top-swc-routing,
-binaries and flows of commit e8aa482 with the fixes of f35a4da and
-aa428c1).
+planner and flows of that commit, whose binary the ECO rounds of that
+record also used; later commits change only a command-line error message
+and documents).
 
 What has been run and what has not is given in the table below.
 
