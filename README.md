@@ -349,8 +349,11 @@ yet built is listed below with its reason.
     gives; the relative paths given in runs/top-swc-slvt matched nothing,
     so the start was built again three times (the same content each time,
     once by two make runs at once) and the baseline's stock sessions ran
-    twice. Nothing keeps two make runs of one arrangement from building
-    the same stage at once.
+    twice. `-o` on a chip's `6_final.odb` also keeps the judge's cell
+    counts, areas and placement check of that chip from being rebuilt, so
+    the first judge of runs/top-swc-routing reported the earlier chips'
+    areas until those files were removed. Nothing keeps two make runs of
+    one arrangement from building the same stage at once.
 15. The full scheduler synthesizes to about 58,000 cells against an
     estimate of 19,000, so the chip comes to about 177,000 cells against
     the 131,000 of the requirements. Its twelve-deep link FIFOs (fixed by
