@@ -102,7 +102,7 @@ What has been run and what has not is given in the table below.
 | Full start | rebuilt with the SLVT distribution (runs/top-swc-slvt, commit 7635a3a): P = 638.8 ps, partition registers within 3.8 ps of P at slow and 20.1 ps at fast, top flops within 3.8 and 45.0 ps (aim 10, known issue 3), I/O-register clock slew 9.2 ps; the RVT start before it (runs/start-swc, commit dc3ce1a): P = 849.3 ps, top flops within 74.0 ps at fast |
 | Full plan | 56 buses: 46 planned, 10 unchanged, 0 refused; 1,256 stage cells, 1,478 repeaters, 1,001 hold cells, 627.77 um2; 45.9 s (runs/top-swc-slvt) |
 | Full baseline | with the top routing of commit e8aa482 (runs/top-swc-routing): routed with no router violation and no overflow; the judge counts setup failing on 4.71% (func) and 13.47% (coresync) of signoff's endpoints, worst -228.3 ps on desc3, which the owner's reach leaves unstaged; hold on 252 and 436; 6 max-slew violations; testbench, equivalence proof and `grouper check` pass; signoff fails slack and electrical and passes clocks |
-| Full planned chip | with the top routing of commit e8aa482 (runs/top-swc-routing): routed on a fresh global route's guides (known issue 4), extracted and judged; setup fails on 1 of 3,689 endpoints in func (0.03%, bar met) and on 5.88% in coresync, all rx inputs of parsers 0 to 2 but one (known issue 3); hold on 244 and 370; 11 max-slew violations; testbench, equivalence proof and `grouper check` pass; signoff fails slack and electrical and passes clocks; 33.9% of the planned wire in range; `grouper correlate` gives a mean setup error of -10.4 ps and a guard band of 37.0 ps, both correlation bars met. On the earlier routing (runs/top-swc-slvt): 0.70% and 6.56%, 9.1% in range, guard band 72.5 ps |
+| Full planned chip | with the top routing of commit e8aa482 (runs/top-swc-routing): routed on a fresh global route's guides (known issue 4), extracted and judged; setup fails on 1 of 3,689 endpoints in func (0.03%, bar met) and on 5.88% in coresync, the 216 rx inputs of parsers 0 to 2 and that desc1 endpoint (known issue 3); hold on 244 and 370; 11 max-slew violations; testbench, equivalence proof and `grouper check` pass; signoff fails slack and electrical and passes clocks; 33.9% of the planned wire in range; `grouper correlate` gives a mean setup error of -10.4 ps and a guard band of 37.0 ps, both correlation bars met. On the earlier routing (runs/top-swc-slvt): 0.70% and 6.56%, 9.1% in range, guard band 72.5 ps |
 | Full rerun, judge | one rerun copy routed with no violation and no overflow on each routing; on the SLVT start's first routing a second copy gave a byte-identical route (runs/top-swc-slvt, section 7), so the noise floor is zero; `make RERUN_COPIES=. judge` (runs/top-swc-routing, section 3): the planned chip passes the func setup, correlation, logic, stage, placement, router, overflow and run-time bars and fails coresync setup, hold, max slew, new KLayout markers (431, of which 266 are the added flops' own and 165 lie on M4 to M6) and added area (968.32 um2 against a limit of 185.11) |
 | Earlier full-size chips | on the RVT distribution (runs/top-swc-start2, commit 43bee47): setup failed on 12.78% and 24.46% (baseline) and 1.79% and 9.16% (planned) of signoff's endpoints in func and coresync; on the first start of revision 2 (runs/top-swc-rev2, commit 502ad9c): 14.91% and 25.54% (baseline) and 10.49% and 18.97% (planned) of the flow's endpoints; on the first top clock tree and flows (runs/top-swc): 44.69% and 58.20% (baseline) and 48.75% and 53.97% (planned) |
 
@@ -246,7 +246,7 @@ yet built is listed below with its reason.
    specification therefore rejects any round that moves clocked cells
    while port paths sit near zero hold slack; it is kept as specified.
    On the chip of runs/top-swc-routing (section 5) both rounds moved only
-   the 14 second-stage desc1 flops and were kept, and func setup went
+   the 14 repeaters of desc1's second segment and were kept, and func setup went
    from one failing endpoint (-4.18 ps) to none by the flow's timing; the
    stock hold repair that closes the last round (523 buffers) left 10
    router violations after 64 passes, and its coresync session was

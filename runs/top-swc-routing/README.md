@@ -167,8 +167,8 @@ bits over neighbouring tiles that the unwidened guides do not give.
 ## 5. ECO rounds
 
 `make eco` ran both rounds on this planned chip (absolute `-o` files).
-Each round moved the 14 second-stage desc1 flops, within their taps'
-areas, and routed only their 28 nets (56 s of routing in round 2). Both
+Each round moved the 14 repeaters of desc1's second segment
+(`gbp_desc1_g1r1_*`) and routed only their 28 nets (56 s of routing in round 2). Both
 were kept: no unedited endpoint newly failed, and the unedited endpoints'
 negative slack moved by less than 0.5 ps. The figures of the two rounds
 are given below (`round1/figures.txt`, `round2/figures.txt`).
