@@ -24,6 +24,10 @@ main() {
   out_dir=${BUILD_DIR:-$repo_dir/build}/$arrangement/blocks/$design
   work_dir=$out_dir/orfs
   config_dir=$out_dir/config
+  # ORFS's own goals are not safe under a parent make's -j: with its
+  # jobserver flags it asks for 2_1_floorplan.sdc before any step makes it
+  # ("No rule to make target"), so the parent's flags stop here.
+  unset MAKEFLAGS MFLAGS MAKELEVEL MAKEOVERRIDES
   orfs="make -C $FLOW_HOME DESIGN_CONFIG=$config_dir/$design.mk ARRANGEMENT=$arrangement WORK_HOME=$work_dir REPO_DIR=$repo_dir"
 
   # Input hash

@@ -27,6 +27,8 @@ main() {
   out_dir=$blocks/$design
   work_dir=$out_dir/orfs
   config_dir=$out_dir/config
+  # ORFS's goals are not safe under a parent make's -j (see harden.sh).
+  unset MAKEFLAGS MFLAGS MAKELEVEL MAKEOVERRIDES
   orfs="make -C $FLOW_HOME DESIGN_CONFIG=$config_dir/$design.mk ARRANGEMENT=$arrangement WORK_HOME=$work_dir REPO_DIR=$repo_dir"
 
   # Input hash, the same as a full hardening's
