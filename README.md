@@ -131,8 +131,19 @@ yet built is listed below with its reason.
    new KLayout markers, 266 are the pairs that the 133 added flops in the
    sampled windows carry by the kit's own layout (known issue 23) and 165
    (M4.S.5, V5.M6.AUX.2, M5.S.5, M4.S.3) lie on the upper layers to which
-   the new routing moved the planned wire; their cause was not looked
-   into. On the earlier routing (runs/top-swc-slvt) setup failed on 0.70%
+   the new routing moved the planned wire (their causes are in known
+   issue 23). The max-slew violations cross the limit only after
+   extraction: the extracted capacitance of the dense tx and descriptor
+   bus wires is up to 37% above the layer RC that every repair uses, and
+   no repair has a slew margin (runs/top-swc-routing, section 7). On the
+   planned chip the repairs after global route also time the planned nets
+   on the plan's lifted M6 and M7 routes while the detailed router follows
+   a fresh global route on M3 to M5 (`DRT_GUIDES=router`), where the same
+   database shows a setup WNS of -43.0 ps against the repairs' -10.5 ps.
+   A design repair with a 45% slew margin on the router's global route
+   was tried on copies of the databases without routing (no slew
+   violation left at global route, 85.4 um2 more on the planned chip,
+   53.3 um2 on the baseline) and is not in the flow. On the earlier routing (runs/top-swc-slvt) setup failed on 0.70%
    and 6.56%, with 26 func misses on M3 wire, and every new marker was a
    flop's. Release 1.0 (`make full` from a clean checkout) has not been
    attempted.
@@ -399,7 +410,18 @@ yet built is listed below with its reason.
     flops that reach a checked window, which makes the explained count an
     upper bound. With the top routing of commit e8aa482 the planned chip
     also carries 165 markers that no flop explains (runs/top-swc-routing,
-    section 3).
+    sections 3 and 7). The 60 of V5.M6.AUX.2 are the deck's: its line
+    marks every V5 of the router's VIA56 on an M6 route, because it asks
+    for the cut's flush edges at 90 degrees on the horizontal M6 (the
+    V3.M4 line asks for 0), so the count follows the number of M5-to-M6
+    vias. The 105 of M4.S.5, M5.S.5 and M4.S.3 are line ends on adjacent
+    tracks staggered by 1 to 40 nm at the pin-access stacks of the dense
+    rddata1 and rddata3 flop column. The technology LEF's end-of-line
+    keep-out for them reaches 0.02425 um to the side, which rounds to the
+    24 nm adjacent-track space at 1,000 units a micron, so the router
+    never applies it. Routing with a run-time LEF copy whose keep-out
+    reaches the next track was not tried, and the deck is used as the
+    platform gives it.
 
 ## 5. Dependencies
 

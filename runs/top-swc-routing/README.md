@@ -204,7 +204,80 @@ after each pass is given below.
 From the fourth pass on the count falls by 3 to 5% a pass; at that rate
 the router would not end clean within its 64 passes on these guides.
 
-## 7. Not done
+## 7. Causes of the new DRC markers and slew violations
+
+Both causes were measured on the chips of this record after the run,
+with no routing: the markers on the sampled DRC windows with small
+single-thread KLayout runs on cut windows and synthetic layouts, the
+slew on copies of `4_grt.odb` and on `6_final.odb` with its SPEF in
+OpenROAD sessions of two threads.
+
+The new KLayout markers of the planned chip that no added flop explains
+are given in the table below, with the rerun's and the baseline's
+counts of the same rules.
+
+| Rule | Rerun | Baseline | Planned | New on planned |
+|---|---|---|---|---|
+| M4.S.3 | 5 | 4 | 6 | 1 |
+| M4.S.5 | 206 | 212 | 296 | 90 |
+| M5.S.5 | 4 | 0 | 18 | 14 |
+| V5.M6.AUX.2 | 971 | 967 | 1,031 | 60 |
+
+Every V5 cut of the router's VIA56 on an M6 route is marked by
+V5.M6.AUX.2 (93 of 93 in the planned chip's windows, 33 of 33 in the
+rerun's), so the 60 new markers are the 60 extra M5-to-M6 vias of the
+planned wire. The deck's line asks for the cut's flush edges with M6 at
+90 degrees, as its V4.M5 line does for the vertical M5, where M6 is
+horizontal and V3.M4.AUX.2 asks for 0. With 0 degrees the rule marks no
+signal via on the cut windows and still marks a V5 under a wider M6 and
+a turned V5 on a synthetic layout. The deck is the platform's and the
+bar still counts these markers.
+
+The M4.S.5, M5.S.5 and M4.S.3 markers are 53 places where line ends on
+adjacent M4 or M5 tracks are staggered by 1 to 40 nm, 72 of the 114 new
+M4.S.5 edges by 1 nm, mostly at via pads and router patches of the pin
+access stacks. All lie on the rddata1 and rddata3 nets where the plan
+packs a column of flops and repeaters between u_bank_1, u_sched and
+u_bank_3 (window_12_7 holds 786 VIA34 cuts against 74 in the rerun).
+The technology LEF has a keep-out for such ends (EOLKEEPOUT with a side
+reach of 0.02425 um), but at 1,000 database units a micron the reach
+rounds to 24 units, the adjacent-track space, and the router counts only
+corners strictly inside the box, so the rule never fires and the router
+reports no violation. The router's reading comes from the public
+OpenROAD source, not the installed binary. A run-time copy of the
+technology LEF with a side reach of 0.025 on M4 and M5 (0.033 on M6 and
+M7) for every chip would let the router see the rule; it was not tried.
+
+The max-slew violations (11 pins on the planned chip, 6 on the
+baseline, limit 320 ps) cross the limit only after detailed routing and
+extraction. On the parasitics that the repairs saw every pin was under
+it, so the last `repair_design` repaired no net in either flow, and the
+route stage runs no design repair. The lines below are from the slow
+corner in func.
+
+| Pin | Chip | Placement | Repairs' routes | Router's global route | Extracted |
+|---|---|---|---|---|---|
+| u_io_tx3_o_39/D | baseline | 271.7 | 234.6 | 234.6 | 373.2 |
+| u_io_tx3_o_39/D | planned | 271.7 | 192.3 | 234.5 | 368.0 |
+| gbp_desc3_s2_6/D | planned | 212.6 | 169.4 | 264.5 | 372.3 |
+| gbp_desc1_s2_9/D | planned | 204.4 | 184.3 | 283.9 | 368.7 |
+
+On these dense bus wires the extracted capacitance is up to 37% above
+the layer RC (tx3_from[39]: 27.2 fF at global route, 36.2 fF
+extracted, with the same 3.03 kohm), and the scheduler's output pins
+turn that into up to 1.76 times the slew. On the planned chip the
+repairs time the planned nets on the plan's routes lifted to M6 and M7,
+while with `DRT_GUIDES=router` the detailed router follows a fresh
+global route on M3 to M5, where the same database already shows 7 slew
+violations and a setup WNS of -43.0 ps against the repairs' -10.5 ps.
+A `repair_design -slew_margin 45` on the router's global route, tried on
+copies of `4_grt.odb` without routing, left no slew violation at global
+route and added 498 buffers (85.4 um2) to the planned chip and 364
+(53.3 um2) to the baseline, and cost setup on the planned chip
+(placement WNS -16.8 to -51.6 ps). It was not routed or extracted and
+is not in the flow.
+
+## 8. Not done
 
 The judge did not run on a chip after the ECO rounds, and the ECO's
 coresync hold session was stopped (section 5). The second rerun copy was
