@@ -162,36 +162,38 @@ yet built is listed below with its reason.
    plan's area. The bank's interface registers themselves spread from
    218 to 379 ps at slow, so a single pin aim favours either its inputs
    or its outputs; the mean is used, and no balance of the two is sought.
-3. The start's clock distribution meets every slow-corner aim but not the
-   top flops' fast-corner one. Its buffers and the taps' local trees are
-   SLVT since commit 7635a3a, as are the masters' own trees. On the swc
-   start rebuilt with them (runs/top-swc-slvt, section 1) partition
-   registers lie within 3.8 ps of P at slow and 20.1 ps at fast (aim 30),
-   top flops within 3.8 ps and 45.0 ps (aim 10), and the I/O registers'
-   clock slew is 9.2 ps at typical (aim 60); with the RVT distribution
-   (runs/top-swc-start2) the top flops were 74.0 ps off at fast, and on
-   mini they went from 20.7 to 1.8 ps. The trims are set at the slow
-   corner, and the core taps reach P through 2,145 trim cells, pure cell
-   delay, while the partitions' insertion holds wire delay that shrinks
-   less at fast; that is the likely cause of what remains, and it was not
-   measured apart. Trims set for both corners at once (a mix of Vt or a
-   wire share in the trims) would close it and are not built. The early
-   top flops cost hold on segments from a top flop into a partition (the
-   plan on the SLVT start predicts down to -72.2 ps on the wr buses at
-   fast) and at the chip ports, whose budgets count from a reference
-   register near the mean arrival of the clock's registers
-   (`at_mean_arrival` of signoff). P is 638.8 ps on swc, and the derate
-   costs 60.3 ps on a segment from a partition into a tx I/O register
-   (setup slack with and without the derate, reconvergence pessimism
-   removal on). signoff's clocks check and the start's arrivals against
-   an extracted copy (`make signoff-start`) were not run at full size,
-   because routing the check copy needs another 17 GB detailed route.
-   The same swing fails every rx input of parsers 0 to 2 in coresync, in
-   both chips (runs/top-swc-slvt, section 10). There the port taps, fed
-   through long tree wires to the parsers' clock muxes, are clocked 25 ps
-   before the budget's reference register at slow and 30 ps after it at
-   fast, so hold at fast needs about 85 ps with the derate, and the eight
-   RVT buffers that give it cost 243 ps of setup at slow.
+3. Every full-size chip so far, the release's included, stands on a
+   start whose top flops come up to 45.0 ps early at fast (aim 10). Its
+   buffers and the taps' local trees are SLVT since commit 7635a3a, as
+   are the masters' own trees, and on that start (runs/top-swc-slvt,
+   section 1) partition registers lie within 3.8 ps of P at slow and
+   20.1 ps at fast (aim 30), top flops within 3.8 ps and 45.0 ps, and the
+   I/O registers' clock slew is 9.2 ps at typical (aim 60). The trims
+   were set at the slow corner from SLVT cells, which shrink by 1.50 to
+   1.66 from slow to fast against 1.30 to 1.40 for the partitions'
+   insertion. Since commit dd07bfd each tap is trimmed at both corners,
+   with wire loops of 2 x 150 um beside its cells; the full start built
+   with it (runs/start-swc-trims) puts the top flops within 3.4 ps of P
+   at slow and 6.2 ps at fast, with 57.6 mm of estimated loop wire. No
+   chip has been built on that start, so whether the loops route at
+   their estimated length, and what they do to hold and area, is open.
+   The early top flops of the built chips cost hold on segments from a
+   top flop into a partition (the plan on the SLVT start predicts down
+   to -72.2 ps on the wr buses at fast) and at the chip ports, whose
+   budgets count from a reference register near the mean arrival of the
+   clock's registers (`at_mean_arrival` of signoff). P is 638.8 ps on
+   swc, and the derate costs 60.3 ps on a segment from a partition into
+   a tx I/O register (setup slack with and without the derate,
+   reconvergence pessimism removal on). signoff's clocks check and the
+   start's arrivals against an extracted copy (`make signoff-start`) were
+   not run at full size, because routing the check copy needs another
+   17 GB detailed route. The same swing fails every rx input of parsers
+   0 to 2 in coresync, in both chips (runs/top-swc-slvt, section 10).
+   There the port taps, fed through long tree wires to the parsers'
+   clock muxes, are clocked 25 ps before the budget's reference register
+   at slow and 30 ps after it at fast, so hold at fast needs about 85 ps
+   with the derate, and the eight RVT buffers that give it cost 243 ps of
+   setup at slow.
 4. The global router keeps no per-net layer range and rewrites every net's
    guides, so `grouper::load_guides` replaces the planned nets' guides
    after every global and incremental route, widened by one planning tile.
