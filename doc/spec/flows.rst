@@ -802,7 +802,8 @@ table below.
        ``repair_timing -setup`` and ``-hold`` on global-route parasitics
        and an incremental route; ``4_grt_func.odb``
      - the same, with the plan's guides loaded after every global and
-       incremental route; setup repair acts on every net
+       incremental route where ``DRT_GUIDES`` is ``plan``; setup repair
+       acts on every net
    * - ``grt_coresync``
      - coresync
      - ``global_route`` afresh, then repair as in ``grt``;
@@ -971,10 +972,16 @@ tenth of the way through, and on guides widened by a tile at 5,655 after a
 tenth and 140,971 after a fifth, against 93 and 234 on the baseline. The
 cause was not found in the time of that run. ``DRT_GUIDES`` therefore
 sets, per arrangement in ``planned.mk``, the guides of the detailed route:
-``plan`` keeps the loaded ones (mini), and ``router`` runs a fresh global
-route just before the detailed route (swc), so the planned nets keep the
-plan's layers through every repair step but are routed where the router
-puts them.
+``plan`` loads the plan's guides after every global and incremental route
+(mini), and ``router`` never loads them (swc), so the planned nets are
+routed where the global router puts them and every repair after global
+routing times those routes. Earlier, ``router`` kept the
+plan's lifted routes through the repair steps and ran a fresh global route
+just before the detailed route. On the swc planned chip of
+runs/top-swc-routing the repairs then saw a setup WNS of -10.5 ps where
+the router's own routes gave -43.0 ps and 7 max-slew violations, so the
+repairs worked on routes that were never built. The change has not yet
+been run at full size.
 
 A net's layer range is the pair of the two highest layers of its guide.
 After detailed routing, ``grouper::routed_layers`` writes each planned

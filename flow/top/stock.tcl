@@ -206,14 +206,24 @@ proc repair_hold {} {
   repair_timing -hold -hold_margin $hold_margin {*}$timing_args
 }
 
+# With DRT_GUIDES=router the detailed router follows the global router's
+# own routes, so the plan's guides are never loaded and every repair after
+# global routing times the routes that will be built. On swc the lifted
+# routes had shown a setup WNS of -10.5 ps where the router's own showed
+# -43.0 ps.
+proc plan_guides {} {
+  global planned
+  expr {$planned && !([info exists ::env(DRT_GUIDES)] && $::env(DRT_GUIDES) eq "router")}
+}
+
 # The incremental route reroutes what repair changed, so the planned nets
 # and the pieces split off them take their guides again after it.
 proc incremental_route {name} {
-  global out planned
+  global out
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $out/congestion_$name.rpt
-  if {$planned} {
+  if {[plan_guides]} {
     grouper::load_guides -guides $::env(GUIDES)
   }
 }
@@ -226,12 +236,12 @@ proc read_constraints {} {
 }
 
 proc route_globally {} {
-  global out stage planned
+  global out stage
   routing_layers
   pin_access
   global_route -congestion_iterations 30 -congestion_report_iter_step 5 \
     -congestion_report_file $out/congestion_$stage.rpt -verbose
-  if {$planned} {
+  if {[plan_guides]} {
     grouper::load_guides -guides $::env(GUIDES)
   }
   estimate_parasitics -global_routing
@@ -387,14 +397,6 @@ if {$stage eq "route"} {
     bus_cells grt_func_again
   }
 
-  # On swc the detailed router ended a tenth of its first pass with 5,655
-  # violations on the plan's guides, widened by a tile, and a fifth with
-  # 140,971, against 93 and 234 on the baseline. With DRT_GUIDES=router the
-  # planned nets keep the plan's guides through the repair steps but are
-  # routed on a fresh global route's guides.
-  if {$planned && [info exists ::env(DRT_GUIDES)] && $::env(DRT_GUIDES) eq "router"} {
-    global_route -congestion_iterations 30 -verbose
-  }
   write_guides $out/route.guide
   write_db $out/4_grt.odb
   lassign [bus_cells final] cells area

@@ -140,10 +140,13 @@ yet built is listed below with its reason.
    on the plan's lifted M6 and M7 routes while the detailed router follows
    a fresh global route on M3 to M5 (`DRT_GUIDES=router`), where the same
    database shows a setup WNS of -43.0 ps against the repairs' -10.5 ps.
-   A design repair with a 45% slew margin on the router's global route
-   was tried on copies of the databases without routing (no slew
-   violation left at global route, 85.4 um2 more on the planned chip,
-   53.3 um2 on the baseline) and is not in the flow. On the earlier routing (runs/top-swc-slvt) setup failed on 0.70%
+   The flow now loads no plan guide at all with `DRT_GUIDES=router`, so
+   that the repairs after global route time the routes that the detailed
+   router builds; no chip has been built with that change. A design
+   repair with a 45% slew margin on the router's global route was tried
+   on copies of the databases without routing (no slew violation left at
+   global route, 85.4 um2 more on the planned chip, 53.3 um2 on the
+   baseline) and is not in the flow. On the earlier routing (runs/top-swc-slvt) setup failed on 0.70%
    and 6.56%, with 26 func misses on M3 wire, and every new marker was a
    flop's. Release 1.0 (`make full` from a clean checkout) has not been
    attempted.
@@ -217,8 +220,10 @@ yet built is listed below with its reason.
    tile on M6 and M7, which have 156 tracks each way there, and the
    planner reports no overflow. Guides that follow the tiles the model
    charged are not built. The swc planned chip is therefore detail-routed
-   on a fresh global route's guides (`DRT_GUIDES=router`), so its planned
-   nets keep the plan's layers only through the repair steps, and the
+   on a fresh global route's guides (`DRT_GUIDES=router`). Its planned
+   nets kept the plan's lifted layers through the repair steps in every
+   chip built so far, the release's included; the flow now keeps the
+   router's own routes through them instead (known issue 1). The
    route-guide deliverable is not met at full size: 32.1% of the planned
    wire ended in range on the first start's chip, 7.2% and 9.1% on the
    later starts' chips (most of it on M3), and 33.9% once the top's
