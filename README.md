@@ -77,15 +77,36 @@ tables were frozen before any planning run with SHA-256 `96c38275...`
 (swc) and `11fae507...` (mini), as the generated packages record in full.
 The second revision of the plan (top clock taps, chip-port I/O registers,
 route guides, the same stock repair in both flows, ECO rounds) runs end to
-end on mini in CI. At full size the start was built again with its
-clock distribution in SLVT buffers (runs/top-swc-slvt, commit 7635a3a),
-and the baseline, the planned chip and one rerun copy on it have been
-routed, extracted and judged (runs/top-swc-slvt, flows of commit
-d89153e), then routed and judged again with the top routing of commit
-e8aa482, which keeps long wires off M2 and M3 (runs/top-swc-routing,
-planner and flows of that commit, whose binary the ECO rounds of that
-record also used; later commits change only a command-line error message
-and documents).
+end on mini in CI.
+
+Release 1.0 is commit af5ce52 (version 1.0.0). `make full` ran from a
+clean clone of it with an empty build folder, from the masters' RTL to
+the judge, in 3 h 18 min (runs/release-1.0). Its bars are given in the
+table below, the planned chip against the baseline and the limits of
+the specification.
+
+| Bar | Mode | Baseline | Planned | Limit | Met |
+|---|---|---|---|---|---|
+| setup failing endpoints | func | 4.67% | 0.03% | 1.00% | yes |
+| setup failing endpoints | coresync | 13.43% | 5.88% | 1.00% | no (known issue 3) |
+| hold violations | func / coresync | 252 / 436 | 244 / 370 | 0 | no (known issues 1, 3) |
+| max-slew violations | func / coresync | 6 / 6 | 11 / 11 | 0 | no (known issue 1) |
+| max-capacitance violations | both | 0 | 0 | 0 | yes |
+| stages equal and within maximum, chip testbench, equivalence, stage flops | | pass | pass | pass | yes |
+| placement legal, nothing outside channels and islands | | yes | yes | yes | yes |
+| new KLayout DRC markers (sampled windows) | | 6 | 432 | 0 | no (known issue 23) |
+| router DRC markers, global-route overflow | | 0 | 0 | 0 | yes |
+| added top-level cell area | | 179.74 um2 | 968.32 um2 | 185.13 um2 | no (known issue 7) |
+| planning run time | | | 36.9 s | 900 s | yes |
+| correlation: mean setup error, guard band | | | -10.4 ps, 36.9 ps | 20 ps, 40 ps | yes |
+
+The release's start, change list and rerun routes are byte-identical to
+those of runs/top-swc-slvt and runs/top-swc-routing, and its chips'
+figures move from theirs by a few hundredths of a percent. Later commits
+trim the start's taps at both corners (runs/start-swc-trims, top flops
+6.2 ps from P at fast where the release's are 45.0) and keep the
+router's own routes through the planned flow's repairs on swc; no chip
+has been built with either.
 
 What has been run and what has not is given in the table below.
 
@@ -93,20 +114,20 @@ What has been run and what has not is given in the table below.
 |---|---|
 | Planner | every specification test passes, among them the revision-2 interface and method tests and the tests of buses planned short at their ends, each written from the specification (`tests/cargo_test.sh` in the CI run of commit 02b4931); a stage flop block is placed on the sites of its own tap's area; a synthetic full-size plan (`crates/grouper-plan/tests/scale.rs`) took 40.8 s on 4 threads at a machine load of about 24 |
 | Chip RTL | one I/O register (DFFHQx4) on every chip-pin bit in the generated top; lint, directed benches and the chip testbench pass on mini and swc with every bus at its table maximum, I/O registers included; the testbench fails on a netlist with two desc1 bits swapped and on one with a desc0 bit a stage short (CI run of 02b4931) |
-| Mini end to end | CI run of commit 62ef817 (clean clone, empty HOME), with the top routing of commit e8aa482: start with the SLVT clock distribution and arrivals file, plan, replay, the stock sessions with route guides, detailed route, fill and extraction on clock-tree block views; 28 buses: 6 planned, 22 unchanged, 0 refused, 16.08 um2 added by the plan; setup fails on 0 of 433 endpoints in each mode, no hold, slew or capacitance violation (the coresync hold miss of earlier runs is gone); 94.7% of the planned wire in its layer range; the stock steps added 192 cells (14.00 um2); plan 1.9 s |
+| Mini end to end | CI run of commit 5cd446c (clean clone, empty HOME), with the start's trims at both corners: start with the SLVT clock distribution and arrivals file (top flops 2.2 ps from P at slow and 3.0 ps at fast, no wire loop needed), plan, replay, the stock sessions with route guides, detailed route, fill and extraction on clock-tree block views; 28 buses: 6 planned, 22 unchanged, 0 refused, 17.36 um2 added by the plan; setup fails on 0 of 433 endpoints in each mode, no hold, slew or capacitance violation; 95.0% of the planned wire in its layer range; the stock steps added 194 cells (14.14 um2); plan 1.5 s with replay |
 | User guide | followed as a new user would on mini, from a clean worktree with an empty HOME, through installation, block views, start, settings, plan, apply, check, the Tcl layer and correlate; five faults of the guide and one of the tool (a missing-option error that did not name the option) were fixed (merge commit cb490ce). The guide's planned flow was stopped in its detailed route at 8.3 GB on two threads, over the trial's memory allowance, so correlate and the timing figures were tried on the routed mini chip of a CI run; the ECO round of the guide was not tried |
 | Stage reach | 308 um on M4/M5 and 396 um on M6/M7 at 400 ps (runs/characterization, commit b07fac1) |
 | Islands | the legalizer keeps a top cell in an N, FN or FS instance's island only with the OVERLAP layer in a run-time copy of the technology LEF and the footprint in the abstract; the full bank's island was withdrawn after its global route overflowed (runs/islands) |
 | ECO rounds | `make eco` and `make mini-eco` run up to two rounds after extraction; on mini both rounds made no edit; one round on the SLVT planned chip (runs/top-swc-slvt, section 8) cut the edited endpoints' negative setup slack from -662.5 to -203.9 ps and was not kept, because signoff's port-budget reference register moved (known issue 6); on the chip of runs/top-swc-routing two rounds were kept and took func setup failures from 1 to 0 by the flow's timing, and the closing hold repair left 10 router violations |
-| Full masters | routed and their views written on the replaced machine (runs/blocks-swc, section 6): parser -8.8 ps setup, bank -258.4 ps setup and -113.5 ps hold, scheduler -58.9 ps setup and -25.3 ps hold |
-| Full start | rebuilt with the SLVT distribution (runs/top-swc-slvt, commit 7635a3a): P = 638.8 ps, partition registers within 3.8 ps of P at slow and 20.1 ps at fast, top flops within 3.8 and 45.0 ps (aim 10, known issue 3), I/O-register clock slew 9.2 ps; the RVT start before it (runs/start-swc, commit dc3ce1a): P = 849.3 ps, top flops within 74.0 ps at fast |
-| Full plan | 56 buses: 46 planned, 10 unchanged, 0 refused; 1,256 stage cells, 1,478 repeaters, 1,001 hold cells, 627.77 um2; 45.9 s (runs/top-swc-slvt) |
-| Full baseline | with the top routing of commit e8aa482 (runs/top-swc-routing): routed with no router violation and no overflow; the judge counts setup failing on 4.71% (func) and 13.47% (coresync) of signoff's endpoints, worst -228.3 ps on desc3, which the owner's reach leaves unstaged; hold on 252 and 436; 6 max-slew violations; testbench, equivalence proof and `grouper check` pass; signoff fails slack and electrical and passes clocks |
-| Full planned chip | with the top routing of commit e8aa482 (runs/top-swc-routing): routed on a fresh global route's guides (known issue 4), extracted and judged; setup fails on 1 of 3,689 endpoints in func (0.03%, bar met) and on 5.88% in coresync, the 216 rx inputs of parsers 0 to 2 and that desc1 endpoint (known issue 3); hold on 244 and 370; 11 max-slew violations; testbench, equivalence proof and `grouper check` pass; signoff fails slack and electrical and passes clocks; 33.9% of the planned wire in range; `grouper correlate` gives a mean setup error of -10.4 ps and a guard band of 37.0 ps, both correlation bars met. On the earlier routing (runs/top-swc-slvt): 0.70% and 6.56%, 9.1% in range, guard band 72.5 ps |
-| Full rerun, judge | one rerun copy routed with no violation and no overflow on each routing; on the SLVT start's first routing a second copy gave a byte-identical route (runs/top-swc-slvt, section 7), so the noise floor is zero; `make RERUN_COPIES=. judge` (runs/top-swc-routing, section 3): the planned chip passes the func setup, correlation, logic, stage, placement, router, overflow and run-time bars and fails coresync setup, hold, max slew, new KLayout markers (431, of which 266 are the added flops' own and 165 lie on M4 to M6) and added area (968.32 um2 against a limit of 185.11) |
+| Full masters | hardened again from RTL by the release run (runs/release-1.0): scheduler 103 min, bank 30 min, parser 22 min on 7 cores, with the same LEFs as the views of runs/blocks-swc, whose figures stand: parser -8.8 ps setup, bank -258.4 ps setup and -113.5 ps hold, scheduler -58.9 ps setup and -25.3 ps hold |
+| Full start | release (runs/release-1.0, the start of runs/top-swc-slvt, commit 7635a3a): P = 638.8 ps, partition registers within 3.8 ps of P at slow and 20.2 ps at fast, top flops within 3.8 and 45.0 ps (aim 10, known issue 3), I/O-register clock slew 9.2 ps; with the trims at both corners of commit dd07bfd (runs/start-swc-trims, not routed): top flops within 3.4 and 6.2 ps, partitions 3.4 and 20.7 ps |
+| Full plan | 56 buses: 46 planned, 10 unchanged, 0 refused; 1,256 stage cells, 1,478 repeaters, 1,001 hold cells, 627.77 um2; 33.9 s (runs/release-1.0) |
+| Full baseline | release (runs/release-1.0): routed with no router violation and no overflow; setup fails on 4.67% (func) and 13.43% (coresync) of signoff's endpoints, worst -228.2 ps on desc3_cr, which the owner's reach leaves unstaged; hold on 252 and 436; 6 max-slew violations; testbench, equivalence proof and `grouper check` pass; signoff fails slack and electrical and passes clocks |
+| Full planned chip | release (runs/release-1.0): routed on a fresh global route's guides (known issue 4), extracted and judged; setup fails on 1 of 3,689 endpoints in func (0.03%, bar met) and on 5.88% in coresync, the 216 rx inputs of parsers 0 to 2 and that desc1 endpoint (known issue 3); hold on 244 and 370; 11 max-slew violations; testbench, equivalence proof and `grouper check` pass; signoff fails slack and electrical and passes clocks; 33.9% of the planned wire in range; `grouper correlate` gives a mean setup error of -10.4 ps and a guard band of 36.9 ps, both correlation bars met. The same chip of runs/top-swc-routing gave the same figures within a few hundredths of a percent; on the earlier routing (runs/top-swc-slvt): 0.70% and 6.56%, 9.1% in range, guard band 72.5 ps |
+| Full rerun, judge | two rerun copies routed with no violation and no overflow, byte-identical to each other and to the rerun of runs/top-swc-routing, so the noise floor is zero; the judge of the release (runs/release-1.0, section 3): the planned chip passes the func setup, correlation, logic, stage, placement, router, overflow and run-time bars and fails coresync setup, hold, max slew, new KLayout markers (432, of which 266 are the added flops' own and 166 come from a deck line and a technology-LEF keep-out, known issue 23) and added area (968.32 um2 against a limit of 185.13) |
 | Earlier full-size chips | on the RVT distribution (runs/top-swc-start2, commit 43bee47): setup failed on 12.78% and 24.46% (baseline) and 1.79% and 9.16% (planned) of signoff's endpoints in func and coresync; on the first start of revision 2 (runs/top-swc-rev2, commit 502ad9c): 14.91% and 25.54% (baseline) and 10.49% and 18.97% (planned) of the flow's endpoints; on the first top clock tree and flows (runs/top-swc): 44.69% and 58.20% (baseline) and 48.75% and 53.97% (planned) |
 
-CI (`make test`) ran on a clean clone of commit 62ef817 with an empty HOME, beside a full-size route, and passed all 13 steps in 1,509 s of steps (e2e-mini 1,066 s, faults 185 s); the later commits add the run records and documents.
+CI (`make test`) ran on a clean clone of commit 5cd446c with an empty HOME, beside the release run's judge, and passed all 13 steps in 1,432 s of steps (e2e-mini 944 s, faults 200 s); the later commits add the run records and documents.
 
 ## 4. Known issues
 
@@ -148,8 +169,7 @@ yet built is listed below with its reason.
    global route, 85.4 um2 more on the planned chip, 53.3 um2 on the
    baseline) and is not in the flow. On the earlier routing (runs/top-swc-slvt) setup failed on 0.70%
    and 6.56%, with 26 func misses on M3 wire, and every new marker was a
-   flop's. Release 1.0 (`make full` from a clean checkout) has not been
-   attempted.
+   flop's. The release run (runs/release-1.0) gave the same misses.
 2. The start of the first full-size chips of revision 2 trimmed each
    partition clock pin for the view's `max_clock_tree_path`, the latest
    register of the whole master. On the bank that lies 133 ps after the
@@ -329,9 +349,9 @@ yet built is listed below with its reason.
     mini-planned`'s correlation target does not write the timing figures
     (`func_figures.txt`, `coresync_figures.txt`), which the user guide has
     the reader make with `flow/top/report.tcl`.
-    CI's end-to-end step took 1,066 s in the CI run of commit 62ef817,
-    beside a full-size route, and its steps 1,509 s in all, over the
-    20-minute aim, most of it in detailed routing. Block views are content-stamped, so a kept build
+    CI's end-to-end step took 944 s in the CI run of commit 5cd446c,
+    beside the release run's judge, and its steps 1,432 s in all, over
+    the 20-minute aim, most of it in detailed routing. Block views are content-stamped, so a kept build
     folder would save about 600 s, and more router threads would shorten
     the rest; neither is done. It uses masters that stop at the clock tree,
     so its figures are not sign-off figures, and it runs no KLayout DRC,
