@@ -396,7 +396,10 @@ yet built is listed below with its reason.
     estimate of 19,000, so the chip comes to about 177,000 cells against
     the 131,000 of the requirements. Its twelve-deep link FIFOs (fixed by
     the round trip) and per-bank read engines hold most of its flops. The
-    mini masters are 4,700 to 12,200 cells.
+    mini masters are 4,700 to 12,200 cells. Its hardening took 103 min on
+    7 cores in the release run, so the three masters took 104 min against
+    the budget of about 1 h side by side; `make full` as a whole took
+    3 h 18 min, within its 3.5 h (runs/release-1.0).
 16. The platform's fakeram7 Verilog models OR each write into the old word,
     and fakeram7_256x32.sv never drives its read output. The benches use
     corrected run-time copies under `build/`.
