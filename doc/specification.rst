@@ -456,8 +456,7 @@ propagated tree and placement parasitics of that corner and mode alone.
    * - ``aim_ps``
      - the aim P of this clock: at the slow corner the arrival that every
        leaf is trimmed to meet, at the fast corner the mean of the
-       partition registers' arrivals, which every tap is trimmed to meet
-       as well
+       partition registers' arrivals
    * - ``trunk_ps``
      - the arrival at the pin where the clock's tree first divides
    * - ``instances``

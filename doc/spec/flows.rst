@@ -198,14 +198,14 @@ free tile after at most 70 um of path.
 
 Every buffer of the distribution and of the local trees under the taps is
 SLVT, as in the masters' own trees, while the top's logic stays RVT (the
-SLVT cells are on the dont-use list outside the tree steps). With RVT
-buffers at the top and SLVT trees in the masters, the top flops of the
-full start came 74.0 ps early against the partitions' registers at fast
-(runs/top-swc-start2). The trim and driver tables of ``tree.tcl`` give
-each cell's delay at slow and at fast. They are the RVT figures measured
-in the flow, scaled by the ratios of flavour and corner that
-``flow/top/cell_delays.tcl`` measures in isolation (13.2 against 20.2 ps
-for BUFx12f in a chain at slow, and 8.7 ps for the SLVT one at fast).
+SLVT cells are on the dont-use list outside the tree steps). The trims
+are set at the slow corner, and buffers of one Vt keep the ratio of their
+delays from slow to fast. With RVT buffers at the top and SLVT trees in
+the masters, the top flops of the full start came 74.0 ps early against
+the partitions' registers at fast (runs/top-swc-start2). The trim and
+driver tables of ``tree.tcl`` are the RVT figures scaled by the ratio of
+the two flavours that ``flow/top/cell_delays.tcl`` measures (13.2 against
+20.2 ps for BUFx12f in a chain at slow).
 
 ``core_clk`` runs from a head buffer beside its pin on one trunk to the
 trunk end, the free tile on a shortest path from the pin towards the
@@ -221,8 +221,7 @@ inputs the same way. Each mux output drives one buffer beside the mux,
 which drives the parser's port clock pin and the port taps of its rx
 group. The leaves are given in the table below. Each leaf is a driver
 (BUFx4 to BUFx16f, SLVT) with a chain of trim cells (BUFx2 to BUFx12f,
-SLVT) in front of it. The chain of a tap, and of a branch head with only
-taps behind it, also holds wire loops (see below).
+SLVT) in front of it.
 
 .. list-table::
    :header-rows: 1
@@ -289,22 +288,15 @@ ohm/um and 0.172 fF/um), which the flows keep, put every arrival 12 to
 46 ps later than extraction did. The trims are set in three steps. Each
 step works in rounds that give every leaf that misses its aim by more
 than 2 ps (with flops behind it) or 5 ps (without) the chain nearest to
-what it needs. A tap has a second aim, at the fast corner, which it must
-meet within 5 ps: the mean of the partition registers on its clock
-there, as the arrival file gives it, or for a port tap its parser's port
-side. Its chain is chosen for both aims at once. A leaf that is still off
-when the rounds stop gets rounds of its own.
+what it needs. A leaf that is still off when the rounds stop gets rounds
+of its own.
 
 #. The port taps of each parser and its port clock pin meet the latest of
    them, in mode func.
 #. The core aim P is the latest untrimmed arrival among the partition
    drivers and core taps in mode func and the mux core inputs in mode
    coresync. The trim that every leaf behind a branch head needs, less
-   30 ps, moves up to that head first, so that nearby leaves share it. A
-   head with only core taps behind it also takes as many wire loops as
-   every one of them needs at fast, counted from the partitions' mean
-   once trimmed with cells alone, and each tap keeps the slow delay of
-   the loops that it needs beyond those.
+   30 ps, moves up to that head first, so that nearby leaves share it.
 #. The port-clock aim is the latest parser port side in mode func, and
    the mux port inputs are trimmed to it. Every parser and rx group thus
    has one port-clock aim in each mode, that one in func and P in
@@ -313,10 +305,9 @@ when the rounds stop gets rounds of its own.
 The start's session holds both corners, and there the timer gives a wire
 a slower slew than in a session with the slow corner alone, as sign-off
 times it. The pins behind the leaves are therefore timed again in such a
-session for each mode and corner (``arrivals.tcl`` with ``PINS``), and
-the three steps run a second time with each pin's difference added (on
-swc 3.2 to 10.3 ps at slow and 3.4 to 12.0 ps at fast, on mini 1.2 to
-5.3 ps and 1.3 to 6.4 ps). While the trims are set, the taps with
+session for each mode (``arrivals.tcl`` with ``PINS``), and the three
+steps run a second time with each pin's difference added (1.5 to 4.9 ps
+on mini, 3.3 to 11.7 ps on swc). While the trims are set, the taps with
 I/O registers get the stock builder's local trees
 (``top_tree::add_local``), so that their registers are timed as the
 flows will clock them, and the trees are taken out afterwards. Every cell
@@ -353,9 +344,7 @@ views, and the swc start on the full masters' clock-tree views
 (``flow/blocks/placed.sh``), not on routed ones. The prediction is a tap's
 arrival plus the local tree at its sink count, as the planner reads them
 from the file. At the fast corner the aim is the mean of the partition
-registers. Over all 172 core taps of swc, each with the local tree of 64
-sinks, the registers lie from 5.0 ps early to 5.0 ps late at slow and
-from 7.4 ps early to 6.5 ps late at fast.
+registers.
 
 .. list-table::
    :header-rows: 1
@@ -368,160 +357,76 @@ from 7.4 ps early to 6.5 ps late at fast.
      - swc, fast
    * - core aim P (``aim_ps``)
      -
-     - 377.4 ps
-     - 252.3 ps
-     - 637.9 ps
-     - 466.3 ps
+     - 477.8 ps
+     - 280.5 ps
+     - 867.4 ps
+     - 562.0 ps
    * - partition registers from the aim
      - 30 ps
-     - 4.4 ps
-     - 3.1 ps
-     - 3.4 ps
-     - 20.7 ps
+     - 3.7 ps
+     - 6.9 ps
+     - 4.7 ps
+     - 31.5 ps, not met
    * - top flops from the aim
      - 10 ps
-     - 2.2 ps
-     - 3.0 ps
-     - 3.4 ps
-     - 6.2 ps
+     - 2.8 ps
+     - 20.8 ps, not met
+     - 3.7 ps
+     - 84.5 ps, not met
    * - top flops from the prediction
      - 10 ps
-     - 1.8 ps
-     - 1.5 ps
-     - 2.0 ps
-     - 2.2 ps
+     - 1.7 ps
+     - 1.7 ps
+     - 2.9 ps
+     - 2.8 ps
    * - top flop clock slew, typical
      - 60 ps
-     - 8.9 ps
+     - 11.5 ps
      -
-     - 9.2 ps
+     - 11.6 ps
      -
    * - derate cost, scheduler into ``u_io_tx0_o_0``
      -
-     - 38.9 ps
+     - 47.3 ps
      -
-     - 60.0 ps
+     - 77.5 ps
      -
    * - derate cost, ``u_io_rx0_i_0`` into its parser
      -
-     - 13.4 ps
+     - 14.4 ps
      -
-     - 13.7 ps
+     - 15.7 ps
      -
    * - row tile farthest from a core tap
      - 38 um
-     - 34.3 um
+     - 34.6 um
      -
-     - 37.0 um
+     - 36.4 um
      -
    * - distribution cells, area
      -
-     - 469, 83.0 um2
+     - 350, 65.6 um2
      -
-     - 2,283, 470.2 um2
-     -
-   * - wire loops, their wire
-     -
-     - none
-     -
-     - 192, 57.6 mm
+     - 2,215, 398.8 um2
      -
 
-A trim of cells alone cannot meet both corners, because the partitions'
-insertion shrinks less from slow to fast than a buffer does. With such
-trims the taps of the swc start lay from 53.8 ps early to 5.8 ps late at
-fast. The ratios of slow to fast delay are given in the table below, for
-the cells and wires from ``flow/top/cell_delays.tcl`` and for the
-insertion from the interface files of the swc masters. A wire's own delay
-does not shrink, so a buffer that drives a long wire comes closest to
-the partitions. The HB delay cells are on the platform's dont-use list
-(``*xp*``), and in SLVT they shrink by 1.68 to 1.75, as the buffers do.
+The fast corner misses its aims because the partitions' insertion
+shrinks less from slow to fast than the distribution does. The full
+bank's insertion goes from 312.5 to 253.1 ps (a factor of 0.81), the
+scheduler's from 337.3 to 262.4 ps (0.78) and the parser's from 102.8 to
+75.8 ps (0.74), since their trees are SLVT and carry much wire. The RVT
+cells of the distribution and of the local trees shrink by 0.54 to 0.59.
+Trims set at the slow corner therefore leave the banks' registers late
+and the top flops early at fast, and an RVT trim cannot move one corner
+without the other. An empty tap's arrival is read without the load of a
+local tree, which makes it 1.5 to 1.8 ps early at slow and 0.9 ps at
+fast.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Element
-     - Slow
-     - Fast
-     - Slow to fast
-   * - BUFx12f, SLVT, in a chain
-     - 13.2 ps
-     - 8.7 ps
-     - 1.52
-   * - BUFx2 to BUFx16f, SLVT, in a chain
-     - 12.7 to 20.5 ps
-     - 8.0 to 13.2 ps
-     - 1.50 to 1.66
-   * - the same, LVT
-     - 15.2 to 24.1 ps
-     - 8.7 to 14.0 ps
-     - 1.65 to 1.80
-   * - the same, RVT
-     - 19.8 to 31.5 ps
-     - 10.2 to 16.3 ps
-     - 1.85 to 2.00
-   * - BUFx12f, SLVT, driving 100 um of clock wire (23.5 ohm/um, 0.078 fF/um)
-     - 31.4 ps
-     - 24.4 ps
-     - 1.29
-   * - the same, 150 um
-     - 45.0 ps
-     - 36.7 ps
-     - 1.23
-   * - the same, 100 um at the platform's M2 figure
-     - 66.9 ps
-     - 56.3 ps
-     - 1.19
-   * - the same, 100 um at the platform's M4 figure
-     - 44.0 ps
-     - 33.8 ps
-     - 1.30
-   * - bank insertion
-     - 286.8 ps
-     - 220.1 ps
-     - 1.30
-   * - scheduler insertion
-     - 264.3 ps
-     - 194.5 ps
-     - 1.36
-   * - parser insertion, core and port clock
-     - 97.1 and 125.6 ps
-     - 71.0 and 89.5 ps
-     - 1.37 and 1.40
-
-A tap's trim therefore holds wire loops. A loop is a BUFx12f beside the
-leaf that drives 150 um of wire to a second BUFx12f, which drives the
-chain back, so that it runs over 300 um of wire (90.0 ps at slow and
-73.4 ps at fast). The far cell stands at a free tile 150 um from the
-leaf that is reached over free tiles alone, so that the router has a
-channel for the loop at about its estimated length, and of those tiles
-at the one that the fewest loops use yet. Against trim cells of the same slow delay a loop
-adds g = 16.4 ps at fast, because the cells together shrink to k = 0.633
-of their slow delay. For the delays D_s and D_f that a tap wants at the
-two corners, the loop count n and the slow delay c of its cells meet
-
-   c + 90.0 n = D_s and k c + 73.4 n = D_f,
-
-so n = (D_f - k D_s) / g, rounded. The rounds try n and its neighbours,
-each with the cells nearest the rest, and take the chain nearest both
-aims, a chain within the slow tolerance ahead of any other. A loop can
-only pull a tap later at fast, so a tap that is late there keeps trims
-of cells alone, of those the ones nearest both aims. Loops of 150 um
-move a tap by 16 ps at fast. Shorter loops give finer steps but need
-more wire for the same gain (9.0 ps for 2 x 100 um, 0.045 against
-0.055 ps a micron). The partition drivers and the mux inputs
-keep trims of cells alone, set at the slow corner, so that the
-partitions' spread at fast is that of their insertion. An empty tap's
-arrival is read without the load of a local tree, which makes it 1.5 to
-1.8 ps early at slow and 0.9 ps at fast.
-
-``make mini-signoff-start`` was run on the mini start before its taps
-were trimmed at the fast corner, and has not been run since. signoff's
-clocks check passed all 13 of its items, with the I/O registers within
-8.3 ps of their clock's mean and a clock slew of 11.6 ps at typical. The
-arrival file read against the routed copy on signoff's extracted
-parasitics (``check/extracted.txt``) is given in the table below, over
-both modes.
+``make mini-signoff-start`` was run on the mini start. signoff's clocks
+check passed all 13 of its items, with the I/O registers within 8.3 ps of
+their clock's mean and a clock slew of 11.6 ps at typical. The arrival
+file read against the routed copy on signoff's extracted parasitics
+(``check/extracted.txt``) is given in the table below, over both modes.
 The aims are those of the table above, and 10 ps for a tap against the
 file.
 

@@ -479,26 +479,19 @@ foreach sinks $local_counts {
 
 # Trims, with the I/O registers' taps on local trees of their own
 top_tree::add_local
-lassign [top_tree::trim $local_trees] aim_core aim_port
+lassign [top_tree::trim [dict get $local_trees slow]] aim_core aim_port
 
-# Trims again, against each corner timed alone in each mode
+# Trims again, against the slow corner timed alone in each mode
 write_db $local_dir/trimmed.odb
 set pin_files {}
-set sessions {}
 foreach mode {func coresync} {
-  foreach corner {slow fast} {
-    append sessions "DATABASE=$local_dir/trimmed.odb MODE=$mode CORNER=$corner \
-      PINS=$local_dir/pins_${mode}_$corner.txt openroad -no_init -no_splash -threads 1 -exit \
-      $::env(FLOW_DIR)/arrivals.tcl > $local_dir/pins_${mode}_$corner.log 2>&1 & "
-    lappend pin_files $mode $corner $local_dir/pins_${mode}_$corner.txt
-  }
-}
-exec sh -c "${sessions}wait"
-foreach {mode corner file} $pin_files {
-  if {![file exists $file]} { error "pin arrivals of $mode at $corner failed: see [file rootname $file].log" }
+  exec env DATABASE=$local_dir/trimmed.odb MODE=$mode CORNER=slow PINS=$local_dir/pins_$mode.txt \
+    openroad -no_init -no_splash -threads 1 -exit $::env(FLOW_DIR)/arrivals.tcl \
+    > $local_dir/pins_$mode.log 2>@1
+  lappend pin_files $mode $local_dir/pins_$mode.txt
 }
 top_tree::one_corner $pin_files
-lassign [top_tree::trim $local_trees] aim_core aim_port
+lassign [top_tree::trim [dict get $local_trees slow]] aim_core aim_port
 top_tree::remove_local
 top_tree::record $aim_core $aim_port $local_trees
 foreach inst $held { $inst setPlacementStatus PLACED }
@@ -575,19 +568,6 @@ foreach inst [$block getInsts] {
     set clock_area [expr {$clock_area + $area}]
   }
 }
-
-# Wire loops of the trims, two cells and twice the reach each
-set loops 0
-set loop_wire 0.0
-foreach name $top_tree::leaves {
-  set count $top_tree::leaf($name,loops)
-  if {$count == 0} continue
-  lassign $top_tree::leaf($name,point) x y
-  lassign $top_tree::leaf($name,far) far_x far_y
-  incr loops $count
-  set loop_wire [expr {$loop_wire + 2 * $count * (abs($far_x - $x) + abs($far_y - $y))}]
-}
-
 set figures [open $out/start.txt w]
 puts $figures [format "%-24s %s" arrangement $arrangement]
 puts $figures [format "%-24s %.3f x %.3f" die_um $die_w $die_h]
@@ -647,8 +627,6 @@ foreach kind {ctree ptree ctap ptap cdrv pdrv ctrim} {
   puts $figures [format "%-24s %d" clock_${kind}_cells $clock_cells($kind)]
 }
 puts $figures [format "%-24s %.2f" clock_cell_area_um2 $clock_area]
-puts $figures [format "%-24s %d" clock_trim_loops $loops]
-puts $figures [format "%-24s %.0f" clock_loop_wire_um $loop_wire]
 puts $figures [format "%-24s %d" io_registers_attached $attached]
 foreach corner {slow fast} {
   puts $figures [format "%-24s %s" local_tree_${corner}_ps [dict get $local_trees $corner]]

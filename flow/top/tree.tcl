@@ -20,40 +20,28 @@ namespace eval top_tree {
   variable local_sinks  64
   # Delay left to each leaf when trims move up to a branch
   variable reserve_ps   30.0
-  # Leaf drivers and their delay over BUFx12f's at the slow and the fast
-  # corner (ps). The SLVT figures are the RVT ones measured in the flow,
-  # scaled by the ratio of the flavours and corners that cell_delays.tcl
-  # gives.
+  # Leaf drivers and their delay over BUFx12f's at the slow corner (ps).
+  # The SLVT figures are the RVT ones measured in the flow, scaled by the
+  # ratio of the two flavours that cell_delays.tcl gives.
   variable driver_cells {
-    BUFx12f_ASAP7_75t_SL  {0.0   0.0}
-    BUFx6f_ASAP7_75t_SL   {0.9   0.0}
-    BUFx16f_ASAP7_75t_SL  {3.3   2.3}
-    BUFx10_ASAP7_75t_SL   {5.0   3.1}
-    BUFx8_ASAP7_75t_SL    {7.7   4.9}
-    BUFx4_ASAP7_75t_SL   {10.4   6.4}
+    BUFx12f_ASAP7_75t_SL  0.0
+    BUFx6f_ASAP7_75t_SL   0.9
+    BUFx16f_ASAP7_75t_SL  3.3
+    BUFx10_ASAP7_75t_SL   5.0
+    BUFx8_ASAP7_75t_SL    7.7
+    BUFx4_ASAP7_75t_SL   10.4
   }
   # Mode of the last case analysis on clk_sel
   variable current_mode func
-  # Trim cells and their delay in a chain at the slow and the fast corner
-  # (ps), scaled in the same way
+  # Trim cells and their delay in a chain at the slow corner (ps), scaled
+  # in the same way
   variable trim_cells {
-    BUFx12f_ASAP7_75t_SL {17.0 11.2}
-    BUFx3_ASAP7_75t_SL   {17.8 10.9}
-    BUFx2_ASAP7_75t_SL   {19.3 11.6}
-    BUFx8_ASAP7_75t_SL   {24.6 16.0}
-    BUFx4_ASAP7_75t_SL   {25.8 16.5}
+    BUFx12f_ASAP7_75t_SL 17.0
+    BUFx3_ASAP7_75t_SL   17.8
+    BUFx2_ASAP7_75t_SL   19.3
+    BUFx8_ASAP7_75t_SL   24.6
+    BUFx4_ASAP7_75t_SL   25.8
   }
-  # Wire loop of a tap's trim: one loop_cell at loop_um from the leaf and
-  # one beside it, so that the chain runs out and back over 2 x loop_um of
-  # wire. Its delay (ps, slow and fast) is two stages of the 150 um chain
-  # of cell_delays.tcl. It shrinks from slow to fast by 1.23, against 1.50
-  # to 1.66 for a trim cell and 1.30 to 1.40 for the partitions' insertion.
-  variable loop_cell     BUFx12f_ASAP7_75t_SL
-  variable loop_um       150.0
-  variable loop_ps       {90.0 73.4}
-  # Tolerance of a tap at the fast corner, where a loop moves it by 16 ps
-  # against trim cells of the same slow delay
-  variable fast_tolerance_ps 5.0
 }
 
 # ==========================================================================
@@ -110,15 +98,13 @@ proc top_tree::set_mode {mode} {
   set_case_analysis [expr {$mode eq "coresync" ? 1 : 0}] [get_ports clk_sel]
 }
 
-# Arrival at a pin behind a leaf, as a session with that corner alone
-# times it (top_tree::one_corner)
-proc top_tree::leaf_arrival {name {corner slow}} {
+# Slow arrival at a pin behind a leaf, as a session with the slow corner
+# alone times it (top_tree::one_corner)
+proc top_tree::leaf_arrival {name} {
   variable current_mode
   variable offset
-  set time [top_tree::arrival $name $corner]
-  if {[info exists offset($current_mode,$corner,$name)]} {
-    set time [expr {$time + $offset($current_mode,$corner,$name)}]
-  }
+  set time [top_tree::arrival $name slow]
+  if {[info exists offset($current_mode,$name)]} { set time [expr {$time + $offset($current_mode,$name)}] }
   return $time
 }
 
@@ -387,7 +373,6 @@ proc top_tree::leaf {name kind point output {master ""}} {
   set leaf($name,kind)   $kind
   set leaf($name,point)  $point
   set leaf($name,trims)  {}
-  set leaf($name,loops)  0
   set leaf($name,cells)  {}
   set leaf($name,input)  ""
   set leaf($name,driver) $master
@@ -402,11 +387,9 @@ proc top_tree::feed {name input} {
   [[[ord::get_db_block] findInst $name] findITerm A] connect $input
 }
 
-# Trim chain of a leaf rebuilt from a number of wire loops and a list of
-# masters, the loops first
-proc top_tree::set_trims {name masters {loops 0}} {
+# Trim chain of a leaf rebuilt from a list of masters
+proc top_tree::set_trims {name masters} {
   variable leaf
-  variable loop_cell
   set block [ord::get_db_block]
   set driver [$block findInst $name]
   foreach cell $leaf($name,cells) {
@@ -419,15 +402,9 @@ proc top_tree::set_trims {name masters {loops 0}} {
   set net $leaf($name,input)
   set cells {}
   set base [string range $name 2 end]
-  set points {}
-  if {$loops > 0} { set far [top_tree::far_point $name] }
-  for {set k 0} {$k < $loops} {incr k} {
-    lappend points $loop_cell $leaf($name,point) $loop_cell $far
-  }
-  foreach master $masters { lappend points $master $leaf($name,point) }
-  foreach {master point} $points {
+  foreach master $masters {
     set cell u_ctrim_${base}_[llength $cells]
-    set inst [top_tree::cell $master $cell {*}$point]
+    set inst [top_tree::cell $master $cell {*}$leaf($name,point)]
     set output [top_tree::net ctrim_${base}_[llength $cells]]
     [$inst findITerm A] connect $net
     [$inst findITerm Y] connect $output
@@ -436,70 +413,23 @@ proc top_tree::set_trims {name masters {loops 0}} {
   }
   [$driver findITerm A] connect $net
   set leaf($name,trims) $masters
-  set leaf($name,loops) $loops
   set leaf($name,cells) $cells
 }
 
-# Far end of a leaf's wire loops: the free tile nearest to loop_um from
-# the leaf and reached over free tiles alone, of those the one that the
-# fewest loops use yet. The router then has a channel for the loop's wire
-# at about its estimated length.
-proc top_tree::far_point {name} {
-  variable leaf
-  variable free
-  variable free_tiles
-  variable loop_um
-  variable tile_um
-  variable far_used
-  if {[info exists leaf($name,far)]} { return $leaf($name,far) }
-  lassign [top_tree::tile_of {*}$leaf($name,point)] i0 j0
-  set reach [expr {round($loop_um / $tile_um)}]
-  set best ""
-  foreach tile $free_tiles {
-    lassign $tile i j
-    set short [expr {$reach - abs($i - $i0) - abs($j - $j0)}]
-    if {$short < 0} { continue }
-    set open 1
-    for {set i1 [expr {min($i, $i0)}]} {$i1 <= max($i, $i0)} {incr i1} {
-      if {![info exists free($i1,$j0)]} { set open 0; break }
-    }
-    for {set j1 [expr {min($j, $j0)}]} {$open && $j1 <= max($j, $j0)} {incr j1} {
-      if {![info exists free($i,$j1)]} { set open 0 }
-    }
-    if {!$open} { continue }
-    set used [expr {[info exists far_used($i,$j)] ? $far_used($i,$j) : 0}]
-    if {$best eq "" || $short < $best_short || ($short == $best_short && $used < $best_used)} {
-      set best $tile
-      set best_short $short
-      set best_used $used
-    }
-  }
-  incr far_used([join $best ,])
-  set leaf($name,far) [top_tree::tile_centre {*}$best]
-}
-
-# Chain of a leaf: {driver trims loops}. Branch heads keep their buffer.
+# Chain of a leaf: {driver trims}. Branch heads keep their buffer.
 proc top_tree::set_chain {name chain} {
   variable leaf
-  lassign $chain driver trims loops
+  lassign $chain driver trims
   if {$driver ne $leaf($name,driver)} {
     [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $driver]
     set leaf($name,driver) $driver
   }
-  if {$trims ne $leaf($name,trims) || $loops != $leaf($name,loops)} {
-    top_tree::set_trims $name $trims $loops
-  }
+  if {$trims ne $leaf($name,trims)} { top_tree::set_trims $name $trims }
 }
 
-proc top_tree::chain_delay {chain {corner slow}} {
-  lassign $chain driver trims loops
-  expr {[top_tree::delay_of $top_tree::driver_cells $driver $corner] + \
-        [top_tree::trim_delay $trims $loops $corner]}
-}
-
-# Delay of a table's cell (ps) at one corner
-proc top_tree::delay_of {table master {corner slow}} {
-  lindex [dict get $table $master] [expr {$corner eq "fast" ? 1 : 0}]
+proc top_tree::chain_delay {chain} {
+  lassign $chain driver trims
+  expr {[dict get $top_tree::driver_cells $driver] + [top_tree::trim_delay $trims]}
 }
 
 # Legal sites for the named cells, every other placed cell held, so that
@@ -522,11 +452,10 @@ proc top_tree::legalize {names} {
 proc top_tree::compose_chain {wanted {tried {}}} {
   variable driver_cells
   set found {}
-  foreach driver [dict keys $driver_cells] {
-    set extra [top_tree::delay_of $driver_cells $driver]
+  dict for {driver extra} $driver_cells {
     foreach trims [top_tree::compose [expr {max(0.0, $wanted - $extra)}] 4] {
       set miss [expr {abs($extra + [top_tree::trim_delay $trims] - $wanted)}]
-      lappend found [list [expr {round($miss * 2) / 2.0}] [llength $trims] [list $driver $trims 0]]
+      lappend found [list [expr {round($miss * 2) / 2.0}] [llength $trims] [list $driver $trims]]
     }
   }
   foreach item [lsort -real -index 0 [lsort -integer -index 1 $found]] {
@@ -535,73 +464,10 @@ proc top_tree::compose_chain {wanted {tried {}}} {
   return ""
 }
 
-# Loops and cells for a wanted delay at both corners: the loop count from
-# the two equations, and around it the chain nearest both, not tried before
-proc top_tree::compose_two {wanted_slow wanted_fast tolerance {tried {}}} {
-  variable driver_cells
-  variable loop_ps
-  set first [top_tree::loops_for $wanted_slow $wanted_fast]
-  set found {}
-  foreach loops [list $first [expr {$first - 1}] [expr {$first + 1}]] {
-    set rest [expr {$wanted_slow - $loops * [lindex $loop_ps 0]}]
-    if {$loops < 0 || $rest < -$tolerance} { continue }
-    foreach driver [dict keys $driver_cells] {
-      set extra [top_tree::delay_of $driver_cells $driver]
-      foreach trims [top_tree::compose [expr {max(0.0, $rest - $extra)}] 4] {
-        set chain [list $driver $trims $loops]
-        set score [top_tree::score [expr {[top_tree::chain_delay $chain] - $wanted_slow}] \
-                     [expr {[top_tree::chain_delay $chain fast] - $wanted_fast}] $tolerance]
-        lappend found [list [expr {round($score * 10) / 10.0}] [expr {[llength $trims] + 2 * $loops}] $chain]
-      }
-    }
-  }
-  foreach item [lsort -real -index 0 [lsort -integer -index 1 $found]] {
-    if {[lindex $item 2] ni $tried} { return [lindex $item 2] }
-  }
-  return ""
-}
-
-# Loops that give the fast delay the cells would not, for a wanted delay
-# at both corners, never more than the slow one holds
-proc top_tree::loops_for {wanted_slow wanted_fast} {
-  set loop_slow [lindex $top_tree::loop_ps 0]
-  set loops [expr {round(($wanted_fast - [top_tree::cell_ratio] * $wanted_slow) / [top_tree::loop_gain])}]
-  expr {max(0, min($loops, int(floor($wanted_slow / $loop_slow))))}
-}
-
-# Fast delay of a loop beyond that of trim cells of its slow delay (ps)
-proc top_tree::loop_gain {} {
-  lassign $top_tree::loop_ps loop_slow loop_fast
-  expr {$loop_fast - [top_tree::cell_ratio] * $loop_slow}
-}
-
-# Fast to slow ratio of the trim cells taken together
-proc top_tree::cell_ratio {} {
+proc top_tree::trim_delay {masters} {
   variable trim_cells
-  set slow 0.0
-  set fast 0.0
-  foreach master [dict keys $trim_cells] {
-    set slow [expr {$slow + [top_tree::delay_of $trim_cells $master]}]
-    set fast [expr {$fast + [top_tree::delay_of $trim_cells $master fast]}]
-  }
-  expr {$fast / $slow}
-}
-
-# Misses at both corners in units of their tolerances. A chain within the
-# slow tolerance always ranks ahead, because a loop too many puts a tap
-# late at both corners.
-proc top_tree::score {slow_miss fast_miss tolerance} {
-  expr {(abs($slow_miss) > $tolerance ? 100.0 : 0.0) + \
-        max(abs($slow_miss) / $tolerance, abs($fast_miss) / $top_tree::fast_tolerance_ps)}
-}
-
-proc top_tree::trim_delay {masters {loops 0} {corner slow}} {
-  variable trim_cells
-  variable loop_ps
-  set total [expr {$loops * [lindex $loop_ps [expr {$corner eq "fast" ? 1 : 0}]]}]
-  foreach master $masters {
-    set total [expr {$total + [top_tree::delay_of $trim_cells $master $corner]}]
-  }
+  set total 0.0
+  foreach master $masters { set total [expr {$total + [dict get $trim_cells $master]}] }
   return $total
 }
 
@@ -612,16 +478,15 @@ proc top_tree::compose {wanted {count_wanted 1}} {
   set names  [dict keys $trim_cells]
   set fast   [lindex $names 0]
   set slow   [lindex $names end]
-  set fast_ps [top_tree::delay_of $trim_cells $fast]
-  set slow_ps [top_tree::delay_of $trim_cells $slow]
+  set fast_ps [dict get $trim_cells $fast]
+  set slow_ps [dict get $trim_cells $slow]
   set middle [lrange $names 1 end-1]
   set extras [list {{} 0.0}]
   foreach one $middle {
-    lappend extras [list [list $one] [top_tree::delay_of $trim_cells $one]]
+    lappend extras [list [list $one] [dict get $trim_cells $one]]
     foreach two $middle {
       if {[lsearch $middle $two] < [lsearch $middle $one]} { continue }
-      lappend extras [list [list $one $two] [expr {[top_tree::delay_of $trim_cells $one] + \
-                                                   [top_tree::delay_of $trim_cells $two]}]]
+      lappend extras [list [list $one $two] [expr {[dict get $trim_cells $one] + [dict get $trim_cells $two]}]]
     }
   }
   set found [list [list $wanted 0 {}]]
@@ -1036,10 +901,8 @@ proc top_tree::build {groups} {
   variable leaf
   variable serial
   variable span_um
-  variable far_used
   array unset leaf
   array unset serial
-  array unset far_used
   set block [ord::get_db_block]
   top_tree::grid
   set points [top_tree::tap_points $groups]
@@ -1143,14 +1006,13 @@ proc top_tree::build {groups} {
 # Trims
 # ==========================================================================
 
-# Registers behind a leaf at one corner: a partition's pin arrival and
+# Registers behind a leaf at the slow corner: a partition's pin arrival and
 # insertion, the mean arrival of a tap's flops behind their local tree
 # (top_tree::add_local), or an empty tap's output arrival and the local
 # tree of local_sinks. A mux input (mode coresync for its core input, func
 # for its port input) stands for the I/O registers of its parser's taps,
-# or for the parser's port side where it has none. trees: the local tree
-# {sinks ps} of each corner.
-proc top_tree::registers {name trees {corner slow}} {
+# or for the parser's port side where it has none.
+proc top_tree::registers {name pairs} {
   variable leaf
   set block [ord::get_db_block]
   switch $leaf($name,kind) {
@@ -1160,8 +1022,8 @@ proc top_tree::registers {name trees {corner slow}} {
         set inst [$iterm getInst]
         if {[[$inst getMaster] isBlock]} {
           set pin [[$iterm getMTerm] getName]
-          return [expr {[top_tree::leaf_arrival [$inst getName]/$pin $corner] + \
-                        [top_tree::insertion [[$inst getMaster] getName] $pin $corner]}]
+          return [expr {[top_tree::leaf_arrival [$inst getName]/$pin] + \
+                        [top_tree::insertion [[$inst getMaster] getName] $pin]}]
         }
       }
       error "top tree: $name drives no partition pin"
@@ -1169,42 +1031,24 @@ proc top_tree::registers {name trees {corner slow}} {
     tap - ptap {
       variable local_flops
       if {[info exists local_flops($name)]} {
-        set values [lmap flop $local_flops($name) {top_tree::leaf_arrival $flop/CLK $corner}]
+        set values [lmap flop $local_flops($name) {top_tree::leaf_arrival $flop/CLK}]
         return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
       }
-      return [expr {[top_tree::leaf_arrival $name/Y $corner] + \
-                    [top_tree::local [dict get $trees $corner] $top_tree::local_sinks]}]
+      return [expr {[top_tree::leaf_arrival $name/Y] + [top_tree::local $pairs $top_tree::local_sinks]}]
     }
     mux - port {
       regexp {(\d+)$} $name -> p
       set values {}
       foreach tap [top_tree::taps pclk_$p] {
-        lappend values [top_tree::registers [lindex $tap 0] $trees $corner]
+        lappend values [top_tree::registers [lindex $tap 0] $pairs]
       }
       if {[llength $values]} {
         return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
       }
-      return [top_tree::registers u_pdrv_u_parser_$p $trees $corner]
+      return [top_tree::registers u_pdrv_u_parser_$p $pairs]
     }
   }
   error "top tree: $name is no trimmed leaf"
-}
-
-# Aim of a tap at the fast corner: the mean of the partition registers on
-# its clock there, as the arrival file gives it, or for a port tap its
-# parser's port side
-proc top_tree::fast_aim {name trees} {
-  variable leaves
-  variable leaf
-  if {$leaf($name,kind) eq "ptap"} {
-    regexp {^u_ptap_(\d+)_} $name -> p
-    return [top_tree::registers u_pdrv_u_parser_$p $trees fast]
-  }
-  set values {}
-  foreach other $leaves {
-    if {$leaf($other,kind) eq "partition"} { lappend values [top_tree::registers $other $trees fast] }
-  }
-  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
 # Rounds of trimming until no chain changes. aims: {leaf mode aim}. Each
@@ -1212,36 +1056,28 @@ proc top_tree::fast_aim {name trees} {
 # miss, to a chain not tried before. A leaf that has tried eight goes back
 # to the best one seen, which ends the swings between neighbours. The
 # leaves still off their aims then get rounds of their own, with their
-# neighbours settled. Returns {leaf {slow fast}} of the misses of those
-# still off, fast 0 for a leaf trimmed at slow alone.
-proc top_tree::settle {label aims trees} {
-  set missed [top_tree::rounds $label $aims $trees]
+# neighbours settled. Returns {leaf miss} of those still off.
+proc top_tree::settle {label aims pairs} {
+  set missed [top_tree::rounds $label $aims $pairs]
   if {[dict size $missed]} {
     set again {}
     foreach {name mode aim} $aims {
       if {[dict exists $missed $name]} { lappend again $name $mode $aim }
     }
-    set missed [top_tree::rounds $label $again $trees]
+    set missed [top_tree::rounds $label $again $pairs]
   }
-  dict for {name misses} $missed {
-    puts [format "top tree: %s misses its aims by %+.1f ps slow and %+.1f ps fast (%s, %d trims, %d loops)" \
-            $name {*}$misses $top_tree::leaf($name,driver) [llength $top_tree::leaf($name,trims)] \
-            $top_tree::leaf($name,loops)]
+  dict for {name miss} $missed {
+    puts [format "top tree: %s misses its aim by %.1f ps (%s, %d trims)" $name $miss \
+            $top_tree::leaf($name,driver) [llength $top_tree::leaf($name,trims)]]
   }
   return $missed
 }
 
-# Taps are trimmed at both corners, every other leaf at the slow one
-proc top_tree::two_corner {name} {
-  expr {$top_tree::leaf($name,kind) in {tap ptap}}
-}
-
-proc top_tree::rounds {label aims trees} {
+proc top_tree::rounds {label aims pairs} {
   variable leaf
   for {set k 0} {$k < 12} {incr k} {
     set changes {}
     set worst 0.0
-    set worst_fast 0.0
     set missed [dict create]
     foreach mode {func coresync} {
       set mine {}
@@ -1251,33 +1087,18 @@ proc top_tree::rounds {label aims trees} {
       if {[llength $mine] == 0} { continue }
       top_tree::set_mode $mode
       top_tree::timing
-      array unset fast_aims
       foreach {name aim} $mine {
-        set miss [expr {$aim - [top_tree::registers $name $trees]}]
+        set miss [expr {$aim - [top_tree::registers $name $pairs]}]
         if {abs($miss) > abs($worst)} { set worst $miss }
-        set chain [list $leaf($name,driver) $leaf($name,trims) $leaf($name,loops)]
-        set tolerance [top_tree::tolerance $name]
-        set fast_miss 0.0
-        if {[top_tree::two_corner $name]} {
-          set key [expr {$leaf($name,kind) eq "tap" ? "core" : $name}]
-          if {![info exists fast_aims($key)]} { set fast_aims($key) [top_tree::fast_aim $name $trees] }
-          set fast_miss [expr {$fast_aims($key) - [top_tree::registers $name $trees fast]}]
-          if {abs($fast_miss) > abs($worst_fast)} { set worst_fast $fast_miss }
-        }
-        set score [top_tree::score $miss $fast_miss $tolerance]
-        if {$k == 0 || $score < [lindex $leaf($name,best) 0]} {
-          set leaf($name,best) [list $score $chain]
+        set chain [list $leaf($name,driver) $leaf($name,trims)]
+        if {$k == 0 || abs($miss) < [lindex $leaf($name,best) 0]} {
+          set leaf($name,best) [list [expr {abs($miss)}] $chain]
         }
         if {$k == 0} { set leaf($name,tried) [list $chain] }
-        if {abs($miss) <= $tolerance && abs($fast_miss) <= $top_tree::fast_tolerance_ps} { continue }
-        dict set missed $name [list $miss $fast_miss]
-        set wanted [expr {max(0.0, [top_tree::chain_delay $chain] + $miss)}]
-        if {[top_tree::two_corner $name]} {
-          set wanted_fast [expr {[top_tree::chain_delay $chain fast] + $fast_miss}]
-          set next [top_tree::compose_two $wanted $wanted_fast $tolerance $leaf($name,tried)]
-        } else {
-          set next [top_tree::compose_chain $wanted $leaf($name,tried)]
-        }
+        if {abs($miss) <= [top_tree::tolerance $name]} { continue }
+        dict set missed $name $miss
+        set wanted [expr {[top_tree::chain_delay $chain] + $miss}]
+        set next [top_tree::compose_chain [expr {max(0.0, $wanted)}] $leaf($name,tried)]
         if {$next eq "" || [llength $leaf($name,tried)] > 7} { set next [lindex $leaf($name,best) 1] }
         if {$next ne $chain} {
           lappend changes $name $next
@@ -1285,8 +1106,8 @@ proc top_tree::rounds {label aims trees} {
         }
       }
     }
-    puts [format "top tree: %-5s round %d, worst miss %6.1f ps slow and %6.1f ps fast, %d chains changed" \
-            $label $k $worst $worst_fast [expr {[llength $changes] / 2}]]
+    puts [format "top tree: %-5s round %d, worst miss %6.1f ps, %d chains changed" \
+            $label $k $worst [expr {[llength $changes] / 2}]]
     if {[llength $changes] == 0} { break }
     set moved {}
     foreach {name chain} $changes {
@@ -1299,9 +1120,9 @@ proc top_tree::rounds {label aims trees} {
   return $missed
 }
 
-# Aims and trims of every leaf. trees: the local tree {sinks ps} of each
+# Aims and trims of every leaf. pairs: local tree {sinks ps} at the slow
 # corner. Returns {P Q}: the core aim and the common port-clock aim.
-proc top_tree::trim {trees} {
+proc top_tree::trim {pairs} {
   variable leaves
   variable leaf
 
@@ -1312,35 +1133,21 @@ proc top_tree::trim {trees} {
   array set local_aim {}
   foreach name $leaves {
     if {![regexp {^u_(ptap_|pdrv_u_parser_)(\d+)} $name -> kind p]} { continue }
-    set value [top_tree::registers $name $trees]
+    set value [top_tree::registers $name $pairs]
     if {![info exists local_aim($p)] || $value > $local_aim($p)} { set local_aim($p) $value }
   }
   set aims {}
   foreach name $leaves {
     if {[regexp {^u_(ptap_|pdrv_u_parser_)(\d+)} $name -> kind p]} { lappend aims $name func $local_aim($p) }
   }
-  top_tree::settle pclk $aims $trees
+  top_tree::settle pclk $aims $pairs
 
   # Core aim: the latest leaf with no trim
-  set needs [top_tree::natural {func {partition tap} coresync mux} $trees]
+  set needs [top_tree::natural {func {partition tap} coresync mux} $pairs]
   set aim_core [tcl::mathfunc::max {*}[dict values $needs]]
   dict for {name value} $needs { dict set needs $name [expr {$aim_core - $value}] }
-
-  # Fast aim: the partitions' mean once trimmed with cells alone, and what
-  # each tap then needs at fast
-  set fast [top_tree::natural {func {partition tap}} $trees fast]
-  set ratio [top_tree::cell_ratio]
-  set values {}
-  dict for {name value} $fast {
-    if {$leaf($name,kind) eq "partition"} { lappend values [expr {$value + $ratio * [dict get $needs $name]}] }
-  }
-  set aim_fast [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-  set fast_needs [dict create]
-  dict for {name value} $fast {
-    if {$leaf($name,kind) eq "tap"} { dict set fast_needs $name [expr {$aim_fast - $value}] }
-  }
-  puts [format "top tree: core aim %.1f ps, at fast about %.1f ps, %d trim cells moved up to branches" \
-          $aim_core $aim_fast [top_tree::hoist $needs $fast_needs]]
+  puts [format "top tree: core aim %.1f ps, %d trim cells moved up to branches" \
+          $aim_core [top_tree::hoist $needs]]
   set aims {}
   foreach name $leaves {
     switch $leaf($name,kind) {
@@ -1348,10 +1155,10 @@ proc top_tree::trim {trees} {
       mux             { lappend aims $name coresync $aim_core }
     }
   }
-  top_tree::settle core $aims $trees
+  top_tree::settle core $aims $pairs
 
   # Port-clock aim: the latest parser's port side with no trim
-  set needs [top_tree::natural {func port} $trees]
+  set needs [top_tree::natural {func port} $pairs]
   set aim_port ""
   if {[dict size $needs]} {
     set aim_port [tcl::mathfunc::max {*}[dict values $needs]]
@@ -1360,20 +1167,19 @@ proc top_tree::trim {trees} {
             $aim_port [top_tree::hoist $needs]]
     set aims {}
     dict for {name value} $needs { lappend aims $name func $aim_port }
-    top_tree::settle port $aims $trees
+    top_tree::settle port $aims $pairs
   }
   return [list $aim_core $aim_port]
 }
 
-# Offsets of the leaves' pins from a session with one corner alone. With
-# both corners loaded the timer gives a longer wire slew, which put the
-# leaves 2 to 12 ps late at slow against a session of one corner, as
-# sign-off times them. files: {mode corner file}, lines {pin ps} written
-# by arrivals.tcl.
+# Offsets of the leaves' pins from a session with the slow corner alone.
+# With both corners loaded the timer gives a longer wire slew, which put
+# the leaves 2 to 12 ps late against a session of one corner, as sign-off
+# times them. files: {mode file}, lines {pin ps} written by arrivals.tcl.
 proc top_tree::one_corner {files} {
   variable offset
   array unset offset
-  foreach {mode corner file} $files {
+  foreach {mode file} $files {
     set channel [open $file]
     set lines [split [string trim [read $channel]] "\n"]
     close $channel
@@ -1383,10 +1189,10 @@ proc top_tree::one_corner {files} {
     set values {}
     foreach line $lines {
       lassign $line pin time
-      set offset($mode,$corner,$pin) [expr {$time - [top_tree::arrival $pin $corner]}]
-      lappend values $offset($mode,$corner,$pin)
+      set offset($mode,$pin) [expr {$time - [top_tree::arrival $pin slow]}]
+      lappend values $offset($mode,$pin)
     }
-    puts [format "top tree: %s %s, one corner against two: %+.1f to %+.1f ps over %d pins" $mode $corner \
+    puts [format "top tree: %s, one corner against two: %+.1f to %+.1f ps over %d pins" $mode \
             [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
   }
   top_tree::set_mode func
@@ -1405,7 +1211,7 @@ proc top_tree::tolerance {name} {
 }
 
 # Registers of the leaves of some kinds, each in its mode: {leaf ps}
-proc top_tree::natural {kinds trees {corner slow}} {
+proc top_tree::natural {kinds pairs} {
   variable leaves
   variable leaf
   set found [dict create]
@@ -1413,7 +1219,7 @@ proc top_tree::natural {kinds trees {corner slow}} {
     top_tree::set_mode $mode
     top_tree::timing
     foreach name $leaves {
-      if {$leaf($name,kind) in $wanted} { dict set found $name [top_tree::registers $name $trees $corner] }
+      if {$leaf($name,kind) in $wanted} { dict set found $name [top_tree::registers $name $pairs] }
     }
   }
   top_tree::set_mode func
@@ -1442,14 +1248,10 @@ proc top_tree::ancestors {name} {
 
 # Trims moved up: each branch head, from the root down, takes what every
 # leaf behind it still needs, less reserve_ps, so that leaves nearby share
-# their delay. needs: {leaf ps} at slow. A head with only taps behind it
-# takes as many wire loops as every one of them needs at fast (fast_needs,
-# {leaf ps}), and a tap keeps the slow delay of the loops that it needs
-# beyond those. Returns the number of cells placed.
-proc top_tree::hoist {needs {fast_needs {}}} {
+# their delay. needs: {leaf ps}. Returns the number of cells placed.
+proc top_tree::hoist {needs} {
   variable leaf
   variable reserve_ps
-  variable loop_ps
   array set under {}
   array set depth {}
   dict for {name need} $needs {
@@ -1463,56 +1265,23 @@ proc top_tree::hoist {needs {fast_needs {}}} {
     }
   }
   array set done {}
-  array set done_fast {}
-  set ratio [top_tree::cell_ratio]
-  set step [top_tree::loop_gain]
-  set loop_slow [lindex $loop_ps 0]
   set cells 0
   set moved {}
   foreach head [lsort -command [list top_tree::by_depth [array get depth]] [array names under]] {
     set taken 0.0
-    set taken_fast 0.0
-    foreach upper $above($head) {
-      set taken [expr {$taken + $done($upper)}]
-      set taken_fast [expr {$taken_fast + $done_fast($upper)}]
-    }
-
-    # Gain: the fast delay that a tap still needs beyond what cells of its
-    # slow need give
-    array unset gain
-    set taps_only 1
-    set least_gain ""
+    foreach upper $above($head) { set taken [expr {$taken + $done($upper)}] }
+    set least ""
     foreach name $under($head) {
-      if {![dict exists $fast_needs $name]} { set taps_only 0; continue }
-      set gain($name) [expr {[dict get $fast_needs $name] - $taken_fast - \
-                             $ratio * ([dict get $needs $name] - $taken)}]
-      if {$least_gain eq "" || $gain($name) < $least_gain} { set least_gain $gain($name) }
+      set left [expr {[dict get $needs $name] - $taken}]
+      if {$least eq "" || $left < $least} { set least $left }
     }
-    set loops [expr {$taps_only ? max(0, int(floor($least_gain / $step))) : 0}]
-
-    # Share: every leaf keeps reserve_ps and the slow delay of its own loops
-    while {1} {
-      set share ""
-      foreach name $under($head) {
-        set keep $reserve_ps
-        if {[info exists gain($name)]} {
-          set keep [expr {$keep + $loop_slow * max(0, round($gain($name) / $step) - $loops)}]
-        }
-        set left [expr {[dict get $needs $name] - $taken - $keep}]
-        if {$share eq "" || $left < $share} { set share $left }
-      }
-      if {$loops == 0 || $share >= $loops * $loop_slow} { break }
-      incr loops -1
-    }
-    set share [expr {max(0.0, $share)}]
-    set masters [top_tree::compose [expr {$share - $loops * $loop_slow}]]
-    if {[llength $masters] || $loops} {
-      top_tree::set_trims $head $masters $loops
+    set masters [top_tree::compose [expr {max(0.0, $least - $reserve_ps)}]]
+    if {[llength $masters]} {
+      top_tree::set_trims $head $masters
       lappend moved {*}$leaf($head,cells)
     }
-    set done($head) [top_tree::trim_delay $masters $loops]
-    set done_fast($head) [top_tree::trim_delay $masters $loops fast]
-    incr cells [expr {[llength $masters] + 2 * $loops}]
+    set done($head) [top_tree::trim_delay $masters]
+    incr cells [llength $masters]
   }
   top_tree::legalize $moved
   return $cells
