@@ -102,11 +102,13 @@ the specification.
 
 The release's start, change list and rerun routes are byte-identical to
 those of runs/top-swc-slvt and runs/top-swc-routing, and its chips'
-figures move from theirs by a few hundredths of a percent. Later commits
-trim the start's taps at both corners (runs/start-swc-trims, top flops
-6.2 ps from P at fast where the release's are 45.0) and keep the
-router's own routes through the planned flow's repairs on swc; no chip
-has been built with either.
+figures move from theirs by a few hundredths of a percent. A later
+commit keeps the router's own routes through the planned flow's repairs
+on swc, which no chip has yet been built with alone. Trims at both
+corners with wire loops put the start's top flops 6.2 ps from P at fast
+(runs/start-swc-trims), but the chips built on that start were worse on
+every timing bar, because the flows time the loops' wire at another
+figure than the start (runs/top-swc-trims); they were reverted.
 
 What has been run and what has not is given in the table below.
 
@@ -114,13 +116,13 @@ What has been run and what has not is given in the table below.
 |---|---|
 | Planner | every specification test passes, among them the revision-2 interface and method tests and the tests of buses planned short at their ends, each written from the specification (`tests/cargo_test.sh` in the CI run of commit 02b4931); a stage flop block is placed on the sites of its own tap's area; a synthetic full-size plan (`crates/grouper-plan/tests/scale.rs`) took 40.8 s on 4 threads at a machine load of about 24 |
 | Chip RTL | one I/O register (DFFHQx4) on every chip-pin bit in the generated top; lint, directed benches and the chip testbench pass on mini and swc with every bus at its table maximum, I/O registers included; the testbench fails on a netlist with two desc1 bits swapped and on one with a desc0 bit a stage short (CI run of 02b4931) |
-| Mini end to end | CI run of commit 5cd446c (clean clone, empty HOME), with the start's trims at both corners: start with the SLVT clock distribution and arrivals file (top flops 2.2 ps from P at slow and 3.0 ps at fast, no wire loop needed), plan, replay, the stock sessions with route guides, detailed route, fill and extraction on clock-tree block views; 28 buses: 6 planned, 22 unchanged, 0 refused, 17.36 um2 added by the plan; setup fails on 0 of 433 endpoints in each mode, no hold, slew or capacitance violation; 95.0% of the planned wire in its layer range; the stock steps added 194 cells (14.14 um2); plan 1.5 s with replay |
+| Mini end to end | CI run of commit 5cd446c (clean clone, empty HOME), with the start's trims at both corners since reverted (a clean clone of the revert passed all 13 steps in 1,427 s): start with the SLVT clock distribution and arrivals file (top flops 2.2 ps from P at slow and 3.0 ps at fast, no wire loop needed), plan, replay, the stock sessions with route guides, detailed route, fill and extraction on clock-tree block views; 28 buses: 6 planned, 22 unchanged, 0 refused, 17.36 um2 added by the plan; setup fails on 0 of 433 endpoints in each mode, no hold, slew or capacitance violation; 95.0% of the planned wire in its layer range; the stock steps added 194 cells (14.14 um2); plan 1.5 s with replay |
 | User guide | followed as a new user would on mini, from a clean worktree with an empty HOME, through installation, block views, start, settings, plan, apply, check, the Tcl layer and correlate; five faults of the guide and one of the tool (a missing-option error that did not name the option) were fixed (merge commit cb490ce). The guide's planned flow was stopped in its detailed route at 8.3 GB on two threads, over the trial's memory allowance, so correlate and the timing figures were tried on the routed mini chip of a CI run; the ECO round of the guide was not tried |
 | Stage reach | 308 um on M4/M5 and 396 um on M6/M7 at 400 ps (runs/characterization, commit b07fac1) |
 | Islands | the legalizer keeps a top cell in an N, FN or FS instance's island only with the OVERLAP layer in a run-time copy of the technology LEF and the footprint in the abstract; the full bank's island was withdrawn after its global route overflowed (runs/islands) |
 | ECO rounds | `make eco` and `make mini-eco` run up to two rounds after extraction; on mini both rounds made no edit; one round on the SLVT planned chip (runs/top-swc-slvt, section 8) cut the edited endpoints' negative setup slack from -662.5 to -203.9 ps and was not kept, because signoff's port-budget reference register moved (known issue 6); on the chip of runs/top-swc-routing two rounds were kept and took func setup failures from 1 to 0 by the flow's timing, and the closing hold repair left 10 router violations |
 | Full masters | hardened again from RTL by the release run (runs/release-1.0): scheduler 103 min, bank 30 min, parser 22 min on 7 cores, with the same LEFs as the views of runs/blocks-swc, whose figures stand: parser -8.8 ps setup, bank -258.4 ps setup and -113.5 ps hold, scheduler -58.9 ps setup and -25.3 ps hold |
-| Full start | release (runs/release-1.0, the start of runs/top-swc-slvt, commit 7635a3a): P = 638.8 ps, partition registers within 3.8 ps of P at slow and 20.2 ps at fast, top flops within 3.8 and 45.0 ps (aim 10, known issue 3), I/O-register clock slew 9.2 ps; with the trims at both corners of commit dd07bfd (runs/start-swc-trims, not routed): top flops within 3.4 and 6.2 ps, partitions 3.4 and 20.7 ps |
+| Full start | release (runs/release-1.0, the start of runs/top-swc-slvt, commit 7635a3a): P = 638.8 ps, partition registers within 3.8 ps of P at slow and 20.2 ps at fast, top flops within 3.8 and 45.0 ps (aim 10, known issue 3), I/O-register clock slew 9.2 ps; trims at both corners (runs/start-swc-trims) reached 3.4 and 6.2 ps and were reverted after their chips (runs/top-swc-trims) |
 | Full plan | 56 buses: 46 planned, 10 unchanged, 0 refused; 1,256 stage cells, 1,478 repeaters, 1,001 hold cells, 627.77 um2; 33.9 s (runs/release-1.0) |
 | Full baseline | release (runs/release-1.0): routed with no router violation and no overflow; setup fails on 4.67% (func) and 13.43% (coresync) of signoff's endpoints, worst -228.2 ps on desc3_cr, which the owner's reach leaves unstaged; hold on 252 and 436; 6 max-slew violations; testbench, equivalence proof and `grouper check` pass; signoff fails slack and electrical and passes clocks |
 | Full planned chip | release (runs/release-1.0): routed on a fresh global route's guides (known issue 4), extracted and judged; setup fails on 1 of 3,689 endpoints in func (0.03%, bar met) and on 5.88% in coresync, the 216 rx inputs of parsers 0 to 2 and that desc1 endpoint (known issue 3); hold on 244 and 370; 11 max-slew violations; testbench, equivalence proof and `grouper check` pass; signoff fails slack and electrical and passes clocks; 33.9% of the planned wire in range; `grouper correlate` gives a mean setup error of -10.4 ps and a guard band of 36.9 ps, both correlation bars met. The same chip of runs/top-swc-routing gave the same figures within a few hundredths of a percent; on the earlier routing (runs/top-swc-slvt): 0.70% and 6.56%, 9.1% in range, guard band 72.5 ps |
@@ -194,12 +196,15 @@ yet built is listed below with its reason.
    I/O registers' clock slew is 9.2 ps at typical (aim 60). The trims
    were set at the slow corner from SLVT cells, which shrink by 1.50 to
    1.66 from slow to fast against 1.30 to 1.40 for the partitions'
-   insertion. Since commit dd07bfd each tap is trimmed at both corners,
-   with wire loops of 2 x 150 um beside its cells; the full start built
-   with it (runs/start-swc-trims) puts the top flops within 3.4 ps of P
-   at slow and 6.2 ps at fast, with 57.6 mm of estimated loop wire. No
-   chip has been built on that start, so whether the loops route at
-   their estimated length, and what they do to hold and area, is open.
+   insertion. Trims at both corners, with wire loops of 2 x 150 um beside the
+   cells, put the top flops of the full start within 3.4 ps of P at slow
+   and 6.2 ps at fast (runs/start-swc-trims). The chips built on that
+   start failed setup on 13.02% (baseline) and 25.30% (planned) of
+   endpoints in func, because the start times clock wires at the
+   extracted 0.078 fF/um and the flows at the platform's 0.172 fF/um for
+   M5, so a looped tap came about 115 ps late in every repair step
+   (runs/top-swc-trims). The change was reverted; it needs one
+   clock-wire figure for the start and the flows.
    The early top flops of the built chips cost hold on segments from a
    top flop into a partition (the plan on the SLVT start predicts down
    to -72.2 ps on the wr buses at fast) and at the chip ports, whose

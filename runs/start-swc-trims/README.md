@@ -76,4 +76,5 @@ clock power, and the extracted arrivals (`make signoff-start`) were not
 checked, nor were hold at the chip ports and the planner's hold cells.
 The port taps stay 3.5 to 6.2 ps early at fast, since one loop is a step
 of 16 ps there against cells of the same slow delay. The release chips
-of runs/release-1.0 stand on the start before this change.
+of runs/release-1.0 stand on the start before this change. The chips
+built on it are in runs/top-swc-trims, and the change was reverted.
