@@ -66,6 +66,8 @@ beside the release's.
 | correlation mean, guard band | | -10.4, 36.9 ps | | 46.4, 181.8 ps |
 | planned wire in range | | 33.9% | | 28.9% |
 
+![planned placement](planned.png)
+
 ## 5. Cause and outcome
 
 The start times its distribution with the clock-wire figures that
