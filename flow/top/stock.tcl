@@ -190,6 +190,20 @@ set timing_args   {-repair_tns 100 -max_buffer_percent 100 -verbose}
 set setup_margin  0.0
 set hold_margin   5.0
 
+# Repairs on global-route parasitics time wires at the platform's layer RC,
+# which on the release's swc baseline put the clock branches and the
+# sparse data wires up to twice their extracted capacitance. Over the
+# endpoints within 30 ps of a hold miss, signoff's extracted slack lay
+# below the global-route slack by 6.6 ps at the median, 24.8 ps at the 95th
+# percentile and 29.2 ps at the 99th, and 216 parser-to-bank wr bits that
+# the flow had repaired to +5 ps failed by up to 18.7 ps. The hold repairs
+# there keep 30 ps more.
+set routed_hold_margin 35.0
+# The extracted capacitance of the dense bus wires lay up to 37% above the
+# layer RC, so slew violations appeared only after extraction. The design
+# repair on global-route parasitics keeps a slew margin above that.
+set routed_slew_margin 45
+
 # Before global routing the setup repair leaves the planned nets alone,
 # because it times them with one wire estimate that misjudges their layers.
 # Hold and design repair act on them.
@@ -201,9 +215,10 @@ proc repair_setup {routed args} {
   if {$planned && !$routed} { grouper::release_planned $held }
 }
 
-proc repair_hold {} {
-  global timing_args hold_margin
-  repair_timing -hold -hold_margin $hold_margin {*}$timing_args
+proc repair_hold {{routed 0}} {
+  global timing_args hold_margin routed_hold_margin
+  set margin [expr {$routed ? $routed_hold_margin : $hold_margin}]
+  repair_timing -hold -hold_margin $margin {*}$timing_args
 }
 
 # With DRT_GUIDES=router the detailed router follows the global router's
@@ -267,13 +282,13 @@ proc repair_routed {} {
   global out mode
   route_globally
   timing_figures grt_${mode}_before
-  repair_design -verbose
+  repair_design -slew_margin $::routed_slew_margin -verbose
   incremental_route design_$mode
   bus_cells grt_design_$mode
 
   estimate_parasitics -global_routing
   repair_setup 1
-  repair_hold
+  repair_hold 1
   incremental_route timing_$mode
   bus_cells grt_timing_$mode
   estimate_parasitics -global_routing
@@ -390,7 +405,7 @@ if {$stage eq "route"} {
   set after [timing_figures grt_func_again]
   if {[broke [recorded_figures grt_func] $after]} {
     repair_setup 1 -skip_buffer_removal
-    repair_hold
+    repair_hold 1
     incremental_route timing_again
     estimate_parasitics -global_routing
     timing_figures grt_func_repaired
