@@ -747,9 +747,35 @@ point can fall inside a partition. DFFHQNx1 has only QN, so a bus with an
 odd stage count gets one INVx1 per bit after its last flop.
 
 Every session repairs timing with ``-repair_tns 100 -max_buffer_percent
-100`` and a hold margin of 5 ps. Hold repair otherwise stops at 20% of the
-top's instances (RSZ-0060), and the top holds few cells besides the
-stages. A func session after a coresync one times func again first. It
+100``. Hold repair otherwise stops at 20% of the top's instances
+(RSZ-0060), and the top holds few cells besides the stages. The margins
+of the repairs are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair
+     - On placement parasitics
+     - On global-route parasitics
+   * - ``repair_timing -hold``
+     - hold margin 5 ps
+     - hold margin 35 ps
+   * - ``repair_design``
+     - no slew margin
+     - slew margin 45%
+
+The wider margins after global route stand for the error of the
+global-route estimate against extraction, measured on the release's swc
+baseline (runs/release-1.0): over the endpoints within 30 ps of a hold
+miss, signoff's extracted hold slack lay below the flow's global-route
+slack by 6.6 ps at the median, 24.8 ps at the 95th percentile and
+29.2 ps at the 99th. The platform's layer RC put the clock branches and
+the sparse data wires up to twice their extracted capacitance, while the dense bus
+wires extracted up to 37% above it, so that their slew violations
+appeared only after extraction. A repair on the extracted parasitics of the
+routed top, with an incremental detailed route of the changed cells'
+nets, was tried on the mini planned chip and stopped in the router
+(``checkConnectivity break``), so the margins stand in for it. A func session after a coresync one times func again first. It
 repairs again, without buffer removal so that the coresync hold buffers
 stay, only where more endpoints fail than at the end of the last func
 session or the worst slack has fallen more than 1 ps further below zero.
