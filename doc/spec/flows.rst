@@ -759,23 +759,31 @@ of the repairs are given in the table below.
      - On global-route parasitics
    * - ``repair_timing -hold``
      - hold margin 5 ps
-     - hold margin 35 ps
+     - hold margin 5 ps, then 35 ps with the nets from chip input ports
+       to their I/O registers held dont-touch
    * - ``repair_design``
      - no slew margin
      - slew margin 45%
 
 The wider margins after global route stand for the error of the
 global-route estimate against extraction, measured on the release's swc
-baseline (runs/release-1.0): over the endpoints within 30 ps of a hold
+baseline (runs/release-1.0). Over the endpoints within 30 ps of a hold
 miss, signoff's extracted hold slack lay below the flow's global-route
 slack by 6.6 ps at the median, 24.8 ps at the 95th percentile and
-29.2 ps at the 99th. The platform's layer RC put the clock branches and
-the sparse data wires up to twice their extracted capacitance, while the dense bus
-wires extracted up to 37% above it, so that their slew violations
-appeared only after extraction. A repair on the extracted parasitics of the
-routed top, with an incremental detailed route of the changed cells'
-nets, was tried on the mini planned chip and stopped in the router
-(``checkConnectivity break``), so the margins stand in for it. A func session after a coresync one times func again first. It
+29.2 ps at the 99th. On the paths from chip input ports the error has
+the other sign: on all 296 rx inputs the extracted slack lay 1.4 to over
+12.8 ps above the global-route slack, and a 35 ps margin there put about
+200 more hold buffers on each rx bus in func, which coresync's setup at
+slow could not afford (runs/top-swc-margins, section 2). The platform's
+layer RC put the clock branches and the sparse data wires up to twice
+their extracted capacitance, while the dense bus wires extracted up to
+37% above it, so that their slew violations appeared only after
+extraction. A repair on the extracted parasitics of the routed top, with
+an incremental detailed route of the changed cells' nets, was tried on
+the mini planned chip and stopped in the router (``checkConnectivity
+break``), so the margins stand in for it.
+
+A func session after a coresync one times func again first. It
 repairs again, without buffer removal so that the coresync hold buffers
 stay, only where more endpoints fail than at the end of the last func
 session or the worst slack has fallen more than 1 ps further below zero.
