@@ -759,8 +759,7 @@ of the repairs are given in the table below.
      - On global-route parasitics
    * - ``repair_timing -hold``
      - hold margin 5 ps
-     - hold margin 5 ps, then 35 ps with the nets from chip input ports
-       to their I/O registers held dont-touch
+     - hold margin 35 ps
    * - ``repair_design``
      - no slew margin
      - slew margin 45%
@@ -770,11 +769,13 @@ global-route estimate against extraction, measured on the release's swc
 baseline (runs/release-1.0). Over the endpoints within 30 ps of a hold
 miss, signoff's extracted hold slack lay below the flow's global-route
 slack by 6.6 ps at the median, 24.8 ps at the 95th percentile and
-29.2 ps at the 99th. On the paths from chip input ports the error has
-the other sign: on all 296 rx inputs the extracted slack lay 1.4 to over
-12.8 ps above the global-route slack, and a 35 ps margin there put about
-200 more hold buffers on each rx bus in func, which coresync's setup at
-slow could not afford (runs/top-swc-margins, section 2). The platform's
+29.2 ps at the 99th. On the paths from chip input ports the wider
+margin costs setup in the other mode: it put about 200 more hold
+buffers on each rx bus in func, which coresync's setup at slow could not
+afford. Keeping 5 ps there gave back those setup misses in part and
+brought the rx hold misses back, because signoff counts port budgets
+from another reference register than the flow's constraints
+(runs/top-swc-margins, sections 2 and 3). The platform's
 layer RC put the clock branches and the sparse data wires up to twice
 their extracted capacitance, while the dense bus wires extracted up to
 37% above it, so that their slew violations appeared only after

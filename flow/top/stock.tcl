@@ -197,11 +197,7 @@ set hold_margin   5.0
 # below the global-route slack by 6.6 ps at the median, 24.8 ps at the 95th
 # percentile and 29.2 ps at the 99th, and 216 parser-to-bank wr bits that
 # the flow had repaired to +5 ps failed by up to 18.7 ps. The hold repairs
-# there keep 30 ps more, except on the paths from chip input ports: on all
-# 296 rx inputs the extracted slack lay 1.4 to over 12.8 ps above the
-# global-route slack, and the wider margin there put about 200 more hold
-# buffers on each rx bus in func, which coresync's setup at slow could not
-# afford (runs/top-swc-margins).
+# there keep 30 ps more.
 set routed_hold_margin 35.0
 # The extracted capacitance of the dense bus wires lay up to 37% above the
 # layer RC, so slew violations appeared only after extraction. The design
@@ -221,48 +217,8 @@ proc repair_setup {routed args} {
 
 proc repair_hold {{routed 0}} {
   global timing_args hold_margin routed_hold_margin
-  repair_timing -hold -hold_margin $hold_margin {*}$timing_args
-  if {$routed} {
-    set held [input_port_nets]
-    repair_timing -hold -hold_margin $routed_hold_margin {*}$timing_args
-    foreach net $held { $net setDoNotTouch 0 }
-  }
-}
-
-# The nets from each chip input port of a bus up to its I/O register,
-# held dont-touch; returns those that were not held before
-proc input_port_nets {} {
-  global buses block
-  set held {}
-  foreach bus $buses {
-    lassign $bus name class from_inst from_port from_lsb to_inst to_port to_lsb width
-    if {$from_inst ne "-"} { continue }
-    for {set i 0} {$i < $width} {incr i} {
-      set bterm [$block findBTerm "$from_port\[[expr {$from_lsb + $i}]\]"]
-      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "stock: $name bit $i has no chip port" }
-      set nets [list [$bterm getNet]]
-      for {set depth 0} {$depth < 64 && [llength $nets] > 0} {incr depth} {
-        set next {}
-        foreach net $nets {
-          if {![$net isDoNotTouch]} {
-            $net setDoNotTouch 1
-            lappend held $net
-          }
-          foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} { continue }
-            set master [[$iterm getInst] getMaster]
-            if {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ICG)} [$master getName]]} { continue }
-            foreach far [[$iterm getInst] getITerms] {
-              if {[$far isOutputSignal] && [$far getNet] ne "NULL"} { lappend next [$far getNet] }
-            }
-          }
-        }
-        set nets $next
-      }
-    }
-  }
-  puts "stock: [llength $held] nets from chip input ports held at the hold margin of placement"
-  return $held
+  set margin [expr {$routed ? $routed_hold_margin : $hold_margin}]
+  repair_timing -hold -hold_margin $margin {*}$timing_args
 }
 
 # With DRT_GUIDES=router the detailed router follows the global router's
