@@ -102,13 +102,46 @@ the specification.
 
 The release's start, change list and rerun routes are byte-identical to
 those of runs/top-swc-slvt and runs/top-swc-routing, and its chips'
-figures move from theirs by a few hundredths of a percent. A later
-commit keeps the router's own routes through the planned flow's repairs
-on swc, which no chip has yet been built with alone. Trims at both
+figures move from theirs by a few hundredths of a percent. Trims at both
 corners with wire loops put the start's top flops 6.2 ps from P at fast
 (runs/start-swc-trims), but the chips built on that start were worse on
 every timing bar, because the flows time the loops' wire at another
 figure than the start (runs/top-swc-trims); they were reverted.
+
+After the release, the stock repairs on global-route parasitics, which
+both flows share, were given wider margins (a hold margin of 35 ps and
+a slew margin of 45%), because the flow's global-route estimate read
+hold up to 29.2 ps better than signoff's extraction (99th percentile)
+and slew violations appeared only after extraction. The planned flow
+also keeps the router's own routes through its repairs (commit
+5cd446c). Both chips were built again on the release's start and plan
+(runs/top-swc-margins); their bars are given in the table below beside
+the release's, planned chip against baseline.
+
+| Bar | Mode | Release (af5ce52) | Margins 1 (1bd1b33) | Margins 2 (4fd0cb7) | Limit |
+|---|---|---|---|---|---|
+| setup failing endpoints | func | 4.67% / 0.03% | 4.79% / 0.03% | 4.99% / 0.05% | 1.00% |
+| setup failing endpoints | coresync | 13.43% / 5.88% | 16.47% / 7.83% | 13.75% / 5.88% | 1.00% |
+| hold violations | func | 252 / 244 | 8 / 9 | 78 / 152 | 0 |
+| hold violations | coresync | 436 / 370 | 17 / 66 | 228 / 264 | 0 |
+| max-slew violations | both | 6 / 11 | 0 / 0 | 0 / 0 | 0 |
+| new KLayout DRC markers | | 6 / 432 | 10 / 444 | 8 / 447 | 0 |
+| router DRC markers, overflow | | 0 / 0 | 0 / 0 | 0 / 0 | 0 |
+| added top-level cell area (um2) | | 179.74 / 968.32 | 381.20 / 1185.43 | 334.31 / 1118.51 | 1.03 x baseline |
+| correlation: mean error, guard band | | -10.4, 36.9 ps | -5.1, 36.4 ps | -5.9, 24.4 ps | 20, 40 ps |
+
+The first build took hold misses from hundreds to tens and max slew to
+none on both chips, and signoff's electrical check passes on both, but
+its 35 ps margin put about 200 more hold buffers on every rx bus in
+func, where under the flow's own constraints the estimate lay on the safe side, and coresync
+setup failed on all 288 rx inputs. The second build kept the 5 ps
+margin on the paths from chip input ports: coresync setup came back to
+the release's 5.88%, but the rx hold misses returned, because signoff
+counts port budgets from another reference register than the flow.
+The flow's steps are again those of the first build (commit 1bd1b33's
+`flow/top/stock.tcl`), which fails fewer endpoints over both modes (365
+against 635 on the planned chip). The release's table above stays the
+release's; no release was cut from these builds.
 
 What has been run and what has not is given in the table below.
 
@@ -129,7 +162,7 @@ What has been run and what has not is given in the table below.
 | Full rerun, judge | two rerun copies routed with no violation and no overflow, byte-identical to each other and to the rerun of runs/top-swc-routing, so the noise floor is zero; the judge of the release (runs/release-1.0, section 3): the planned chip passes the func setup, correlation, logic, stage, placement, router, overflow and run-time bars and fails coresync setup, hold, max slew, new KLayout markers (432, of which 266 are the added flops' own and 166 come from a deck line and a technology-LEF keep-out, known issue 23) and added area (968.32 um2 against a limit of 185.13) |
 | Earlier full-size chips | on the RVT distribution (runs/top-swc-start2, commit 43bee47): setup failed on 12.78% and 24.46% (baseline) and 1.79% and 9.16% (planned) of signoff's endpoints in func and coresync; on the first start of revision 2 (runs/top-swc-rev2, commit 502ad9c): 14.91% and 25.54% (baseline) and 10.49% and 18.97% (planned) of the flow's endpoints; on the first top clock tree and flows (runs/top-swc): 44.69% and 58.20% (baseline) and 48.75% and 53.97% (planned) |
 
-CI (`make test`) ran on a clean clone of commit 5cd446c with an empty HOME, beside the release run's judge, and passed all 13 steps in 1,432 s of steps (e2e-mini 944 s, faults 200 s); the later commits add the run records and documents.
+CI (`make test`) ran on a clean clone of commit 1bd1b33 with an empty HOME, beside the first margins build, and passed all 13 steps in 1,547 s of steps (e2e-mini 1,070 s, faults 209 s); the flow's code of the last commit is that of 1bd1b33 again. On commit 4fd0cb7, since reverted, it passed in 1,939 s beside the second build. The later commits add the run records and documents.
 
 ## 4. Known issues
 
@@ -172,6 +205,18 @@ yet built is listed below with its reason.
    baseline) and is not in the flow. On the earlier routing (runs/top-swc-slvt) setup failed on 0.70%
    and 6.56%, with 26 func misses on M3 wire, and every new marker was a
    flop's. The release run (runs/release-1.0) gave the same misses.
+   The repairs on global-route parasitics now keep a hold margin of 35 ps
+   and a slew margin of 45% (runs/top-swc-margins): the wr-input hold
+   misses and every max-slew violation went away, and the few hold
+   misses left are tx credit inputs (-37 to -42 ps, which the flow
+   itself sees and cannot repair) and rx inputs in coresync. The
+   cause of the wider margins is that the flow's global-route estimate
+   times wires at the platform's layer RC, which put the clock branches
+   and sparse data wires up to twice their extracted capacitance; the
+   margins are a stand-in for a repair on the extracted parasitics,
+   which was tried on a mini chip and stopped in the detailed router
+   (28,308 violations after its first pass, then `checkConnectivity
+   break`), and is not in the flow.
 2. The start of the first full-size chips of revision 2 trimmed each
    partition clock pin for the view's `max_clock_tree_path`, the latest
    register of the whole master. On the bank that lies 133 ps after the
@@ -221,7 +266,13 @@ yet built is listed below with its reason.
    clock muxes, are clocked 25 ps before the budget's reference register
    at slow and 30 ps after it at fast, so hold at fast needs about 85 ps
    with the derate, and the eight RVT buffers that give it cost 243 ps of
-   setup at slow.
+   setup at slow. The rx inputs' window is shared by two modes: the func
+   hold repair (port clock) adds buffers that coresync's setup (core
+   clock) pays for, and no session after the last func one times
+   coresync again. With a 35 ps hold margin on them the first build of
+   runs/top-swc-margins failed all 288 rx inputs in coresync setup; a
+   second build that kept 5 ps on them failed 216 there and brought back
+   144 and 244 rx hold misses, and was reverted.
 4. The global router keeps no per-net layer range and rewrites every net's
    guides, so `grouper::load_guides` replaces the planned nets' guides
    after every global and incremental route, widened by one planning tile.
@@ -317,7 +368,14 @@ yet built is listed below with its reason.
    off with 38.8 to 45.7 ps of setup slack, while the plan needs its
    40 ps guard band and 20 ps skew margin. An exploration plan without
    the skew margin (not routed, runs/top-swc-slvt section 10) added
-   435.42 um2 and no hold cell, and still staged the wr buses.
+   435.42 um2 and no hold cell, and still staged the wr buses. The
+   wider hold margin of the repairs on global-route parasitics
+   (runs/top-swc-margins) costs both chips area: in the first build the
+   stock steps added 342.80 um2 to the baseline (release 141.48) and
+   460.22 um2 to the planned chip (release 243.54). The bar's limit
+   follows the baseline and rose with it (392.64 um2 in that build), as
+   the same repair steps serve both flows; the planned chip stayed at
+   three times it.
 8. The planner's derate counts from the trunk end (`trunk_ps`), which is
    pessimistic where two taps share an arm. A stage block is confined to
    the sites of its tap's area inside the slot window, so a slot on a
@@ -396,7 +454,11 @@ yet built is listed below with its reason.
     counts, areas and placement check of that chip from being rebuilt, so
     the first judge of runs/top-swc-routing reported the earlier chips'
     areas until those files were removed. Nothing keeps two make runs of
-    one arrangement from building the same stage at once.
+    one arrangement from building the same stage at once. A CI run
+   beside the two top detailed routes of `make -j2` took the machine's
+   47 GB: in the second build of runs/top-swc-margins the baseline's
+   detailed route was killed for memory, and its route and fill
+   sessions were run again by hand with make's own commands.
 15. The full scheduler synthesizes to about 58,000 cells against an
     estimate of 19,000, so the chip comes to about 177,000 cells against
     the 131,000 of the requirements. Its twelve-deep link FIFOs (fixed by

@@ -26,7 +26,7 @@ The builds and what they changed are given in the table below.
 | Build | Commit | Change to the stock steps | Start (UTC) | Time |
 |---|---|---|---|---|
 | margins 1 | 1bd1b33 | repairs on global-route parasitics: hold margin 35 ps (was 5), `repair_design -slew_margin 45` | 16:56 | 69 min |
-| margins 2 | 4fd0cb7 | as margins 1, but the paths from chip input ports keep the 5 ps hold margin | 18:25 | see section 3 |
+| margins 2 | 4fd0cb7 | as margins 1, but the paths from chip input ports keep the 5 ps hold margin | 18:25 | 107 min, with a baseline route run again |
 
 ## 2. Cause and the first build
 
@@ -90,9 +90,10 @@ got worse: all 288 rx inputs of the four parsers fail at slow, down to
 per-bus cell counts of `stock_added.tsv` show the cause: on rx0 of the
 planned chip the func hold repair on global-route parasitics left 648
 cells (release 436), the coresync setup repair took them to 287, and
-func timed again put them back to 640 (release 450). The 35 ps margin
-was not founded on the rx paths, where the estimate already lies on the
-safe side. `grouper correlate` gave a mean setup error of -5.1 ps over
+func timed again put them back to 640 (release 450). Under the flow's
+own constraints the rx estimate lies on the safe side (section 2's
+table), so the second build kept the 5 ps margin there; section 3 shows
+that signoff's constraints differ. `grouper correlate` gave a mean setup error of -5.1 ps over
 112 samples and a guard band of 36.4 ps. The stock steps added 3,865
 cells (342.80 um2) to the baseline and 5,293 (460.22 um2) to the planned
 chip; the limit of the area bar follows the baseline's and rose from
@@ -105,4 +106,46 @@ its I/O register dont-touch during the 35 ps hold repair, after a first
 hold repair of every endpoint at 5 ps. On the mini planned chip of a CI
 run the global-route session held 288 such nets.
 
-Its chips were still being built when this section was written.
+Its judge gave the figures below (`judge.md`). The baseline's detailed
+route was killed for memory while a CI run went on beside the two top
+routes, and its route and fill sessions were run again by hand with
+make's own commands before make went on.
+
+```
+| Bar | Mode | Baseline | Planned | Limit | Planned passes |
+| setup failing endpoints | func | 4.99% | 0.05% | 1.00% | yes |
+| hold violations | func | 78 | 152 | 0 | **no** |
+| max-slew violations | func | 0 | 0 | 0 | yes |
+| setup failing endpoints | coresync | 13.75% | 5.88% | 1.00% | **no** |
+| hold violations | coresync | 228 | 264 | 0 | **no** |
+| max-slew violations | coresync | 0 | 0 | 0 | yes |
+| new KLayout DRC markers |  | 8 | 447 | 0 | **no** |
+| router DRC markers |  | 0 | 0 | 0 | yes |
+| added top-level cell area |  | 334.31 um2 | 1118.51 um2 | 344.34 um2 | **no** |
+| planning run time |  |  | 34.2 s | 900.0 s | yes |
+```
+
+Coresync setup on the planned chip came back to 217 failing endpoints
+(216 rx inputs of parsers 0 to 2 down to -117.0 ps, and one tx
+I/O-register input), but the rx hold misses came back with it: 144 in
+func (down to -9.2 ps) and 244 in coresync (down to -28.9 ps) on the
+planned chip. The endpoint comparison of section 2 used the flow's
+constraints in both sessions, where the rx estimate lies on the safe
+side; signoff counts the port budgets from another reference register
+(`at_mean_arrival`), and against it the rx inputs need more than the
+5 ps the flow keeps. Over both modes the planned chip of the first build
+fails 365 endpoints (setup and hold) and that of the second 635, so the
+exception was reverted and the flow's steps are those of the first
+build again. `grouper correlate` gave a mean setup error of -5.9 ps and
+a guard band of 24.4 ps. The stock steps added 4,600 cells (393.32 um2)
+to the planned chip. 32.4% of the planned wire lies in its layer range.
+
+## 4. What was not done
+
+The rx inputs' window between func hold and coresync setup is not
+closed by any margin of the flow (known issue 3 of the README); the
+start's port taps would need the same arrival at both corners. No chip
+was built with a hold margin between 5 and 35 ps on the rx paths. The
+repair on extracted parasitics was not made to route (section 2), and
+the plan's guides, the area and the unexplained KLayout markers stand
+as in the release.
