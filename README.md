@@ -206,10 +206,11 @@ yet built is listed below with its reason.
    and 6.56%, with 26 func misses on M3 wire, and every new marker was a
    flop's. The release run (runs/release-1.0) gave the same misses.
    The repairs on global-route parasitics now keep a hold margin of 35 ps
-   and a slew margin of 45% (runs/top-swc-margins): the wr-input hold
-   misses and every max-slew violation went away, and the few hold
-   misses left are tx credit inputs (-37 to -42 ps, which the flow
-   itself sees and cannot repair) and rx inputs in coresync. The
+   and a slew margin of 45% (runs/top-swc-margins): every max-slew
+   violation and all but three wr-input hold misses (-3.1 ps on the
+   planned chip) went away, and the other hold misses left are tx
+   credit inputs (-37 to -42 ps, which the flow itself sees and cannot
+   repair) and rx inputs in coresync. The
    cause of the wider margins is that the flow's global-route estimate
    times wires at the platform's layer RC, which put the clock branches
    and sparse data wires up to twice their extracted capacitance; the
@@ -455,10 +456,10 @@ yet built is listed below with its reason.
     the first judge of runs/top-swc-routing reported the earlier chips'
     areas until those files were removed. Nothing keeps two make runs of
     one arrangement from building the same stage at once. A CI run
-   beside the two top detailed routes of `make -j2` took the machine's
-   47 GB: in the second build of runs/top-swc-margins the baseline's
-   detailed route was killed for memory, and its route and fill
-   sessions were run again by hand with make's own commands.
+    beside the two top detailed routes of `make -j2` took the machine's
+    47 GB: in the second build of runs/top-swc-margins the baseline's
+    detailed route was killed for memory, and its route and fill
+    sessions were run again by hand with make's own commands.
 15. The full scheduler synthesizes to about 58,000 cells against an
     estimate of 19,000, so the chip comes to about 177,000 cells against
     the 131,000 of the requirements. Its twelve-deep link FIFOs (fixed by
