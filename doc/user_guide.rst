@@ -614,18 +614,26 @@ A repeater island is a rectangle inside a master that the master leaves
 free for top-level cells. It is declared once per master, in master
 coordinates, in ``flow/blocks/<master>.islands.tcl``, as a list of
 ``{name x0 y0 x1 y1}`` in um for each arrangement (``set islands(swc)
-{{desc 45.252 1.080 75.276 6.480}}``). A master whose islands change must
-be hardened again, and the start then gives each
-instance of that master the island at its mirrored place, as a region
+{{rep 54.000 33.480 64.800 38.880}}`` in ``swc_parser.islands.tcl``). The
+master's ``.mk`` file names the file (``ISLANDS_FILE``) and the block
+hook (``POST_PDN_TCL = $(BLOCKS_DIR)/islands.tcl``). A master whose
+islands change is hardened again, and the start then places each of its
+instances on a 2.16 um step and gives it the island at its mirrored
+place, as rows with their own taps and a region
 ``island_<instance>_<island>`` that the planner reads as placeable tiles
 (specification 11.2.2). The partition LEF needs an OVERLAP footprint, and
 the technology LEF a run-time copy with the OVERLAP layer, or the
-legalizer sees the whole master as blocked. ``check_placement`` reports a
+legalizer sees the whole master as blocked; ``read_abstracts`` of
+``flow/top/setup.tcl`` writes that copy. ``check_placement`` reports a
 padding failure (DPL-0011) for each partition whose island holds a cell,
-because its padding check walks the partition's whole bounding box. A flow
-with island cells therefore needs a placement check that accepts exactly
-those failures, such as the island checks of ``flow/top/islands.tcl``.
-Neither arrangement declares an island at present.
+because its padding check walks the partition's whole bounding box, so
+every placement check of the top flow runs ``check_legal``, which accepts
+exactly those failures. The start checks its islands with a flop and an
+inverter in each, legalized and routed (the ``island_check`` lines of
+``start.txt``); a flow of your own can run the same check on its start
+with ``ISLANDS_CHECK=start.odb OUT=folder openroad -exit
+flow/top/islands.tcl``. signoff's placement check fails on the same
+padding, so read its placement verdict with that in mind.
 
 9. Trial on the mini arrangement
 ================================

@@ -87,8 +87,8 @@ top_$(1)_png      := klayout -b -r $(TOP_FLOW)/placement_png.py \
                        $$(foreach master,$(TOP_MASTERS),$$(top_$(1)_start)/views/$$(master).lef)"
 top_$(1)_interface := $$(foreach master,$(TOP_MASTERS),$$(foreach corner,slow fast,\
                        $$(top_$(1)_blocks)/$$(master)/$$(master)_$$(corner)_interface.tsv))
-top_$(1)_setup    := $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/tree.tcl $(TOP_FLOW)/swc.sdc $$(top_$(1)_views) \
-                       $$(top_$(1)_interface)
+top_$(1)_setup    := $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/tree.tcl $(TOP_FLOW)/islands.tcl $(TOP_FLOW)/swc.sdc \
+                       $$(top_$(1)_views) $$(top_$(1)_interface) $(wildcard $(PROJECT_ROOT)/flow/blocks/*.islands.tcl)
 
 # --------------------------------------------------------------------------
 # Interface insertion of each master and corner
@@ -132,6 +132,14 @@ $$(top_$(1)_start)/inputs.sha256: $$(top_$(1)_synth)/swc.v $(TOP_FLOW)/start.tcl
 $$(top_$(1)_start)/start.odb: $$(top_$(1)_start)/inputs.sha256
 	$$(top_$(1)_env) NETLIST=$$(top_$(1)_synth)/swc.v OUT=$$(@D) \
 	  $$(call top_session,$(2),$(TOP_FLOW)/start.tcl,$$(@D)/start.log)
+	rm -rf $$(@D)/islands
+	if [ "$$$$(awk '$$$$1 == "islands" { print $$$$2 }' $$(@D)/start.txt)" = 0 ]; then \
+	  echo "island_check             none: no master declares an island" >> $$(@D)/start.txt; \
+	else \
+	  ISLANDS_CHECK=$$@ OUT=$$(@D)/islands \
+	    $$(call top_session,$(2),$(TOP_FLOW)/islands.tcl,$$(@D)/islands.log) || exit 1; \
+	  sed 's/^/island_check /' $$(@D)/islands/islands.txt >> $$(@D)/start.txt; \
+	fi
 	for mode in func coresync; do \
 	  $$(top_$(1)_env) DATABASE=$$@ MODE=$$$$mode OUT=$$(@D) \
 	    $$(call top_session,1,$(TOP_FLOW)/flatten_sdc.tcl,$$(@D)/flatten_$$$$mode.log) || exit 1; \

@@ -455,147 +455,7 @@ known.
 11.2.2 Repeater islands
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A repeater island is a rectangle inside a master that the master leaves
-free for cells of the top. It is declared once, in master coordinates, in
-``flow/blocks/<master>.islands.tcl``, with one list for each arrangement.
-The block flow and the start both read that file, and ``harden.sh``
-counts it in the master's input hash, so a master whose islands change is
-hardened again. An island must lie in the core, clear of the macros, and
-cover an even number of whole rows starting on an R0 row. Its lower and
-upper edges then carry the same rail (VSS), and its lowest row is R0 in
-every orientation of the master.
-
-The islands of the release are given in the table below.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Master
-     - Arrangement
-     - Island
-     - x0, y0, x1, y1 (um)
-     - Size
-   * - ``swc_bank``
-     - swc
-     - ``desc``
-     - 45.252, 34.020, 75.276, 44.820
-     - 30.024 x 10.8 um, 40 rows of 556 sites
-   * - ``swc_bank``
-     - mini
-     - none
-     -
-     -
-
-The full bank holds its four SRAMs along the north edge, and its logic
-fills a band of 162 rows (43.7 um) below them, which also carries every
-bank pin.
-The top may route M6 and M7 over that band but not over the SRAMs, so a
-desc bus from a parser to the scheduler that crosses a bank column over a
-band finds the nearest channel rows only at either end of the 120.5 um
-crossing. The island puts rows halfway across.
-It stands in the top 40 rows of the band, under the gap between the
-backs of the two middle SRAMs, where the bank has no SRAM pins. The band's
-own wiring, from the west pins to the SRAM channels and on to the east
-pins, passes below it through the remaining 122 rows. It offers 1,201 um
-of row. One desc stage with its credit return (16 bits, a DFFHQNx1 of
-1.08 um and an INVx1 of 0.162 um a bit) takes 20 um of it, and a block of
-the widest bus (wr, 132 bits) 164 um, or 14%, which leaves room for
-hold buffers and for a block to slide along its trunk.
-
-Block flow
-    ``flow/blocks/islands.tcl`` runs after the power grid
-    (``POST_PDN_TCL``). It checks the rules above, removes the taps that
-    ``tapcell`` put in the island, and adds a hard placement blockage and
-    routing obstructions on the block's signal layers (M2 to M5) over it.
-    The rows, the M1 and M2 rails, the M5 straps and their vias stay.
-    Placement, repair, the clock tree and the filler step keep out of the
-    blockage, and the router out of the obstructions.
-
-Abstract
-    ``flow/blocks/islands_abstract.tcl`` edits the abstract that
-    ``abstract.tcl`` writes. It stops if any instance or signal wire of
-    the routed block reaches into an island. Every obstruction loses the
-    island, on every layer. The supply shapes inside the island (rails,
-    straps, vias, a via array taken as one rectangle a layer) join the
-    VDD and VSS pins as one more port, so that the top sees the rails of
-    its island cells on the right nets. An OVERLAP obstruction covers the
-    die less the islands.
-
-Top
-    ``add_islands`` (``flow/top/islands.tcl``) gives every instance of a
-    master with islands its islands at the mirrored place, and stops on an
-    instance that is not placed N, FN or FS, or on an abstract that
-    obstructs an island on any layer. It is called in the start once the
-    partitions are placed, the rows are cut and the start's own cells are
-    legal. The island rectangle of an instance whose bounding box is
-    (X0, Y0, X1, Y1) is given in the table below.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Orientation
-     - x range
-     - y range
-   * - N
-     - X0 + x0 to X0 + x1
-     - Y0 + y0 to Y0 + y1
-   * - FN
-     - X1 - x1 to X1 - x0
-     - Y0 + y0 to Y0 + y1
-   * - FS
-     - X0 + x0 to X0 + x1
-     - Y1 - y1 to Y1 - y0
-
-Each island gets one row per master row, R0 at the bottom and alternating
-upwards, whose sites start on the top's site grid at the first site inside
-the island. The rows must be rows of the top, or the procedure stops. Since
-``place_macro`` also moves a partition onto the M4 track grid (0.048 um
-pitch), an N or FN instance with islands is placed at a y that is a
-multiple of 2.16 um, and an FS instance so that its upper edge is at
-1.08 um plus a multiple of 2.16 um. Each island also becomes a region
-``island_<instance>_<island>`` without a group, through which the planner
-finds it (section 3.2).
-
-The legalizer takes a block for its bounding box unless its LEF has OVERLAP
-obstructions, and the platform's technology LEF has that layer commented
-out. The start therefore reads a run-time copy of it with the layer, which
-``overlap_tech_lef`` writes next to the partition LEF copies. A reader
-without that layer drops the footprint with a warning (ODB-0176) and
-treats the islands as closed. ``check_placement`` reports a padding
-failure (DPL-0011) for every partition whose island holds a cell, because
-its padding check walks a block's whole bounding box, while its overlap
-check and the legalizer follow the OVERLAP footprint. A flow with island
-cells therefore checks them with ``check_island_placement``, which runs
-``check_placement`` in a scratch session on a copy without the partitions,
-where only the channel and island rows are left.
-
-The experiment that settled this (runs/islands) placed three mini banks
-with a test island N, FN and FS, and a flop and a buffer in each island.
-Its results are given in the table below.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Technology LEF, abstract
-     - ``detailed_placement``
-     - ``check_placement``
-     - Routing
-   * - platform's, island open, no OVERLAP
-     - moves the six cells out to channel rows
-     - overlap and padding failures (DPL-0005, DPL-0011)
-     - not reached
-   * - platform's, with OVERLAP footprint
-     - as above, the footprint dropped (ODB-0176)
-     - as above
-     - not reached
-   * - copy with OVERLAP, with OVERLAP footprint
-     - keeps the cells, and puts three off-grid buffers on island sites
-     - padding failure only (DPL-0011); ``check_island_placement`` passes
-     - global and detailed routing clean, 0 violations
-   * - copy with OVERLAP, island closed, cells placed by hand
-     - not run
-     - overlap failures
-     - detailed routing left 64 violations at the island pins
+.. include:: islands.rst
 
 11.3 Constraints
 ----------------

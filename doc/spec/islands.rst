@@ -13,7 +13,7 @@ clear of the macros, and cover an even number of whole rows starting on an
 R0 row. Its lower and upper edges then carry the same rail (VSS), and its
 lowest row is R0 in every orientation of the master.
 
-The islands of the release are given in the table below.
+The islands declared are given in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -23,29 +23,36 @@ The islands of the release are given in the table below.
      - Island
      - x0, y0, x1, y1 (um)
      - Size
-   * - ``swc_bank``
+   * - ``swc_parser``
      - swc
-     - ``desc``
-     - 45.252, 1.080, 75.276, 6.480
-     - 30.024 x 5.4 um, 20 rows of 556 sites
-   * - ``swc_bank``
+     - ``rep``
+     - 54.000, 33.480, 64.800, 38.880
+     - 10.8 x 5.4 um, 20 rows
+   * - ``swc_parser``
      - mini
+     - ``rep``
+     - 24.840, 17.280, 30.240, 19.980
+     - 5.4 x 2.7 um, 10 rows
+   * - ``swc_bank``
+     - swc, mini
      - none
      -
      -
 
-The full bank's island takes the lowest 20 rows of its logic band, midway
-across, where a desc bus that crosses the bank column can place its stage
-halfway between the parser and the scheduler. With a tap at each end of
-every row it offers 20 x 29.808 = 596 um of row. A desc stage with its
-credit return (16 bits, a DFFHQNx1 of 1.08 um and an INVx1 of 0.162 um a
-bit) takes 19.9 um of it.
+Each arrangement has two parser columns, the west one placed N and the
+east one FN, so every island is used through both transforms: four
+instances in swc and two in mini. The parser holds no SRAM, so its clock
+tree and its own routes can pass around an island on every layer. Its
+island lies east of the middle, between the logic of the rx side and that
+of the bank side.
 
-The mini bank has no island. An island of the same kind (``desc``,
-19.926, 1.080, 34.938, 6.480, 15.012 x 5.4 um) was hardened to the clock
-tree and checked in the mini start with a run-time copy of the flow
-(section 11.2.2.4). It is not in the file, because the file is hashed for
-both arrangements and adding it would harden the full bank again.
+The full bank held an island (``desc``, 45.252, 1.080, 75.276, 6.480, the
+lowest 20 rows of its logic band, midway across) in an earlier build.
+Placement kept out of it, but the clock tree then put the branch and leaf
+buffers of two clock nets in the channels on both sides of the middle
+SRAMs, and global routing of the bank overflowed by 213 on M4 over the
+SRAMs (runs/islands). It was withdrawn, and a bank island needs a clock
+tree that keeps each branch's leaves within one SRAM channel.
 
 11.2.2.1 Block flow and abstract
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -96,8 +103,11 @@ whose bounding box is (X0, Y0, X1, Y1) is given in the table below.
 Each island gets one row per master row, R0 at the bottom and alternating
 upwards, starting at the first site of the top's grid inside the island.
 The rows must be rows of the top, or the procedure stops. Since
-``place_macro`` moves a partition onto the M4 track grid (0.048 um), an N
-or FN bank with islands must stand at a y that is a multiple of 2.16 um.
+``place_macro`` moves a partition onto the track grid of its pins
+(0.048 um), the start places every instance of a master with islands at a
+y that is a multiple of 2.16 um, the least common multiple of that pitch
+and the row height; on the 0.27 um step of the other partitions the mini
+start stopped here, because ``place_macro`` had moved a parser 24 nm up.
 Each island also becomes a region ``island_<instance>_<island>`` without a
 group, through which the planner and the judge find it. The start calls
 ``add_islands`` after its power grid, so that the island rows take the
@@ -125,8 +135,9 @@ obstructions, and the platform's technology LEF has that layer commented
 out. A reader without the layer drops the footprint with a warning
 (ODB-0176). The start must therefore read a run-time copy of the
 technology LEF with the layer, which ``overlap_tech_lef`` writes into the
-start's folder. Every later stage reads the start's database and keeps
-the layer.
+start's folder (``read_abstracts`` of ``flow/top/setup.tcl``, which the
+ECO round's DEF sessions also use). Every later stage reads the start's
+database and keeps the layer.
 
 ``check_placement`` reports a padding failure (DPL-0011) for every
 partition whose island holds a cell, the island taps included, because its
@@ -135,7 +146,14 @@ follows the OVERLAP footprint. ``check_placement_islands`` runs
 ``check_placement`` and accepts exactly those failures, and it must stand
 in for ``check_placement`` in every top step after the islands are added.
 A cell on a partition outside its islands still fails, because no row
-reaches there.
+reaches there. ``check_legal`` of ``flow/top/setup.tcl`` calls it with
+the session's report file, and every placement check of the start after
+its islands, the owner's script, the stock sessions, the planned flow's
+replay, the ECO round, the start's clock check and the judge's cell list
+(``flow/judge/cells.tcl``) goes through it. signoff's placement check
+runs ``check_placement`` itself, so it fails on the padding of every
+partition whose island holds a cell; the judge's placement bar is the
+cell list's check.
 
 The question was settled on a small block (``tests/cases/islands``: 43.2
 x 21.6 um, 24 cells, one island of 10.8 x 5.4 um in its middle), placed
@@ -231,4 +249,6 @@ scratch session with the partitions and the grid in place, on M2 to M7.
 It fails on a cell that leaves its island, an island site more than 25 um
 from a tap in its row, an illegal placement, a router marker in an island
 or an unrouted test net, and writes its figures to ``islands.txt``. The
-start's database is not written.
+start's database is not written. The start's make rule runs it on every
+start with islands, adds its lines to ``start.txt`` (prefixed
+``island_check``), and stops when it fails.

@@ -14,3 +14,10 @@ else
 export DIE_AREA  = 0 0 76 76
 export CORE_AREA = 1 1 75 75
 endif
+
+# Islands
+# The hook runs once the grid is built, so that the rails and straps stay
+# in each island.
+export ISLANDS_FILE = $(BLOCKS_DIR)/swc_parser.islands.tcl
+export ARRANGEMENT
+export POST_PDN_TCL = $(BLOCKS_DIR)/islands.tcl

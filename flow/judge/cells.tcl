@@ -4,6 +4,7 @@
 # ==========================================================================
 
 set out $::env(OUT)
+source [file dirname [file normalize [info script]]]/../top/islands.tcl
 
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
@@ -41,7 +42,9 @@ close $file
 
 # Legality
 set file [open $out/placement.txt w]
-if {[catch {check_placement -verbose -report_file_name $out/placement.rpt} message]} {
+# check_placement, with the padding failures of partitions whose islands
+# hold cells accepted (flow/top/islands.tcl)
+if {[catch {check_placement_islands $out/placement.rpt} message]} {
   puts $file "legal 0"
   puts $file "message [string map {\n { }} $message]"
 } else {

@@ -51,7 +51,7 @@ build_local_trees $tap_nets
 set_dont_touch [get_cells u_pclk_mux_*]
 estimate_parasitics -placement
 detailed_placement
-check_placement -verbose
+check_legal
 puts "clock check: local trees under [llength $tap_nets] taps"
 
 write_db $out/check.odb

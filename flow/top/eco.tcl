@@ -251,7 +251,7 @@ if {$step eq "rebuild"} {
   add_global_connection -net VDD -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -pin_pattern {^VSS$} -ground
   global_connect
-  check_placement -verbose
+  check_legal
 
   # A DEF carries no dont-touch flag, so the edit step's list puts them back
   # after global_connect, which skips dont-touch cells.
@@ -319,7 +319,7 @@ if {$step eq "hold"} {
   foreach inst $locked { $inst setPlacementStatus PLACED }
   filler_placement $fill_cells
   global_connect
-  check_placement -verbose
+  check_legal
 
   # Added cells and area
   set cells 0
@@ -491,7 +491,7 @@ if {[llength $edited]} {
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
 }
-check_placement -verbose
+check_legal
 
 set moved 0
 set longest 0.0

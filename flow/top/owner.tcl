@@ -167,7 +167,7 @@ close $record
 # than the legalizer's default reach of 27 um, so it may move 200 um.
 global_connect
 detailed_placement -max_displacement {200 200}
-check_placement -verbose
+check_legal
 
 # Every stage flop on its nearest tap
 top_tree::attach

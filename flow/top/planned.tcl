@@ -35,7 +35,7 @@ foreach inst $added {
 # The planner places on legal sites itself. Only a failing check sends the
 # new cells through the legalizer, with every other cell held FIRM.
 set legalized 0
-if {[catch {check_placement -verbose} message]} {
+if {[catch {check_legal} message]} {
   puts "planned: check_placement failed: $message"
   set legalized 1
   set held {}
@@ -48,7 +48,7 @@ if {[catch {check_placement -verbose} message]} {
   }
   detailed_placement
   foreach inst $held { $inst setPlacementStatus PLACED }
-  check_placement -verbose
+  check_legal
 }
 
 # Moves

@@ -3,6 +3,8 @@
 # Views, corners and layer RC for every top stage
 # ==========================================================================
 
+source $::env(FLOW_DIR)/islands.tcl
+
 set platform        $::env(FLOW_HOME)/platforms/asap7
 set arrangement     $::env(ARRANGEMENT)
 set blocks          $::env(BLOCKS)
@@ -41,10 +43,12 @@ proc read_cells {tag {corner ""}} {
 }
 
 # Technology, cell and block abstracts, for a session that reads a netlist
-# or a DEF
+# or a DEF. The abstract of a master with islands carries an OVERLAP
+# footprint, and the platform's technology LEF leaves that layer out, so
+# the session reads a run-time copy with it, in its own folder.
 proc read_abstracts {} {
-  global platform cell_lefs masters
-  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  global platform cell_lefs masters out
+  read_lef [overlap_tech_lef $platform/lef/asap7_tech_1x_201209.lef $out/tech]
   foreach lef $cell_lefs { read_lef $platform/lef/$lef }
   foreach master $masters {
     if {[info exists ::env(LEF_COPIES)]} {
@@ -73,6 +77,14 @@ proc build_local_trees {nets} {
   clock_tree_synthesis -clk_nets $nets -sink_clustering_enable -repair_clock_nets \
     -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_SL
   set_dont_use $clock_buffers
+}
+
+# Placement check
+# check_placement, with the padding failures of partitions whose islands
+# hold cells accepted (islands.tcl); the report goes to the session's
+# folder.
+proc check_legal {} {
+  check_placement_islands $::out/check_placement.rpt
 }
 
 proc block_view {master pattern} {

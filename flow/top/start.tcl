@@ -125,13 +125,26 @@ set x_bank   [expr {$x_parser + $parser_w + $channel(parser_bank)}]
 set x_sched  [expr {$x_bank + $bank_w + $channel(bank_sched)}]
 set y_centre [expr {$die_h / 2.0}]
 
+# A master with islands stands on a 2.16 um step, the least common
+# multiple of the row height and the 48 nm track pitch: place_macro moves a
+# partition onto the tracks of its pins, and only on that step does it
+# stay on whole rows, as its islands' rows must.
+proc has_islands {master} {
+  set file $::env(FLOW_DIR)/../blocks/$master.islands.tcl
+  if {![file exists $file]} { return 0 }
+  source $file
+  expr {[info exists islands($::arrangement)] && [llength $islands($::arrangement)] > 0}
+}
+
 proc column {instances x pitch height side} {
   set count [llength $instances]
   set top [expr {$::y_centre + (($count - 1) * $pitch + $height) / 2.0}]
   foreach inst $instances {
     set top_edge [expr {$top - [lsearch $instances $inst] * $pitch}]
-    set y [snap [expr {$top_edge - $height}] $::row_h]
-    set w $::width([[[$::block findInst $inst] getMaster] getName])
+    set master [[[$::block findInst $inst] getMaster] getName]
+    set step [expr {[has_islands $master] ? 2.16 : $::row_h}]
+    set y [snap [expr {$top_edge - $height}] $step]
+    set w $::width($master)
     if {$side eq "west"} {
       place_macro -macro_name $inst -location [list [snap $x 0.048] $y] -orientation R0
     } else {
@@ -507,6 +520,14 @@ check_placement -verbose
 
 source $::env(FLOW_DIR)/pdn.tcl
 
+# Islands
+# Each partition whose master declares islands gets them at its mirrored
+# place, as rows with their own taps and a region that the planner reads.
+# They come after the grid, so that their rows take the master's rails.
+set island_list [add_islands $::env(FLOW_DIR)/../blocks $arrangement]
+global_connect
+check_legal
+
 # Dont-touch
 # Flags go on after the grid, since global_connect skips dont-touch cells.
 # Reset trees and the clock muxes only. Clock nets stay free, because stage
@@ -617,6 +638,11 @@ puts $figures [format "%-24s %d" top_cells $other_cells]
 puts $figures [format "%-24s %.2f" top_cell_area_um2 $other_area]
 puts $figures [format "%-24s %d" taps $taps]
 puts $figures [format "%-24s %d" rows [llength [$block getRows]]]
+puts $figures [format "%-24s %d" islands [llength $island_list]]
+foreach item $island_list {
+  lassign $item inst name x0 y0 x1 y1
+  puts $figures [format "%-24s %-12s %9.3f %9.3f %9.3f %9.3f" island_$name $inst [um $x0] [um $y0] [um $x1] [um $y1]]
+}
 
 # Clock distribution
 puts $figures [format "%-24s %.1f" core_aim_slow_ps $aim_core]

@@ -270,7 +270,7 @@ proc repair_placed {} {
   repair_hold
   bus_cells hold_$mode
   detailed_placement
-  check_placement -verbose
+  check_legal
   estimate_parasitics -placement
   timing_figures cts_$mode
   write_db $out/3_cts_$mode.odb
@@ -308,7 +308,7 @@ if {$stage eq "cts"} {
   estimate_parasitics -placement
   repair_design -verbose
   detailed_placement
-  check_placement -verbose
+  check_legal
   write_db $out/2_repair.odb
   bus_cells repair_design
   stage_time repair_design
@@ -375,7 +375,7 @@ if {$stage eq "grt"} {
     repair_setup 0 -skip_buffer_removal
     repair_hold
     detailed_placement
-    check_placement -verbose
+    check_legal
     estimate_parasitics -placement
     timing_figures cts_func_repaired
     bus_cells func_again
@@ -461,7 +461,7 @@ if {$stage eq "fill"} {
 
   filler_placement $fill_cells
   global_connect
-  check_placement -verbose
+  check_legal
 
   write_db      $out/6_final.odb
   write_def     $out/6_final.def
