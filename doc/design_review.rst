@@ -54,7 +54,7 @@ taps, chip-port I/O registers, route guides, repair steps) added T1 to T4.
      - high
      - Banks in two columns, west N and east FN. Only N, FN and FS are
        accepted. Flop blocks follow the receiver pins' placed order.
-     - ``instance_placed_s_is_refused``, ``rotated_instances_are_refused``, ``flop_order_follows_fn_receiver_pins``, ``mirrored_receiver_keeps_bits_in_order``
+     - ``instance_placed_s_is_refused``, ``rotated_instances_are_refused``, ``flop_order_follows_fn_receiver_pins``, ``mirrored_receiver_keeps_bits_in_order``; islands through the transform: ``island_rectangles_follow_the_mirroring`` and the start's island check on the N and FN parsers of both arrangements (runs/top-swc-islands)
    * - R5
      - A partition's flops are clocked about 85 ps after the top's, so a
        segment launched from a partition at full reach misses setup on

@@ -817,7 +817,9 @@ project's README holds the full list with the figures behind each.
 7. ``grouper apply`` reads no LEF, so a bus port whose range neither the
    netlist nor the DEF shows could be mapped wrongly. Standard cells placed
    S are accepted, and only partitions are held to N, FN and FS.
-8. Repeater islands have not been exercised on a full-size floorplan.
+8. Repeater islands have been given to the full chip's parsers and
+   checked with test cells, but no planned stage has landed in one on a
+   full-size chip, because no route there needs one.
 9. OpenROAD reads a flow script as it runs, so a script edited during a
    run changes that run.
 10. The detailed route of the mini planned flow needs far more memory than

@@ -143,6 +143,36 @@ The flow's steps are again those of the first build (commit 1bd1b33's
 against 635 on the planned chip). The release's table above stays the
 release's; no release was cut from these builds.
 
+The parser then got a repeater island, which the start gives to every
+parser instance (commit 44d4736). On a replaced machine the masters were
+hardened from RTL (the bank's and scheduler's views came out
+byte-identical to the release's), and the start, one rerun copy, both
+chips and the judge were built again with the flow steps of commit
+1bd1b33 (runs/top-swc-islands). The start's island check kept a flop and
+an inverter in each of the four islands, two of them in FN instances,
+legal and routed with no marker; no planned cell needed an island. Its
+bars are given in the table below beside the first margins build,
+planned chip against baseline.
+
+| Bar | Mode | Margins 1 (1bd1b33) | Islands (44d4736) | Limit |
+|---|---|---|---|---|
+| setup failing endpoints | func | 4.79% / 0.03% | 5.64% / 1.39% | 1.00% |
+| setup failing endpoints | coresync | 16.47% / 7.83% | 16.67% / 7.66% | 1.00% |
+| hold violations | func / coresync | 8, 17 / 9, 66 | 6, 6 / 7, 7 | 0 |
+| max-slew violations | both | 0 / 0 | 0 / 0 | 0 |
+| new KLayout DRC markers | | 10 / 444 | 0 / 360 | 0 |
+| router DRC markers, overflow | | 0 / 0 | 0 / 0 | 0 |
+| added top-level cell area (um2) | | 381.20 / 1185.43 | 405.91 / 1217.79 | 1.03 x baseline |
+| correlation: mean error, guard band | | -5.1, 36.4 ps | +0.5, 41.6 ps | 20, 40 ps |
+| planned wire in its layer range | | 32.5% | 43.1% | 90% |
+
+Every partition bus of that planned chip meets setup; its func misses
+are 49 rx0 inputs (worst -21.8 ps) and four tx credit inputs, all
+counted from signoff's port reference (known issue 3). The guard band is
+1.6 ps over the 40 ps that the plan used. signoff's clocks check fails
+on both chips by 0.7 ps of port skew at fast in coresync (known issue
+3), and its placement check on the parsers' padding (known issue 5).
+
 What has been run and what has not is given in the table below.
 
 | Item | State |
@@ -152,9 +182,9 @@ What has been run and what has not is given in the table below.
 | Mini end to end | CI run of commit 5cd446c (clean clone, empty HOME), with the start's trims at both corners since reverted (a clean clone of the revert passed all 13 steps in 1,427 s): start with the SLVT clock distribution and arrivals file (top flops 2.2 ps from P at slow and 3.0 ps at fast, no wire loop needed), plan, replay, the stock sessions with route guides, detailed route, fill and extraction on clock-tree block views; 28 buses: 6 planned, 22 unchanged, 0 refused, 17.36 um2 added by the plan; setup fails on 0 of 433 endpoints in each mode, no hold, slew or capacitance violation; 95.0% of the planned wire in its layer range; the stock steps added 194 cells (14.14 um2); plan 1.5 s with replay |
 | User guide | followed as a new user would on mini, from a clean worktree with an empty HOME, through installation, block views, start, settings, plan, apply, check, the Tcl layer and correlate; five faults of the guide and one of the tool (a missing-option error that did not name the option) were fixed (merge commit cb490ce). The guide's planned flow was stopped in its detailed route at 8.3 GB on two threads, over the trial's memory allowance, so correlate and the timing figures were tried on the routed mini chip of a CI run; the ECO round of the guide was not tried |
 | Stage reach | 308 um on M4/M5 and 396 um on M6/M7 at 400 ps (runs/characterization, commit b07fac1) |
-| Islands | the legalizer keeps a top cell in an N, FN or FS instance's island only with the OVERLAP layer in a run-time copy of the technology LEF and the footprint in the abstract; the full bank's island was withdrawn after its global route overflowed (runs/islands) |
+| Islands | the legalizer keeps a top cell in an N, FN or FS instance's island only with the OVERLAP layer in a run-time copy of the technology LEF and the footprint in the abstract (runs/islands); the parser carries one island in both arrangements, and the start's island check passes on the full start (4 islands, 8 test cells kept, 0 router markers) and on mini (runs/top-swc-islands); the full bank's island was withdrawn after its global route overflowed |
 | ECO rounds | `make eco` and `make mini-eco` run up to two rounds after extraction; on mini both rounds made no edit; one round on the SLVT planned chip (runs/top-swc-slvt, section 8) cut the edited endpoints' negative setup slack from -662.5 to -203.9 ps and was not kept, because signoff's port-budget reference register moved (known issue 6); on the chip of runs/top-swc-routing two rounds were kept and took func setup failures from 1 to 0 by the flow's timing, and the closing hold repair left 10 router violations |
-| Full masters | hardened again from RTL by the release run (runs/release-1.0): scheduler 103 min, bank 30 min, parser 22 min on 7 cores, with the same LEFs as the views of runs/blocks-swc, whose figures stand: parser -8.8 ps setup, bank -258.4 ps setup and -113.5 ps hold, scheduler -58.9 ps setup and -25.3 ps hold |
+| Full masters | hardened again from RTL by the release run (runs/release-1.0): scheduler 103 min, bank 30 min, parser 22 min on 7 cores, with the same LEFs as the views of runs/blocks-swc, whose figures stand: parser -8.8 ps setup, bank -258.4 ps setup and -113.5 ps hold, scheduler -58.9 ps setup and -25.3 ps hold; on a replaced machine (runs/top-swc-islands) the bank's and scheduler's views came out byte-identical again, and the parser with its island misses setup by 28.7 ps |
 | Full start | release (runs/release-1.0, the start of runs/top-swc-slvt, commit 7635a3a): P = 638.8 ps, partition registers within 3.8 ps of P at slow and 20.2 ps at fast, top flops within 3.8 and 45.0 ps (aim 10, known issue 3), I/O-register clock slew 9.2 ps; trims at both corners (runs/start-swc-trims) reached 3.4 and 6.2 ps and were reverted after their chips (runs/top-swc-trims) |
 | Full plan | 56 buses: 46 planned, 10 unchanged, 0 refused; 1,256 stage cells, 1,478 repeaters, 1,001 hold cells, 627.77 um2; 33.9 s (runs/release-1.0) |
 | Full baseline | release (runs/release-1.0): routed with no router violation and no overflow; setup fails on 4.67% (func) and 13.43% (coresync) of signoff's endpoints, worst -228.2 ps on desc3_cr, which the owner's reach leaves unstaged; hold on 252 and 436; 6 max-slew violations; testbench, equivalence proof and `grouper check` pass; signoff fails slack and electrical and passes clocks |
@@ -162,7 +192,7 @@ What has been run and what has not is given in the table below.
 | Full rerun, judge | two rerun copies routed with no violation and no overflow, byte-identical to each other and to the rerun of runs/top-swc-routing, so the noise floor is zero; the judge of the release (runs/release-1.0, section 3): the planned chip passes the func setup, correlation, logic, stage, placement, router, overflow and run-time bars and fails coresync setup, hold, max slew, new KLayout markers (432, of which 266 are the added flops' own and 166 come from a deck line and a technology-LEF keep-out, known issue 23) and added area (968.32 um2 against a limit of 185.13) |
 | Earlier full-size chips | on the RVT distribution (runs/top-swc-start2, commit 43bee47): setup failed on 12.78% and 24.46% (baseline) and 1.79% and 9.16% (planned) of signoff's endpoints in func and coresync; on the first start of revision 2 (runs/top-swc-rev2, commit 502ad9c): 14.91% and 25.54% (baseline) and 10.49% and 18.97% (planned) of the flow's endpoints; on the first top clock tree and flows (runs/top-swc): 44.69% and 58.20% (baseline) and 48.75% and 53.97% (planned) |
 
-CI (`make test`) ran on a clean clone of commit 1bd1b33 with an empty HOME, beside the first margins build, and passed all 13 steps in 1,547 s of steps (e2e-mini 1,070 s, faults 209 s); the flow's code of the last commit is that of 1bd1b33 again. On commit 4fd0cb7, since reverted, it passed in 1,939 s beside the second build. The later commits add the run records and documents.
+CI (`make test`) ran on a clean clone of commit 44d4736 with an empty HOME, beside the full-size build of runs/top-swc-islands, and passed all 13 steps in 3,820 s of steps (e2e-mini 3,338 s, faults 189 s); the mini island makes the planned chip's detailed route take 63 passes (known issue 5). The later commits add the run records and documents. On commit 1bd1b33, before the island, it passed in 1,547 s (e2e-mini 1,070 s).
 
 ## 4. Known issues
 
@@ -274,6 +304,12 @@ yet built is listed below with its reason.
    runs/top-swc-margins failed all 288 rx inputs in coresync setup; a
    second build that kept 5 ps on them failed 216 there and brought back
    144 and 244 rx hold misses, and was reverted.
+   The start with parser islands (runs/top-swc-islands), whose parsers
+   moved by up to 1.1 um, has its top flops 52.2 ps early at fast, and
+   signoff's clocks check fails on both of its chips: 11 of 592 port
+   registers lie up to 0.7 ps beyond the 30 ps port-skew limit at fast in
+   coresync. On that planned chip 49 rx0 inputs also miss setup in func
+   (worst -21.8 ps). Why the swing grew was not looked into.
 4. The global router keeps no per-net layer range and rewrites every net's
    guides, so `grouper::load_guides` replaces the planned nets' guides
    after every global and incremental route, widened by one planning tile.
@@ -318,16 +354,28 @@ yet built is listed below with its reason.
    obstruction was routed through it and the detailed router ended with
    136 shorts, and the same database routed clean with the clipped
    guides.
-5. Islands are not used on any chip. The full bank's desc island was
-   withdrawn because the clock tree then routed two nets across SRAM
-   columns and global routing overflowed (runs/islands); the mini bank has
-   none, so CI covers islands only with the small case. The start changes
-   islands need (the OVERLAP copy of the technology LEF, banks on a
-   2.16 um step, taps in each island) were run only in a copy of the flow,
-   and signoff's placement check runs `check_placement`, which fails on
-   padding for every partition whose island holds a cell. No planner stage
-   has landed in an island; an island request is one rectangle per bus,
-   sized by a half-density rule.
+5. Islands. The parser carries one repeater island (`rep`, 10.8 x 5.4 um
+   in swc, 5.4 x 2.7 um in mini), and the start gives it to every parser
+   instance, N and FN (commit 44d4736, runs/top-swc-islands). The start's
+   island check (a flop and an inverter legalized and routed in each
+   island) passes on the full start and on mini, but no planned stage
+   lands in an island: the parsers stand beside 20 um channels on every
+   side, so no route needs one, and no bus gets an island request. The
+   stock repairs may use the island rows like any other row. With the
+   island the full parser misses its own setup by 28.7 ps (was 8.8 ps),
+   on a register-to-register path of its rx FIFO. The island moved the
+   mini parser's desc pins (`desc_o[0]` from y 4.704 to 8.352 um), and
+   the mini plan then takes desc1 straight over the east bank on M6 and
+   M7 without its repeater in the south channel; the mini planned chip's
+   detailed route now needs 63 of its 64 passes (4 before), the same
+   in every run, so CI's end-to-end step takes about 55 minutes instead of
+   about 18. signoff's placement check runs `check_placement` and fails
+   on the padding of each parser, because that check walks a partition's
+   whole bounding box; the judge's placement bar uses
+   `check_placement_islands`. The full bank's desc island stays
+   withdrawn: its clock tree routed two nets across SRAM columns and
+   global routing overflowed (runs/islands). An island request is one
+   rectangle per bus, sized by a half-density rule.
 6. ECO rounds. On mini (`make mini-eco`) no bus failed, so both rounds
    made no edit. One round ran on the swc planned chip of the SLVT start
    (runs/top-swc-slvt, section 8): it moved 116 cells, cut the edited
@@ -389,7 +437,8 @@ yet built is listed below with its reason.
    113.5 ps hold on its SRAM address pins (hold buffers from the tree step
    routed along the SRAMs, with no repair after global route), the
    scheduler by 58.9 ps setup and 25.3 ps hold (runs/blocks-swc), the
-   parser by 8.8 ps setup. Their port paths keep to the 200 ps budgets of
+   parser by 28.7 ps setup with its island (8.8 ps without it,
+   runs/top-swc-islands section 2). Their port paths keep to the 200 ps budgets of
    their SDCs: in the bank, wr_i reaches its first register in 98 ps and
    meets it with 21.9 ps to spare, while rdreq_i, enq_cr_i and wr_cr_o
    miss by 5.2, 5.8 and 22.2 ps (a timing session on the routed bank with
@@ -415,7 +464,10 @@ yet built is listed below with its reason.
     the reader make with `flow/top/report.tcl`.
     CI's end-to-end step took 944 s in the CI run of commit 5cd446c,
     beside the release run's judge, and its steps 1,432 s in all, over
-    the 20-minute aim, most of it in detailed routing. Block views are content-stamped, so a kept build
+    the 20-minute aim, most of it in detailed routing. Since the mini
+    parser's island (commit 44d4736) the planned chip's detailed route
+    needs 63 of its 64 passes, and the step took 3,338 s beside a
+    full-size build (known issue 5). Block views are content-stamped, so a kept build
     folder would save about 600 s, and more router threads would shorten
     the rest; neither is done. It uses masters that stop at the clock tree,
     so its figures are not sign-off figures, and it runs no KLayout DRC,
