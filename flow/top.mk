@@ -133,11 +133,13 @@ $$(top_$(1)_start)/start.odb: $$(top_$(1)_start)/inputs.sha256
 	$$(top_$(1)_env) NETLIST=$$(top_$(1)_synth)/swc.v OUT=$$(@D) \
 	  $$(call top_session,$(2),$(TOP_FLOW)/start.tcl,$$(@D)/start.log)
 	rm -rf $$(@D)/islands
+	# A failed island check removes the start, so that the next make
+	# builds it again instead of going on from it.
 	if [ "$$$$(awk '$$$$1 == "islands" { print $$$$2 }' $$(@D)/start.txt)" = 0 ]; then \
 	  echo "island_check             none: no master declares an island" >> $$(@D)/start.txt; \
 	else \
 	  ISLANDS_CHECK=$$@ OUT=$$(@D)/islands \
-	    $$(call top_session,$(2),$(TOP_FLOW)/islands.tcl,$$(@D)/islands.log) || exit 1; \
+	    $$(call top_session,$(2),$(TOP_FLOW)/islands.tcl,$$(@D)/islands.log) || { rm -f $$@; exit 1; }; \
 	  sed 's/^/island_check /' $$(@D)/islands/islands.txt >> $$(@D)/start.txt; \
 	fi
 	for mode in func coresync; do \
