@@ -183,7 +183,7 @@ What has been run and what has not is given in the table below.
 | User guide | followed as a new user would on mini, from a clean worktree with an empty HOME, through installation, block views, start, settings, plan, apply, check, the Tcl layer and correlate; five faults of the guide and one of the tool (a missing-option error that did not name the option) were fixed (merge commit cb490ce). The guide's planned flow was stopped in its detailed route at 8.3 GB on two threads, over the trial's memory allowance, so correlate and the timing figures were tried on the routed mini chip of a CI run; the ECO round of the guide was not tried |
 | Stage reach | 308 um on M4/M5 and 396 um on M6/M7 at 400 ps (runs/characterization, commit b07fac1) |
 | Islands | the legalizer keeps a top cell in an N, FN or FS instance's island only with the OVERLAP layer in a run-time copy of the technology LEF and the footprint in the abstract (runs/islands); the parser carries one island in both arrangements, and the start's island check passes on the full start (4 islands, 8 test cells kept, 0 router markers) and on mini (runs/top-swc-islands); the full bank's island was withdrawn after its global route overflowed |
-| ECO rounds | `make eco` and `make mini-eco` run up to two rounds after extraction; on mini both rounds made no edit; one round on the SLVT planned chip (runs/top-swc-slvt, section 8) cut the edited endpoints' negative setup slack from -662.5 to -203.9 ps and was not kept, because signoff's port-budget reference register moved (known issue 6); on the chip of runs/top-swc-routing two rounds were kept and took func setup failures from 1 to 0 by the flow's timing, and the closing hold repair left 10 router violations |
+| ECO rounds | `make eco` and `make mini-eco` run up to two rounds after extraction; on mini both rounds made no edit; one round on the SLVT planned chip (runs/top-swc-slvt, section 8) cut the edited endpoints' negative setup slack from -662.5 to -203.9 ps and was not kept, because signoff's port-budget reference register moved (known issue 6); on the chip of runs/top-swc-routing two rounds were kept and took func setup failures from 1 to 0 by the flow's timing, and the closing hold repair left 10 router violations; on the islands chip (runs/top-swc-islands, section 7) no bus failed, both rounds made no edit, and the closing hold repair's route had 33 violations left at its 54th pass, when it was stopped |
 | Full masters | hardened again from RTL by the release run (runs/release-1.0): scheduler 103 min, bank 30 min, parser 22 min on 7 cores, with the same LEFs as the views of runs/blocks-swc, whose figures stand: parser -8.8 ps setup, bank -258.4 ps setup and -113.5 ps hold, scheduler -58.9 ps setup and -25.3 ps hold; on a replaced machine (runs/top-swc-islands) the bank's and scheduler's views came out byte-identical again, and the parser with its island misses setup by 28.7 ps |
 | Full start | release (runs/release-1.0, the start of runs/top-swc-slvt, commit 7635a3a): P = 638.8 ps, partition registers within 3.8 ps of P at slow and 20.2 ps at fast, top flops within 3.8 and 45.0 ps (aim 10, known issue 3), I/O-register clock slew 9.2 ps; trims at both corners (runs/start-swc-trims) reached 3.4 and 6.2 ps and were reverted after their chips (runs/top-swc-trims) |
 | Full plan | 56 buses: 46 planned, 10 unchanged, 0 refused; 1,256 stage cells, 1,478 repeaters, 1,001 hold cells, 627.77 um2; 33.9 s (runs/release-1.0) |
@@ -393,7 +393,11 @@ yet built is listed below with its reason.
    from one failing endpoint (-4.18 ps) to none by the flow's timing; the
    stock hold repair that closes the last round (523 buffers) left 10
    router violations after 64 passes, and its coresync session was
-   stopped, so no ECO chip has been judged. The
+   stopped, so no ECO chip has been judged. On the islands chip
+   (runs/top-swc-islands, section 7) no bus failed and both rounds made
+   no edit; the closing hold repair added 29 buffers without moving the
+   worst tx credit input (-33.7 ps), and its route had 33 violations
+   left at its 54th pass, when it was stopped. The
    round's prediction is first order (planned cells only, no slew effect
    on setup, no clock change from a move), the round's database is
    rebuilt from DEF so guides and layer ranges are lost, and `make eco`

@@ -207,7 +207,25 @@ but it has one pass to spare. The clean-clone CI run of 44d4736 passed
 13 of 13 steps, the end-to-end step in 3,338 s, beside this record's
 full-size build.
 
-## 7. Not done
+## 7. ECO rounds
+
+`make eco` ran on the planned chip after the judge (from 00:50). Round 1
+found no failing bus: every bus meets setup on the signed-off slack, and
+the failing endpoints are chip-port inputs in front of the I/O registers,
+which belong to no bus segment. It made no edit and was kept, with the
+unedited endpoints' total negative slack unchanged (setup -43,926.60 ps,
+hold -272.69 ps), so a round without edits moves nothing. Round 2 made no
+edit either and then ran its closing hold repair in func: 32 endpoints
+with hold violations on global-route parasitics, 29 buffers inserted,
+the worst (`u_io_tx1_cr_i_1/D`, -33.7 ps) unchanged. The detailed route of
+the new buffers' nets stood at 51 violations from its 20th to its 37th
+pass and at 33 at its 54th, when it was stopped (02:06, to free the
+machine for the CI run), before its coresync session, so no ECO chip was
+judged. The closing hold repair
+of the earlier ECO run (runs/top-swc-routing) likewise left 10 router
+violations.
+
+## 8. Not done
 
 - No planned stage landed in an island, because no route on this
   floorplan needs one; the planner's use of islands is shown only by its
@@ -217,4 +235,5 @@ full-size build.
   looked into.
 - signoff's routing check was not run (known issue 10 of the README);
   KLayout DRC ran on the 44 sampled windows.
-- One rerun copy only, and no ECO round on these chips.
+- One rerun copy only; the ECO run was stopped in its closing hold
+  repair's detailed route (section 7).
