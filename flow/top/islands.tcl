@@ -3,6 +3,21 @@
 # Repeater island rows and their checks at the top
 # ==========================================================================
 
+# Islands that blocks_flow/<master>.islands.tcl declares for an
+# arrangement, as a list of {name x0 y0 x1 y1} in um; none for a master
+# without that file.
+proc master_islands {blocks_flow master arrangement} {
+  set file $blocks_flow/$master.islands.tcl
+  if { ![file exists $file] } {
+    return {}
+  }
+  source $file
+  if { ![info exists islands($arrangement)] } {
+    error "islands: $file declares nothing for $arrangement"
+  }
+  return $islands($arrangement)
+}
+
 # Every master with a <master>.islands.tcl in the block flow gets its
 # islands in each of its instances, mirrored as the instance is. An island
 # becomes rows on the top's site grid, in line with the master's rows so
@@ -27,14 +42,12 @@ proc add_islands {blocks_flow arrangement {tap_master TAPCELL_ASAP7_75t_R} {tap_
 
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set file $blocks_flow/[$master getName].islands.tcl
-    if { ![$master isBlock] || ![file exists $file] } {
+    if { ![$master isBlock] } {
       continue
     }
-    array unset islands
-    source $file
-    if { ![info exists islands($arrangement)] } {
-      error "islands: $file declares nothing for $arrangement"
+    set declared [master_islands $blocks_flow [$master getName] $arrangement]
+    if { ![llength $declared] } {
+      continue
     }
 
     # Instance transform
@@ -44,7 +57,7 @@ proc add_islands {blocks_flow arrangement {tap_master TAPCELL_ASAP7_75t_R} {tap_
       error "islands: [$inst getName] is placed [$inst getOrient], not N, FN or FS"
     }
 
-    foreach island $islands($arrangement) {
+    foreach island $declared {
       lassign $island name x0 y0 x1 y1
       lassign [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}] mx0 my0 mx1 my1
 

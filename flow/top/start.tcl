@@ -129,11 +129,9 @@ set y_centre [expr {$die_h / 2.0}]
 # multiple of the row height and the 48 nm track pitch: place_macro moves a
 # partition onto the tracks of its pins, and only on that step does it
 # stay on whole rows, as its islands' rows must.
+set blocks_flow $::env(FLOW_DIR)/../blocks
 proc has_islands {master} {
-  set file $::env(FLOW_DIR)/../blocks/$master.islands.tcl
-  if {![file exists $file]} { return 0 }
-  source $file
-  expr {[info exists islands($::arrangement)] && [llength $islands($::arrangement)] > 0}
+  expr {[llength [master_islands $::blocks_flow $master $::arrangement]] > 0}
 }
 
 proc column {instances x pitch height side} {
@@ -524,7 +522,7 @@ source $::env(FLOW_DIR)/pdn.tcl
 # Each partition whose master declares islands gets them at its mirrored
 # place, as rows with their own taps and a region that the planner reads.
 # They come after the grid, so that their rows take the master's rails.
-set island_list [add_islands $::env(FLOW_DIR)/../blocks $arrangement]
+set island_list [add_islands $blocks_flow $arrangement]
 global_connect
 check_legal
 
