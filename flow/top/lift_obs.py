@@ -1,20 +1,21 @@
 #!/usr/bin/env python3
 # ==========================================================================
 # lift_obs.py
-# Partition LEF copy without obstructions above M6
+# Partition LEF copy without obstructions above M5
 # ==========================================================================
 # usage: lift_obs.py LEF_IN LEF_OUT > lifted.tcl
 #
 # pdngen adds up a macro pin's overlap with the obstructions of every layer
 # above it and stops (PDN-0006) once the sum reaches the pin's area, which
-# a bank's M6 and M7 obstructions over its SRAM do. The copy keeps M6, and
-# the start floorplan puts the lifted rectangles back as top-level
-# obstructions, so routing sees the same blockage.
+# a bank's M6 and M7 obstructions over its SRAM do, and it keeps its straps
+# out of obstructions. The start floorplan puts the lifted rectangles back
+# as top-level obstructions, so routing sees the same blockage, and builds
+# its grid while they are away, so that the grid reaches the pins below.
 
 import re
 import sys
 
-LIFTED = {"M7", "M8", "M9"}
+LIFTED = {"M6", "M7", "M8", "M9"}
 
 
 def main():

@@ -18,8 +18,11 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.80 -off
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 21.60 -offset 2.000
 
 # Mesh
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 43.2 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 43.2 -offset 4.0
+# No signal routes above M7, so the mesh takes half of M8 and M9. The
+# deck allows 2.0 um at most on either and spaces wires over 1.0 um wide
+# by 1.0 um.
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.6 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.6 -pitch 10.8 -offset 4.0
 
 # Vias
 # V6 to V8 cuts go at the deck's pitch, since pdngen's default arrays
@@ -33,8 +36,9 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Partitions
 # Their supply pins are the M5 straps of their own grid, joined from the
-# top's M6 straps above them. The partitions' M7 obstructions are top-level
-# obstructions here (start.tcl), which cut the M7 straps.
+# top's M6 straps above them. A bank's M6 and M7 obstructions over its
+# SRAMs are top-level obstructions here (start.tcl), away while this runs,
+# so that the M6 and M7 straps cross the SRAMs as well.
 define_pdn_grid -name partitions -macro -cells {swc_parser swc_bank swc_sched} \
   -halo {2.0 2.0 2.0 2.0} -voltage_domains CORE
 add_pdn_connect -grid partitions -layers {M5 M6}

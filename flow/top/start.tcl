@@ -164,27 +164,36 @@ foreach inst [concat $parsers $banks u_sched] {
 }
 
 # Lifted obstructions, through each instance's mirror
-foreach item $lifted_obs {
-  lassign $item master layer x0 y0 x1 y1
-  set tech_layer [[[ord::get_db] getTech] findLayer $layer]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $master} continue
-    set box    [$inst getBBox]
-    set w      $width($master)
-    set h      $height($master)
-    switch [$inst getOrient] {
-      R0 { set xs [list $x0 $x1]; set ys [list $y0 $y1] }
-      MY { set xs [list [expr {$w - $x1}] [expr {$w - $x0}]]; set ys [list $y0 $y1] }
-      MX { set xs [list $x0 $x1]; set ys [list [expr {$h - $y1}] [expr {$h - $y0}]] }
-      default { error "[$inst getName]: orientation [$inst getOrient] is not N, FN or FS" }
+# The grid is built without them (below), so that the top's M6 and M7
+# straps reach a bank's supply pins over its SRAMs; signal routing sees
+# them throughout.
+proc add_lifted_obs {} {
+  global lifted_obs block width height dbu
+  set made {}
+  foreach item $lifted_obs {
+    lassign $item master layer x0 y0 x1 y1
+    set tech_layer [[[ord::get_db] getTech] findLayer $layer]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $master} continue
+      set box    [$inst getBBox]
+      set w      $width($master)
+      set h      $height($master)
+      switch [$inst getOrient] {
+        R0 { set xs [list $x0 $x1]; set ys [list $y0 $y1] }
+        MY { set xs [list [expr {$w - $x1}] [expr {$w - $x0}]]; set ys [list $y0 $y1] }
+        MX { set xs [list $x0 $x1]; set ys [list [expr {$h - $y1}] [expr {$h - $y0}]] }
+        default { error "[$inst getName]: orientation [$inst getOrient] is not N, FN or FS" }
+      }
+      set left   [$box xMin]
+      set bottom [$box yMin]
+      lappend made [odb::dbObstruction_create $block $tech_layer \
+        [expr {$left + round([lindex $xs 0] * $dbu)}] [expr {$bottom + round([lindex $ys 0] * $dbu)}] \
+        [expr {$left + round([lindex $xs 1] * $dbu)}] [expr {$bottom + round([lindex $ys 1] * $dbu)}]]
     }
-    set left   [$box xMin]
-    set bottom [$box yMin]
-    odb::dbObstruction_create $block $tech_layer \
-      [expr {$left + round([lindex $xs 0] * $dbu)}] [expr {$bottom + round([lindex $ys 0] * $dbu)}] \
-      [expr {$left + round([lindex $xs 1] * $dbu)}] [expr {$bottom + round([lindex $ys 1] * $dbu)}]
   }
+  return $made
 }
+set lifted_made [add_lifted_obs]
 
 # Channel rows and taps
 # Rows stop 2 um short of every partition. Row pieces under 14 um would
@@ -516,7 +525,9 @@ check_placement -verbose
 # Power grid and dont-touch
 # ==========================================================================
 
+foreach obs $lifted_made { odb::dbObstruction_destroy $obs }
 source $::env(FLOW_DIR)/pdn.tcl
+add_lifted_obs
 
 # Islands
 # Each partition whose master declares islands gets them at its mirrored
