@@ -19,7 +19,7 @@ if { $::env(TECH) eq "overlap" } {
 read_lef $tech_lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 
-# Obstructions above M6 leave the block's LEF, as in the start, or pdngen
+# Obstructions above M5 leave the block's LEF, as in the start, or pdngen
 # stops on a bank's supply pins (PDN-0006). They return at the top below.
 set lifted_obs {}
 eval [exec python3 $repo/flow/top/lift_obs.py $::env(BLOCK_LEF) $out/block.lef]
