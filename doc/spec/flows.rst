@@ -144,10 +144,13 @@ straps above them. pdngen adds up a pin's overlap with the obstructions of
 every layer above it and stops (PDN-0006) once the sum reaches the pin's
 area, which a bank's M6 and M7 obstructions over its SRAM do although each
 covers only part of the pin. The start therefore reads a copy of each
-partition LEF without its obstructions above M6 (under
+partition LEF without its obstructions above M5 (under
 ``build/<arrangement>/start/views/``) and puts those rectangles back as
 top-level obstructions through each instance's mirror, so that routing
-and the M7 straps see the same blockage.
+sees the same blockage. pdngen keeps its straps out of obstructions, so
+the start takes them away while it builds the grid and puts them back
+after it: the top's M6 and M7 straps then cross a bank's SRAMs and join
+its M5 pins there, while signal routing stays off them.
 
 .. list-table::
    :header-rows: 1
@@ -174,12 +177,15 @@ and the M7 straps see the same blockage.
      - 21.6 um
    * - M8, M9
      - mesh, grid pins on M9
-     - 1.6 um
-     - 43.2 um
+     - 2.0 um
+     - 10.8 um
 
 Over the partitions the M6 straps take 14 of 169 tracks per pair pitch
 (8.3%) and the M7 straps 22 of 338 (6.5%), within the 20% allowed for
-the grid there. The vias from M6 to M8 are cut at a 78 nm pitch and those
+the grid there. No signal routes above M7, so the mesh takes what the
+deck allows: 2.0 um is the largest width of M8 and M9, and the 1.6 um
+between a VDD and a VSS strap is over the 1.0 um spacing of wires wider
+than 1.0 um. The vias from M6 to M8 are cut at a 78 nm pitch and those
 between M8 and M9 at 114 nm, because pdngen's default arrays break the
 KLayout deck's via spacing. The platform gives M8 and M9 no resistance,
 so every stage sets them to 8.4e-3 and 8.9e-3 ohm per square.
