@@ -176,6 +176,43 @@ counted from signoff's port reference (known issue 3). The guard band is
 on both chips by 0.7 ps of port skew at fast in coresync (known issue
 3), and its placement check on the parsers' padding (known issue 5).
 
+The top grid was then mended for the static IR-drop budget (commit
+6e49dab, runs/top-swc-grid): the start builds its grid while a bank's
+M6 and M7 obstructions over its SRAMs are away, so that the top's M6 and
+M7 straps reach the bank's pins there while signal routing stays off
+them, and the M8 and M9 mesh is 2.0 um straps every 10.8 um. The start,
+rerun, both chips and the judge were built again on the same masters;
+the plan came out byte-identical. Every share of the drop is met (44 of
+44 figures; section 12.3 of the measurement chapter). Its bars are given
+in the table below beside the islands build, planned chip against
+baseline.
+
+| Bar | Mode | Islands (44d4736) | Grid (6e49dab) | Limit |
+|---|---|---|---|---|
+| setup failing endpoints | func | 5.64% / 1.39% | 5.56% / 0.47% | 1.00% |
+| setup failing endpoints | coresync | 16.67% / 7.66% | 16.51% / 7.61% | 1.00% |
+| hold violations | func / coresync | 6, 6 / 7, 7 | 6, 6 / 19, 19 | 0 |
+| max-slew violations | both | 0 / 0 | 0 / 1 | 0 |
+| new KLayout DRC markers | | 0 / 360 | 2 / 384 | 0 |
+| router DRC markers, overflow | | 0 / 0 | 0 / 0 | 0 |
+| added top-level cell area (um2) | | 405.91 / 1217.79 | 404.50 / 1217.42 | 1.03 x baseline |
+| correlation: mean error, guard band | | +0.5, 41.6 ps | -0.6, 43.1 ps | 20, 40 ps |
+| planned wire in its layer range | | 43.1% | 43.7% | 90% |
+| static IR drop: figures within their share | | 12 of 44 | 44 of 44 | 44 of 44 |
+
+The planned chip of the grid build meets the func setup bar; its misses
+are 12 rx0 inputs and the tx2 and tx3 credit inputs, counted from
+signoff's port reference (known issue 3), and two partition-bus
+endpoints (`desc3_cr` -6.7 ps, `rdreq1_cr` -3.5 ps, both on clock
+arrival). Hold fails on the four tx credit inputs and 15 `wr2` inputs of
+one bank (three on the earlier grid), and one desc1 stage flop's input
+misses max slew at slow by 24.8 ps; these moves come from the stock
+steps and the router on another grid, not from the plan, and their
+causes were not looked into (known issue 24). signoff's clocks check
+fails on both chips by up to 2.2 ps of port skew at fast (known issue
+3), its placement check on the parsers' padding (known issue 5), and on
+the planned chip its electrical check on that slew.
+
 What has been run and what has not is given in the table below.
 
 | Item | State |
@@ -192,7 +229,7 @@ What has been run and what has not is given in the table below.
 | Full plan | 56 buses: 46 planned, 10 unchanged, 0 refused; 1,256 stage cells, 1,478 repeaters, 1,001 hold cells, 627.77 um2; 33.9 s (runs/release-1.0) |
 | Full baseline | release (runs/release-1.0): routed with no router violation and no overflow; setup fails on 4.67% (func) and 13.43% (coresync) of signoff's endpoints, worst -228.2 ps on desc3_cr, which the owner's reach leaves unstaged; hold on 252 and 436; 6 max-slew violations; testbench, equivalence proof and `grouper check` pass; signoff fails slack and electrical and passes clocks |
 | Full planned chip | release (runs/release-1.0): routed on a fresh global route's guides (known issue 4), extracted and judged; setup fails on 1 of 3,689 endpoints in func (0.03%, bar met) and on 5.88% in coresync, the 216 rx inputs of parsers 0 to 2 and that desc1 endpoint (known issue 3); hold on 244 and 370; 11 max-slew violations; testbench, equivalence proof and `grouper check` pass; signoff fails slack and electrical and passes clocks; 33.9% of the planned wire in range; `grouper correlate` gives a mean setup error of -10.4 ps and a guard band of 36.9 ps, both correlation bars met. The same chip of runs/top-swc-routing gave the same figures within a few hundredths of a percent; on the earlier routing (runs/top-swc-slvt): 0.70% and 6.56%, 9.1% in range, guard band 72.5 ps |
-| Static IR drop | `make ir` on the planned chip (runs/ir-swc, commit 55e9a26): every master within its 21 mV share (parser 4.4 mV, bank 9.7 mV, scheduler 5.0 mV); the top misses its 14 mV share at every partition (banks up to 862.8 mV, parsers up to 33.0 mV, scheduler 26.0 mV) and its cells reach 39.3 mV against 35 (known issue 24); scratch probes of the start with the banks open to the top's M6 and M7 straps and denser M8 and M9 straps met every share and were not built; on mini in CI the check runs, its figures are a listed miss, and it fails a share set below the measured drop |
+| Static IR drop | `make ir` on the planned chip of the grid build (runs/top-swc-grid, commit 6e49dab): all 44 figures within their share; every master within 21 mV (parser 4.4 mV, bank 9.7 mV, scheduler 5.0 mV), the top within 14 mV at every partition's pins (banks up to 6.9 mV, parsers up to 13.2 mV, scheduler 8.2 mV), its cells at 25.5 mV against 35, pins and inside up to 17.6 mV against 35; on the earlier grid (runs/ir-swc) 12 of 44 were within; on mini in CI the top misses 14 mV by up to 0.4 mV on VDD at the banks and the scheduler, a listed miss, and the check fails a share set below the measured drop |
 | Full rerun, judge | two rerun copies routed with no violation and no overflow, byte-identical to each other and to the rerun of runs/top-swc-routing, so the noise floor is zero; the judge of the release (runs/release-1.0, section 3): the planned chip passes the func setup, correlation, logic, stage, placement, router, overflow and run-time bars and fails coresync setup, hold, max slew, new KLayout markers (432, of which 266 are the added flops' own and 166 come from a deck line and a technology-LEF keep-out, known issue 23) and added area (968.32 um2 against a limit of 185.13) |
 | Earlier full-size chips | on the RVT distribution (runs/top-swc-start2, commit 43bee47): setup failed on 12.78% and 24.46% (baseline) and 1.79% and 9.16% (planned) of signoff's endpoints in func and coresync; on the first start of revision 2 (runs/top-swc-rev2, commit 502ad9c): 14.91% and 25.54% (baseline) and 10.49% and 18.97% (planned) of the flow's endpoints; on the first top clock tree and flows (runs/top-swc): 44.69% and 58.20% (baseline) and 48.75% and 53.97% (planned) |
 
@@ -371,9 +408,10 @@ yet built is listed below with its reason.
    mini parser's desc pins (`desc_o[0]` from y 4.704 to 8.352 um), and
    the mini plan then takes desc1 straight over the east bank on M6 and
    M7 without its repeater in the south channel; the mini planned chip's
-   detailed route now needs 63 of its 64 passes (4 before), the same
+   detailed route needed 63 of its 64 passes (4 before), the same
    in every run, so CI's end-to-end step takes about 55 minutes instead of
-   about 18. signoff's placement check runs `check_placement` and fails
+   about 18. On the grid of commit 6e49dab it ends with 108 shorts there
+   (known issue 24). signoff's placement check runs `check_placement` and fails
    on the padding of each parser, because that check walks a partition's
    whole bounding box; the judge's placement bar uses
    `check_placement_islands`. The full bank's desc island stays
@@ -583,26 +621,37 @@ yet built is listed below with its reason.
     reaches the next track was not tried, and the deck is used as the
     platform gives it.
 
-24. The static IR-drop budget (specification, sections 10.4 and 12.3) is
-    measured and not met at the top (runs/ir-swc). Every master meets its
-    own 21 mV share (bank 9.7 mV, scheduler 5.0 mV, parser 4.4 mV), but
-    from the top's M9 pins the drop at the planned chip's partition pins
-    is 24.3 to 33.0 mV at the parsers, 22.8 to 26.0 mV at the scheduler
-    and 834.6 to 862.8 mV at the banks against 14 mV, and 39.3 mV at the
-    top's own cells against 35 mV; 12 of the check's 44 figures are
-    within their limits. The banks close M6 and M7 over their SRAM columns, so
-    above their logic band they are fed only along their own 0.12 um M5
-    straps over 170 um, and the M8 and M9 mesh (1.6 um straps every
-    43.2 um, about 0.36 ohm a square) is too thin for the rest. On scratch
-    copies of the start, opening the banks to the top's M6 and M7 straps
-    took them to about 20 mV, and M8 and M9 straps of 2.0 um every 10.8 um
-    took the parsers and the scheduler within 14 mV; neither went into a
-    layout run, which needs the masters hardened again and every top stage
-    rebuilt, and a way to keep the top's buses off the SRAMs with their
-    obstructions open to the grid. The mini chip misses its share at
-    every partition too, which its bars list as a known miss. The package
-    is not modelled, and electromigration, dynamic drop and signoff's drop
-    check (which needs a simulated workload) were not run.
+24. Static IR drop and the grid. The budget (specification, sections 10.4
+    and 12.3) is measured by `make ir` and met on the full chip
+    (runs/top-swc-grid): 44 of 44 figures, the closest the southern
+    parsers' pins at 13.2 mV against 14. It needs the top's M6 and M7
+    straps over a bank's SRAMs, which the start lays while the banks'
+    obstructions are away, and the mesh of 2.0 um M8 and M9 straps every
+    10.8 um; on the earlier grid the banks' pins reached 862.8 mV
+    (runs/ir-swc). What the new grid cost or left:
+    - The planned chip on it, with the same plan, has 19 hold misses in
+      each mode (7 before), one max-slew miss (`gbp_desc1_s2_8/D`,
+      344.8 ps against 320 at slow) and two partition-bus setup misses
+      on clock arrival, while its func setup failures fell from 1.39% to
+      0.47%. The mesh adds 1.2% to the total wire capacitance and not
+      0.1% to the slew-failing net, so these come from other routes and
+      repairs of the stock steps; which ones was not looked into.
+    - On mini the plan takes desc1 over the east bank along its SRAM's
+      lower edge, where an M7 strap now stands 0.226 um out of the SRAM's
+      obstruction and a row of M6 straps now crosses the bank, and the
+      planned chip's detailed route ends with 108 shorts there. The mini
+      bars list it as a known miss; why the plan and the router found no
+      way past those straps was not looked into.
+    - On mini the top misses 14 mV by up to 0.4 mV on VDD at the banks
+      and the scheduler (14.1 to 14.4 mV), a listed miss of its bars; where
+      along the path that drop lies was not analysed.
+    - The supply-grid via markers of V7.M8.AUX.2 grew about six times
+      with the mesh (23,961 in the sampled windows of the rerun); they
+      follow the grid alone and cancel against the rerun.
+    - The package is not modelled, and electromigration, dynamic drop
+      and signoff's drop check (which needs a simulated workload) were
+      not run. Each partition's current is spread evenly over its pin
+      pieces, not by where its cells lie.
 
 ## 5. Dependencies
 
