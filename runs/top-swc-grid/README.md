@@ -174,8 +174,9 @@ signoff's 30 ps; on the planned chip it now fails in func as well.
 
 The mini start gets the same grid. In a clean-clone CI run of commit
 3b64980 with an empty HOME, the mini planned
-chip's detailed route ended with 108 violations, 102 of them shorts of
-`desc1_from` nets around (276 to 285, 41 to 47 um), where the plan takes
+chip's detailed route ended with 108 violations (102 shorts, 5 metal
+spacing, 1 end-of-line spacing), every one on a `desc1_from` net, around
+(276 to 285, 41 to 47 um), where the plan takes
 desc1 over the east bank along its SRAM's lower edge. The router's last
 passes stayed at 108 to 109. A comparison of the mini start's special
 wires in that corner with those of commit edb4734 shows two new shapes
