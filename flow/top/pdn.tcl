@@ -18,9 +18,9 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.80 -off
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 21.60 -offset 2.000
 
 # Mesh
-# No signal routes above M7, so the mesh takes half of M8 and M9. The
-# deck allows 2.0 um at most on either and spaces wires over 1.0 um wide
-# by 1.0 um.
+# No signal routes above M7, so a VDD-VSS pair may take 4.0 of every
+# 10.8 um of M8 and M9. The deck allows 2.0 um at most on either and
+# spaces wires over 1.0 um wide by 1.0 um.
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.6 -pitch 10.8 -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.6 -pitch 10.8 -offset 4.0
 
