@@ -410,7 +410,7 @@ yet built is listed below with its reason.
    M7 without its repeater in the south channel; the mini planned chip's
    detailed route needed 63 of its 64 passes (4 before), the same
    in every run, so CI's end-to-end step takes about 55 minutes instead of
-   about 18. On the grid of commit 6e49dab it ends with 108 shorts there
+   about 18. On the grid of commit 6e49dab it ends with 108 violations there
    (known issue 24). signoff's placement check runs `check_placement` and fails
    on the padding of each parser, because that check walks a partition's
    whole bounding box; the judge's placement bar uses
@@ -639,7 +639,7 @@ yet built is listed below with its reason.
     - On mini the plan takes desc1 over the east bank along its SRAM's
       lower edge, where an M7 strap now stands 0.226 um out of the SRAM's
       obstruction and a row of M6 straps now crosses the bank, and the
-      planned chip's detailed route ends with 108 shorts there. The mini
+      planned chip's detailed route ends with 108 violations there. The mini
       bars list it as a known miss; why the plan and the router found no
       way past those straps was not looked into.
     - On mini the top misses 14 mV by up to 0.4 mV on VDD at the banks
