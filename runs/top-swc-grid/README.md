@@ -56,7 +56,7 @@ spacing rule fired. The supply-grid via rules grew with the grid, as
 given in the table below; they follow the grid alone (measurement
 section 12.2.3), so the comparison with the rerun cancels them.
 
-| Rule | Earlier grid (runs/top-swc-rev2, section 5) | This rerun |
+| Rule | Earlier grid (baseline of runs/top-swc-rev2, section 3) | This rerun |
 |---|---|---|
 | V7.M8.AUX.2 | 4,165 | 23,961 |
 | V6.M7.AUX.2 | 2,520 | 3,528 |
@@ -186,7 +186,10 @@ the SRAM and stands 0.226 um out of its obstruction (which ends at
 an M6 VDD and VSS pair at y 44.649 to 45.321 um that used to stop short of
 the SRAM (at x 274.166) and now crosses the bank and the channel east of
 it. The route needed 63 of its 64 passes on the earlier grid. The bars
-list the router markers as a known miss of the mini run.
+list the router markers as a known miss of the mini run. The
+clean-clone CI run of commit f85fbaf, with both misses listed, passed all
+14 steps in 4,518 s of steps (e2e-mini 4,002 s) and gave the same 108
+violations.
 
 The mini IR check gives 25 of 28 figures within their share: the top
 misses 14 mV on VDD at the banks (14.12 and 14.20 mV) and the scheduler
