@@ -233,7 +233,7 @@ What has been run and what has not is given in the table below.
 | Full rerun, judge | two rerun copies routed with no violation and no overflow, byte-identical to each other and to the rerun of runs/top-swc-routing, so the noise floor is zero; the judge of the release (runs/release-1.0, section 3): the planned chip passes the func setup, correlation, logic, stage, placement, router, overflow and run-time bars and fails coresync setup, hold, max slew, new KLayout markers (432, of which 266 are the added flops' own and 166 come from a deck line and a technology-LEF keep-out, known issue 23) and added area (968.32 um2 against a limit of 185.13) |
 | Earlier full-size chips | on the RVT distribution (runs/top-swc-start2, commit 43bee47): setup failed on 12.78% and 24.46% (baseline) and 1.79% and 9.16% (planned) of signoff's endpoints in func and coresync; on the first start of revision 2 (runs/top-swc-rev2, commit 502ad9c): 14.91% and 25.54% (baseline) and 10.49% and 18.97% (planned) of the flow's endpoints; on the first top clock tree and flows (runs/top-swc): 44.69% and 58.20% (baseline) and 48.75% and 53.97% (planned) |
 
-CI (`make test`) ran on a clean clone of commit f85fbaf with an empty HOME and passed all 14 steps in 4,518 s of steps (e2e-mini 4,002 s), with the mini bars' two listed misses of the new grid (router markers and static IR drop, known issue 24); the commits after it change documents, records, the known-miss reasons' wording and one comment of `flow/top/pdn.tcl`. On commit 55e9a26, beside the full-size build of runs/ir-swc, it passed all 14 steps in 4,809 s of steps (e2e-mini 4,183 s, its IR step 173 s). Before that, it ran on a clean clone of commit aa00729 with an empty HOME, beside the ECO run of runs/top-swc-islands, and passed all 13 steps in 3,616 s of steps (e2e-mini 3,086 s, faults 197 s); on commit 44d4736, beside that record's full-size build, in 3,820 s. The mini island makes the planned chip's detailed route take 63 passes (known issue 5). The run of 55e9a26 is the first to include commit 73c4c7d, which gives the islands one reader of a master's island file; the full start built with it came out byte-identical (runs/ir-swc). The commits after 55e9a26 add the run record and documents. On commit 1bd1b33, before the island, it passed in 1,547 s (e2e-mini 1,070 s).
+CI (`make test`) ran on a clean clone of commit da72200 with an empty HOME and passed all 14 steps in 4,763 s of steps (e2e-mini 4,199 s), with the mini bars' two listed misses of the new grid (router markers and static IR drop, known issue 24); the commits after it change records and this README. On commit f85fbaf it passed in 4,518 s with the same figures. On commit 55e9a26, beside the full-size build of runs/ir-swc, it passed all 14 steps in 4,809 s of steps (e2e-mini 4,183 s, its IR step 173 s). Before that, it ran on a clean clone of commit aa00729 with an empty HOME, beside the ECO run of runs/top-swc-islands, and passed all 13 steps in 3,616 s of steps (e2e-mini 3,086 s, faults 197 s); on commit 44d4736, beside that record's full-size build, in 3,820 s. The mini island makes the planned chip's detailed route take 63 passes (known issue 5). The run of 55e9a26 is the first to include commit 73c4c7d, which gives the islands one reader of a master's island file; the full start built with it came out byte-identical (runs/ir-swc). The commits after 55e9a26 add the run record and documents. On commit 1bd1b33, before the island, it passed in 1,547 s (e2e-mini 1,070 s).
 
 ## 4. Known issues
 
