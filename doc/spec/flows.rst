@@ -665,7 +665,11 @@ repair. With the clock nets estimated again, the same chip's clocks lie
 the endpoints within 60 ps of failing falls from -21.7 to -3.8 ps. The
 e2e step ``estimate`` (``flow/top/estimate_check.tcl``) holds each of
 these medians on the repaired mini top within 10 ps and fails the
-platform's clock figures.
+platform's clock figures. On the planned swc chip of
+runs/top-swc-estimate, built with the clock nets estimated again, the
+clock medians are -10.8 ps at slow and -5.6 ps at fast (the platform's
+figures: +51.7 and +30.7 ps), so the slow clock median misses the
+check's 10 ps bar there by 0.8 ps.
 
 A repair on the extracted parasitics of the routed top, with the wires
 of the changed nets removed and the top routed again, is not in the

@@ -256,9 +256,41 @@ planned chip 30 to 95 ps late at slow on its global route (known issue
 estimate with its extraction; it passes with the mended estimate and
 fails with the platform's figures, both on the mini chip that a clean
 clone of commit 3991fc6 built before the mend and in the CI run of
-commit f03baf2. The full-size
-chips have not yet been built and judged with the mended estimate, so
-the crossing build's table above is the latest at full size.
+commit f03baf2.
+
+Both chips were then built again with the mend by `make full` at commit
+5eb83c1 on the crossing build's masters, start and plan
+(runs/top-swc-estimate; make was started three times around two stops,
+each later start keeping the finished stages by their content stamps).
+Its bars are given in the table below beside the islands build, the
+last before the grid, and the crossing build, planned chip against
+baseline.
+
+| Bar | Mode | Islands (44d4736) | Crossing (a7351b1) | Estimate (5eb83c1) | Limit |
+|---|---|---|---|---|---|
+| setup failing endpoints | func | 5.64% / 1.39% | 5.11% / 0.18% | 4.75% / 0.10% | 1.00% |
+| setup failing endpoints | coresync | 16.67% / 7.66% | 16.80% / 7.77% | 16.43% / 7.69% | 1.00% |
+| hold violations | func / coresync | 6, 6 / 7, 7 | 8, 45 / 9, 18 | 4, 5 / 8, 9 | 0 |
+| partition-bus setup, planned chip: failing (worst) | both | 0 (+1.8 ps) | 7 (-23.1 ps) | 4 (-35.2 ps) | 0 |
+| max-slew violations | both | 0 / 0 | 0 / 0 | 0 / 0 | 0 |
+| new KLayout DRC markers (unexplained) | | 0 / 360 (98) | 13 / 389 (123) | 20 / 366 (100) | 0 |
+| router DRC markers, overflow | | 0 / 0 | 0 / 0 | 0 / 0 | 0 |
+| added top-level cell area (um2) | | 405.91 / 1217.79 | 374.48 / 1202.47 | 363.17 / 1205.56 | 1.03 x baseline |
+| correlation: guard band | | 41.6 ps | 49.3 ps | 44.7 ps | 40 ps |
+| planned wire in its layer range | | 43.1% | 43.2% | 43.4% | 90% |
+| static IR drop: figures within their share | | 12 of 44 | 44 of 44 | 44 of 44 | 44 of 44 |
+
+Against the islands build that planned chip is better in func setup and
+worse in six bars: hold in both modes (the eight tx credit inputs, and
+one rx1 input in coresync), setup on four partition-bus endpoints
+(`desc3_cr` -35.2 ps down to `enq1` -0.6 ps), coresync setup, new
+KLayout markers and the guard band (known issues 3, 24 and 25 give the
+causes found). Against the crossing build it is better on every bar
+that either build fails, except the worst partition-bus endpoint and
+the added area (1205.56 against 1202.47 um2). signoff's clocks and
+electrical checks pass on both chips. The estimate check on that planned
+chip reads the register clocks 10.8 ps early at slow (median), 0.8 ps
+past its bar, where the platform's figures read them 51.7 ps late.
 
 What has been run and what has not is given in the table below.
 
@@ -271,16 +303,16 @@ What has been run and what has not is given in the table below.
 | Stage reach | 308 um on M4/M5 and 396 um on M6/M7 at 400 ps (runs/characterization, commit b07fac1) |
 | Islands | the legalizer keeps a top cell in an N, FN or FS instance's island only with the OVERLAP layer in a run-time copy of the technology LEF and the footprint in the abstract (runs/islands); the parser carries one island in both arrangements, and the start's island check passes on the full start (4 islands, 8 test cells kept, 0 router markers) and on mini (runs/top-swc-islands); the full bank's island was withdrawn after its global route overflowed |
 | ECO rounds | `make eco` and `make mini-eco` run up to two rounds after extraction; on mini both rounds made no edit; one round on the SLVT planned chip (runs/top-swc-slvt, section 8) cut the edited endpoints' negative setup slack from -662.5 to -203.9 ps and was not kept, because signoff's port-budget reference register moved (known issue 6); on the chip of runs/top-swc-routing two rounds were kept and took func setup failures from 1 to 0 by the flow's timing, and the closing hold repair left 10 router violations; on the islands chip (runs/top-swc-islands, section 7) no bus failed, both rounds made no edit, and the closing hold repair's route had 33 violations left at its 54th pass, when it was stopped |
-| Full masters | hardened again from RTL by the release run (runs/release-1.0): scheduler 103 min, bank 30 min, parser 22 min on 7 cores, with the same LEFs as the views of runs/blocks-swc, whose figures stand: parser -8.8 ps setup, bank -258.4 ps setup and -113.5 ps hold, scheduler -58.9 ps setup and -25.3 ps hold; on a replaced machine (runs/top-swc-islands) the bank's and scheduler's views came out byte-identical again; the parser with the crossing FIFO of commit c7bbb7e meets setup by 13.5 ps at slow and hold by 6.3 ps at fast (runs/top-swc-crossing) |
+| Full masters | hardened again from RTL by the release run (runs/release-1.0): scheduler 103 min, bank 30 min, parser 22 min on 7 cores, with the same LEFs as the views of runs/blocks-swc, whose figures stand: parser -8.8 ps setup, bank -258.4 ps setup and -113.5 ps hold, scheduler -58.9 ps setup and -25.3 ps hold; on replaced machines (runs/top-swc-islands, runs/top-swc-estimate) the bank's and scheduler's views came out byte-identical again; the parser with the crossing FIFO of commit c7bbb7e meets setup by 13.5 ps at slow and hold by 6.3 ps at fast (runs/top-swc-crossing) |
 | Full start | release (runs/release-1.0, the start of runs/top-swc-slvt, commit 7635a3a): P = 638.8 ps, partition registers within 3.8 ps of P at slow and 20.2 ps at fast, top flops within 3.8 and 45.0 ps (aim 10, known issue 3), I/O-register clock slew 9.2 ps; trims at both corners (runs/start-swc-trims) reached 3.4 and 6.2 ps and were reverted after their chips (runs/top-swc-trims) |
 | Full plan | 56 buses: 46 planned, 10 unchanged, 0 refused; 1,256 stage cells, 1,478 repeaters, 1,001 hold cells, 627.77 um2; 33.9 s (runs/release-1.0) |
 | Full baseline | release (runs/release-1.0): routed with no router violation and no overflow; setup fails on 4.67% (func) and 13.43% (coresync) of signoff's endpoints, worst -228.2 ps on desc3_cr, which the owner's reach leaves unstaged; hold on 252 and 436; 6 max-slew violations; testbench, equivalence proof and `grouper check` pass; signoff fails slack and electrical and passes clocks |
 | Full planned chip | release (runs/release-1.0): routed on a fresh global route's guides (known issue 4), extracted and judged; setup fails on 1 of 3,689 endpoints in func (0.03%, bar met) and on 5.88% in coresync, the 216 rx inputs of parsers 0 to 2 and that desc1 endpoint (known issue 3); hold on 244 and 370; 11 max-slew violations; testbench, equivalence proof and `grouper check` pass; signoff fails slack and electrical and passes clocks; 33.9% of the planned wire in range; `grouper correlate` gives a mean setup error of -10.4 ps and a guard band of 36.9 ps, both correlation bars met. The same chip of runs/top-swc-routing gave the same figures within a few hundredths of a percent; on the earlier routing (runs/top-swc-slvt): 0.70% and 6.56%, 9.1% in range, guard band 72.5 ps |
-| Static IR drop | `make ir` on the planned chip of the grid build (runs/top-swc-grid, commit 6e49dab): all 44 figures within their share; every master within 21 mV (parser 4.4 mV, bank 9.7 mV, scheduler 5.0 mV), the top within 14 mV at every partition's pins (banks up to 6.9 mV, parsers up to 13.2 mV, scheduler 8.2 mV), its cells at 25.5 mV against 35, pins and inside up to 17.6 mV against 35; on the earlier grid (runs/ir-swc) 12 of 44 were within; on mini in CI the top misses 14 mV by up to 0.4 mV on VDD at the banks and the scheduler, a listed miss, and the check fails a share set below the measured drop |
+| Static IR drop | `make ir` on the planned chip of the grid build (runs/top-swc-grid, commit 6e49dab): all 44 figures within their share; every master within 21 mV (parser 4.4 mV, bank 9.7 mV, scheduler 5.0 mV), the top within 14 mV at every partition's pins (banks up to 6.9 mV, parsers up to 13.2 mV, scheduler 8.2 mV), its cells at 25.5 mV against 35, pins and inside up to 17.6 mV against 35; on the planned chips of runs/top-swc-crossing and runs/top-swc-estimate (commit 5eb83c1) 44 of 44 again, the closest `u_parser_3`'s VDD pins at 13.43 mV against 14; on the earlier grid (runs/ir-swc) 12 of 44 were within; on mini in CI the top misses 14 mV by up to 0.4 mV on VDD at the banks and the scheduler, a listed miss, and the check fails a share set below the measured drop |
 | Full rerun, judge | two rerun copies routed with no violation and no overflow, byte-identical to each other and to the rerun of runs/top-swc-routing, so the noise floor is zero; the judge of the release (runs/release-1.0, section 3): the planned chip passes the func setup, correlation, logic, stage, placement, router, overflow and run-time bars and fails coresync setup, hold, max slew, new KLayout markers (432, of which 266 are the added flops' own and 166 come from a deck line and a technology-LEF keep-out, known issue 23) and added area (968.32 um2 against a limit of 185.13) |
 | Earlier full-size chips | on the RVT distribution (runs/top-swc-start2, commit 43bee47): setup failed on 12.78% and 24.46% (baseline) and 1.79% and 9.16% (planned) of signoff's endpoints in func and coresync; on the first start of revision 2 (runs/top-swc-rev2, commit 502ad9c): 14.91% and 25.54% (baseline) and 10.49% and 18.97% (planned) of the flow's endpoints; on the first top clock tree and flows (runs/top-swc): 44.69% and 58.20% (baseline) and 48.75% and 53.97% (planned) |
 
-CI (`make test`) ran on a clean clone of commit f03baf2 with an empty HOME, on a replaced machine, and passed all 14 steps in 2,316 s of steps (e2e-mini 1,587 s, its step `estimate` 23 s); its mini bars list one miss, the static IR drop (known issue 24), coresync setup fails on 1 of 435 endpoints (-19.33 ps, within the 1% bar), the planned chip's route ends with no marker, and the estimate check passes with the mended clock estimate (clock medians +2.2 ps at slow and +2.1 ps at fast) and fails with the platform's figures (+25.4 and +15.6 ps). Before that, it ran on a clean clone of commit a7351b1 with an empty HOME, beside the full-size build of runs/top-swc-crossing, and passed all 14 steps in 1,900 s of steps (e2e-mini 1,224 s); its mini bars list one miss, the static IR drop (known issue 24), and the planned chip's route ends with no marker. Before that, it ran on a clean clone of commit da72200 with an empty HOME and passed all 14 steps in 4,763 s of steps (e2e-mini 4,199 s), with the mini bars' two listed misses of that grid (router markers and static IR drop). On commit f85fbaf it passed in 4,518 s with the same figures. On commit 55e9a26, beside the full-size build of runs/ir-swc, it passed all 14 steps in 4,809 s of steps (e2e-mini 4,183 s, its IR step 173 s). Before that, it ran on a clean clone of commit aa00729 with an empty HOME, beside the ECO run of runs/top-swc-islands, and passed all 13 steps in 3,616 s of steps (e2e-mini 3,086 s, faults 197 s); on commit 44d4736, beside that record's full-size build, in 3,820 s. The mini island makes the planned chip's detailed route take 63 passes (known issue 5). The run of 55e9a26 is the first to include commit 73c4c7d, which gives the islands one reader of a master's island file; the full start built with it came out byte-identical (runs/ir-swc). The commits after 55e9a26 add the run record and documents. On commit 1bd1b33, before the island, it passed in 1,547 s (e2e-mini 1,070 s).
+CI ran on commit ba592fb, whose flow equals that of f03baf2 but for flow/blocks.mk, and passed in 2,359 s. CI (`make test`) ran on a clean clone of commit f03baf2 with an empty HOME, on a replaced machine, and passed all 14 steps in 2,316 s of steps (e2e-mini 1,587 s, its step `estimate` 23 s); its mini bars list one miss, the static IR drop (known issue 24), coresync setup fails on 1 of 435 endpoints (-19.33 ps, within the 1% bar), the planned chip's route ends with no marker, and the estimate check passes with the mended clock estimate (clock medians +2.2 ps at slow and +2.1 ps at fast) and fails with the platform's figures (+25.4 and +15.6 ps). Before that, it ran on a clean clone of commit a7351b1 with an empty HOME, beside the full-size build of runs/top-swc-crossing, and passed all 14 steps in 1,900 s of steps (e2e-mini 1,224 s); its mini bars list one miss, the static IR drop (known issue 24), and the planned chip's route ends with no marker. Before that, it ran on a clean clone of commit da72200 with an empty HOME and passed all 14 steps in 4,763 s of steps (e2e-mini 4,199 s), with the mini bars' two listed misses of that grid (router markers and static IR drop). On commit f85fbaf it passed in 4,518 s with the same figures. On commit 55e9a26, beside the full-size build of runs/ir-swc, it passed all 14 steps in 4,809 s of steps (e2e-mini 4,183 s, its IR step 173 s). Before that, it ran on a clean clone of commit aa00729 with an empty HOME, beside the ECO run of runs/top-swc-islands, and passed all 13 steps in 3,616 s of steps (e2e-mini 3,086 s, faults 197 s); on commit 44d4736, beside that record's full-size build, in 3,820 s. The mini island makes the planned chip's detailed route take 63 passes (known issue 5). The run of 55e9a26 is the first to include commit 73c4c7d, which gives the islands one reader of a master's island file; the full start built with it came out byte-identical (runs/ir-swc). The commits after 55e9a26 add the run record and documents. On commit 1bd1b33, before the island, it passed in 1,547 s (e2e-mini 1,070 s).
 
 ## 4. Known issues
 
@@ -677,39 +709,44 @@ yet built is listed below with its reason.
 
 24. Static IR drop and the grid. The budget (specification, sections 10.4
     and 12.3) is measured by `make ir` and met on the full chip
-    (runs/top-swc-grid, runs/top-swc-crossing): 44 of 44 figures, the
-    closest the southern parsers' pins at 13.4 mV against 14. It needs the top's M6 and M7
-    straps over a bank's SRAMs, which the start lays while the banks'
-    obstructions are away, and the mesh of 2.0 um M8 and M9 straps every
-    10.8 um; on the earlier grid the banks' pins reached 862.8 mV
+    (runs/top-swc-grid, runs/top-swc-crossing, runs/top-swc-estimate):
+    44 of 44 figures, the closest the southern parsers' pins at 13.4 mV
+    against 14. It needs the top's M6 and M7 straps over a bank's SRAMs,
+    which the start lays while the banks' obstructions are away, and the
+    mesh of 2.0 um M8 and M9 straps every 10.8 um; on the earlier grid the banks' pins reached 862.8 mV
     (runs/ir-swc). What the new grid cost or left:
-    - The planned chip on it, with the same plan, had 19 hold misses in
-      each mode (7 before), one max-slew miss and two partition-bus setup
-      misses on clock arrival. The mesh was not their cause (the chip
-      extracted without M8 and M9 gave the same 19 hold misses). The slew miss
-      lay on a route that no design repair had timed, which the `route`
-      session now repairs. The hold and setup misses came from the
-      global-route estimate, which timed long local clock trees about
-      40 ps late: the hold repair then kept setup that extraction did
-      not need and stopped short of its margin, and a capture clock read
-      late hid a setup miss (runs/top-swc-crossing, section 3). A
-      repair on extracted parasitics with a reroute of what it changed
-      broke the router's connectivity on untouched nets and is not in
-      the flow. Every estimate after the tree now times the clock nets
-      at the start's clock-wire figures (commit 308844b,
-      flow/top/parasitics.tcl); on the final global route of the
-      crossing build's planned chip the register clocks then read a
-      median of -4.4 ps (slow) and -1.2 ps (fast) against extraction,
-      where the platform's figures read +60.8 and +36.6 ps
-      (flow/top/estimate_check.tcl). The full-size chips have not yet
-      been built and judged with that estimate, so the misses of
-      runs/top-swc-crossing stand: one `wr` input's hold (-1.3 ps) and the
-      setup of `desc3_cr`, `desc3` and three tx1 outputs (down to
-      -23.1 ps). That chip is worse than the grid build's in coresync
-      setup (7.77% against 7.61%), new KLayout markers (389 against 384),
-      correlation guard band (49.3 against 43.1 ps) and planned wire in
-      range (43.2% against 43.7%), on a plan that the parser's new views
-      changed.
+    - The planned chip built on it with the mended clock estimate
+      (runs/top-swc-estimate, commit 5eb83c1) is worse than the last
+      build before the grid (runs/top-swc-islands) in six bars:
+      - hold on the eight tx credit inputs in func (-23.2 to -29.3 ps;
+        7 misses before) and on them and `rx1_i[62]` (-0.2 ps) in
+        coresync (7 before). Every global-route hold repair stops on the
+        credit inputs at -44.4 ps (RSZ-0064); their budgets count from
+        signoff's reference register (known issue 3);
+      - setup on four partition-bus endpoints, all met before:
+        `desc3_cr` -35.2 ps, `desc3` -15.5 ps, `desc2_cr` -4.3 ps and
+        `enq1` -0.6 ps. The `route` session's estimate reads them as
+        failing (down to -91.6 ps, pessimistic on their last nets), and
+        its setup repair makes no move on them but two resizes
+        (RSZ-0062). Of `desc3_cr`'s 75.8 ps against the plan, 24.8 ps lie
+        in the plan's clock terms (known issue 25) and 51.0 ps in the
+        data path, setup time and the plan's other terms, on a route
+        that keeps 2.6% of the planned wire on M6 and M7 (known issue 4);
+      - coresync setup 7.69% against 7.66% (the 288 rx inputs of known
+        issue 3 and those four endpoints), new KLayout markers 366
+        against 360 (100 unexplained against 98, known issue 23) and the
+        correlation guard band 44.7 against 41.6 ps.
+      The mesh was not the cause of the grid build's 19 hold misses (its
+      chip extracted without M8 and M9 gave the same 19); that was not
+      tried on this chip. Every estimate
+      after the tree times the clock nets at the start's clock-wire
+      figures (commit 308844b, flow/top/parasitics.tcl); on that chip
+      the register clocks then read a median of -10.8 ps (slow) and
+      -5.6 ps (fast) against extraction, where the platform's figures
+      read +51.7 and +30.7 ps, so the estimate check's 10 ps bar at
+      slow is missed by 0.8 ps (not traced). A repair on extracted
+      parasitics with a reroute of what it changed broke the router's
+      connectivity on untouched nets and is not in the flow.
     - On mini the top misses 14 mV by up to 0.4 mV on VDD at the banks
       and the scheduler (14.1 to 14.4 mV), a listed miss of its bars; where
       along the path that drop lies was not analysed.
@@ -720,6 +757,21 @@ yet built is listed below with its reason.
       and signoff's drop check (which needs a simulated workload) were
       not run. Each partition's current is spread evenly over its pin
       pieces, not by where its cells lie.
+
+25. The planner derates the start's clock arrivals twice. The arrival
+    file holds late arrivals with the SDC's cell derate of 1.05 applied
+    (`grouper::pin_arrival` reads `arrival_max_rise` in a session that
+    has read the SDC), and the planner applies its derate to them once
+    more past the trunk (`ModeContext::base` in
+    crates/grouper-plan/src/timing.rs): 5% later for a late clock and 5%
+    earlier for an early one, where the early clock should be about
+    9.5% earlier. So an early capture clock is taken too late and a
+    late launch clock 5% of its spread too late. On `desc3_cr`
+    of runs/top-swc-estimate the plan's clock terms came out 24.8 ps
+    above extraction (the stage flop's early clock 593.6 ps against
+    560.1 ps, the scheduler's late clock 385.0 ps against 376.2 ps).
+    Found by reading the code and by that one bus; not changed, and no
+    plan was made without it.
 
 ## 5. Dependencies
 
