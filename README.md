@@ -766,9 +766,9 @@ yet built is listed below with its reason.
     crates/grouper-plan/src/timing.rs): 5% later for a late clock and 5%
     earlier for an early one, where the early clock should be about
     9.5% earlier. So an early capture clock is taken too late and a
-    late launch clock 5% of its spread too late. On `desc3_cr`
-    of runs/top-swc-estimate the plan's clock terms came out 24.8 ps
-    above extraction (the stage flop's early clock 593.6 ps against
+    late launch clock 5% of its spread too late. On `desc3_cr` of
+    runs/top-swc-estimate the plan's clock terms gave 24.8 ps more setup
+    slack than extraction (the stage flop's early clock 593.6 ps against
     560.1 ps, the scheduler's late clock 385.0 ps against 376.2 ps).
     Found by reading the code and by that one bus; not changed, and no
     plan was made without it.
