@@ -288,9 +288,8 @@ KLayout markers and the guard band (known issues 3, 24 and 25 give the
 causes found). Against the crossing build it is better on every bar
 that either build fails, except the worst partition-bus endpoint and
 the added area (1205.56 against 1202.47 um2). signoff's clocks and
-electrical checks pass on both chips. The estimate check on that planned
-chip reads the register clocks 10.8 ps early at slow (median), 0.8 ps
-past its bar, where the platform's figures read them 51.7 ps late.
+electrical checks pass on both chips. The estimate check's figures on
+that planned chip are given in known issue 24.
 
 What has been run and what has not is given in the table below.
 
